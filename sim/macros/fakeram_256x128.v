@@ -1,0 +1,39 @@
+// Model of the kit's 256x128 single-port RAM, with the LEF's pins.
+// A write replaces the whole word (the kit's own model ORs it into the old
+// one). The read data holds between reads, and a write leaves it unchanged.
+// Fault injection as in fakeregfile_128x64.
+module fakeram_256x128 (
+  input wire clk,
+  input wire ce_in,
+  input wire we_in,
+  input wire [7:0] addr_in,
+  input wire [127:0] wd_in,
+  output reg [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+  reg fault_on;
+  integer fault_addr;
+  integer fault_bit;
+  integer fault_stuck;
+
+  `include "sram_fault.vh"
+
+  initial begin
+    fault_on = 1'b0;
+    fault_addr = 0;
+    fault_bit = 0;
+    fault_stuck = 0;
+    fault_setup(fault_on, fault_addr, fault_bit, fault_stuck);
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= fault_apply(wd_in, addr_in);
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
