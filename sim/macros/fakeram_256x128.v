@@ -29,7 +29,7 @@ module fakeram_256x128 (
 
   always @(posedge clk) begin
     if (ce_in && we_in) begin
-      mem[addr_in] <= fault_apply(wd_in, addr_in);
+      mem[addr_in] <= fault_apply(wd_in, {24'd0, addr_in});
     end
     if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];

@@ -37,7 +37,7 @@ module fakeregfile_128x64 (
 
   always @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= fault_apply((mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in), waddr_in);
+      mem[waddr_in] <= fault_apply({64'd0, (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in)}, {25'd0, waddr_in})[63:0];
     end
   end
 
