@@ -592,6 +592,15 @@ reset, and reads then return zero.
      - core
      - write: [0] READ, [1] WRITE. Read: [31] BUSY
 
+Responses are chosen in the order DECERR, SLVERR, OKAY. A write to a
+read-only register is ignored with OKAY (SLVERR for a core register while the
+core is in reset). With START and STOP written together START wins, and
+START or STOP written while the core is in reset is ignored. With READ and
+WRITE of ``VACC_CTRL`` set together the access is a write. ``STATUS.AXI_ERROR``
+and ``IRQ_STATUS.AXI_ERROR`` are one bit, and an error beat in the cycle of a
+clear leaves it set. A write response can wait about two ``clk_ctrl`` cycles
+while a START, STOP or clear is being passed to the core.
+
 Counters are 32 bits, count on ``clk_core``, wrap, and are cleared by the core
 reset. ``START`` copies ``MODE``, ``CLUSTER``, ``SLICE`` and the edge base into
 the engine, clears ``STOP`` and sets ``RUNNING``. ``STOP`` clears
@@ -625,8 +634,8 @@ Resets
      - leaves
      - minimum length
    * - ``core_rst_n``
-     - tiles (occupancy, queues, pending counts, BIST results), crossbar, AXI master, link, counters, engine configuration, ``RUNNING``
-     - record and bin RAM contents, ctrl registers, TAP, pass-through
+     - tiles (occupancy, queues, records, pending counts, BIST results), crossbar, AXI master, link, counters, engine configuration, ``RUNNING``
+     - ctrl registers, TAP, pass-through
      - 8 cycles of ``clk_core``
    * - ``ctrl_rst_n``
      - ctrl registers, AXI4-Lite slave, ``irq``
@@ -646,12 +655,18 @@ and the valids of the link and AXI ports are low from the assertion of
 the AXI4-Lite readies are low while ``ctrl_rst_n`` is held. The first access
 may be made in the first cycle after the readies rise.
 
-A core reset alone ends the run. The record RAMs keep their contents, but the
-host must write every record of the slice again before the next ``START``,
-because pending counts restart at zero. A record access that is outstanding
+A core reset alone ends the run. After its release each tile writes zero to
+every record, which takes 257 cycles. During that time ``stat_idle`` is low
+and record accesses wait, so the host can start writing records at once and
+its accesses complete after the clear. Pending counts restart at zero, in
+step with the cleared records. An MBIST run leaves the SRAMs with test
+patterns, so a core reset must follow it before functional use. A record access that is outstanding
 when ``ctrl_rst_n`` is asserted completes in the core and its response is
-discarded. While the core is in reset, core registers answer SLVERR and
-``VACC_CTRL`` writes are not started. A ``trst_n`` pulse ends a BIST run:
+discarded, with ``BUSY`` reading 1 until then. A record access outstanding at
+a core reset is abandoned, ``BUSY`` falls and the data registers keep their
+value. The core counts as in reset for the register block until one cycle
+after the last tile reset stage has released. During that time core
+registers answer SLVERR and ``VACC_CTRL`` writes are not started. A ``trst_n`` pulse ends a BIST run:
 ``bist_run`` falls and the SRAMs return to the functional paths.
 
 TAP and BIST

@@ -3,7 +3,8 @@
 // bank a cycle, so operations for different banks issue together. A MIN update
 // that lowers a record goes to the generator's output register in the cycle it
 // is applied if that register is free, and otherwise leaves the record pending
-// for the sweep.
+// for the sweep. After reset every bank first writes zero to all its words, one
+// a cycle, and no operation issues until that clear is done.
 module ge_vertex_update
   import ge_pkg::*;
 (
@@ -130,6 +131,11 @@ module ge_vertex_update
   logic [2:0]              set_last;
   logic [2:0]              clear_last;
 
+  // record clear
+  logic                    clearing;
+  logic [8:0]              clear_count;
+  logic                    clear_write;
+
   ge_vu_input_queue u_evict_queue (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -159,6 +165,26 @@ module ge_vertex_update
     .second_valid  (drain_second_valid),
     .second_bank   (drain_second_bank)
   );
+
+  // Record clear after reset. Count 256 is a last cycle that waits for the write
+  // of word 255 at the RAM pins. The wrappers drop functional writes while BIST
+  // holds the RAMs, so a BIST select up to then starts the clear over.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_count <= '0;
+    end else if (clearing) begin
+      if (bist_select) begin
+        clear_count <= '0;
+      end else if (clear_count[8]) begin
+        clearing <= 1'b0;
+      end else begin
+        clear_count <= clear_count + 1'b1;
+      end
+    end
+  end
+
+  assign clear_write = clearing && !clear_count[8];
 
   // host access, one at a time
   always_ff @(posedge clk) begin
@@ -337,6 +363,9 @@ module ge_vertex_update
       .rst_n            (rst_n),
       .cfg_mode         (cfg_mode),
       .bist_select      (bist_select),
+      .clearing         (clearing),
+      .clear_write      (clear_write),
+      .clear_word       (clear_count[7:0]),
       .issue_valid      (issue_valid[b]),
       .issue_sweep      (select_sweep[b]),
       .issue_host       (select_host[b]),
@@ -369,19 +398,19 @@ module ge_vertex_update
     );
   end
 
-  // Hint to the drain: a bank is busy when its queued operations could take
-  // every free buffer entry.
+  // Hint to the drain: a bank is busy during the clear and when its queued
+  // operations could take every free buffer entry.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       record_bank_busy <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        record_bank_busy[b] <= free_count[b] <= FREE_W'(evict_request[b]) + FREE_W'(drain_request[b]) + FREE_W'(evict_second_valid && evict_second_bank == 2'(b)) + FREE_W'(drain_second_valid && drain_second_bank == 2'(b));
+        record_bank_busy[b] <= clearing || (free_count[b] <= FREE_W'(evict_request[b]) + FREE_W'(drain_request[b]) + FREE_W'(evict_second_valid && evict_second_bank == 2'(b)) + FREE_W'(drain_second_valid && drain_second_bank == 2'(b)));
       end
     end
   end
 
-  assign busy = evict_head_valid || drain_head_valid || host_waiting || host_in_flight || |bank_busy || sweep_active || prop_valid || set_last != '0 || clear_last != '0;
+  assign busy = clearing || evict_head_valid || drain_head_valid || host_waiting || host_in_flight || |bank_busy || sweep_active || prop_valid || set_last != '0 || clear_last != '0;
 
   // record RAMs
   ge_record_ram u_record_ram_0 (
@@ -448,6 +477,12 @@ module ge_vertex_update
       14'(pending_count) + 14'(set_last) >= 14'(clear_last) && 14'(pending_count) + 14'(set_last) - 14'(clear_last) <= 14'(2048);
   endproperty
   assert property (pending_in_range);
+
+  property no_pending_while_clearing;
+    @(posedge clk) disable iff (!rst_n)
+      clearing |-> pending_count == '0 && set_last == '0 && clear_last == '0;
+  endproperty
+  assert property (no_pending_while_clearing);
 
   property one_host_done;
     @(posedge clk) disable iff (!rst_n)

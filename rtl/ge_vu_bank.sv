@@ -15,6 +15,10 @@ module ge_vu_bank
   input  logic                    cfg_mode,
   input  logic                    bist_select,
 
+  input  logic                    clearing,
+  input  logic                    clear_write,
+  input  logic [7:0]              clear_word,
+
   input  logic                    issue_valid,
   input  logic                    issue_sweep,
   input  logic                    issue_host,
@@ -99,7 +103,8 @@ module ge_vu_bank
   logic               early;
   logic               write_back;
   logic [ENTRY_W-1:0] write_entry;
-  logic [ENTRY_W-1:0] ram_entry;
+  logic [7:0]         write_word;
+  logic [ENTRIES-1:0] ram_select;
 
   // modify
   logic [127:0]       word;
@@ -150,7 +155,7 @@ module ge_vu_bank
     end
   end
 
-  assign issue_accept = issue_valid && !bist_select && (hit || free);
+  assign issue_accept = issue_valid && !bist_select && !clearing && (hit || free);
   assign read = issue_accept && !hit;
 
   // The RAM takes its write data from the entry one cycle after the write-back
@@ -159,6 +164,7 @@ module ge_vu_bank
   assign early = s3_valid && !s3_sweep && (!s3_host || host_write);
   assign write_back = !read && (dirty || early) && !bist_select;
   assign write_entry = dirty ? dirty_entry : s3_entry;
+  assign write_word = clear_write ? clear_word : entry_word[write_entry];
 
   // RAM control
   always_ff @(posedge clk) begin
@@ -166,19 +172,28 @@ module ge_vu_bank
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
     end else begin
-      ram_enable <= read || write_back;
-      ram_write <= write_back;
+      ram_enable <= read || write_back || clear_write;
+      ram_write <= write_back || clear_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    ram_addr <= read ? issue_word : entry_word[write_entry];
-    ram_entry <= write_entry;
+    ram_addr <= read ? issue_word : write_word;
+    for (int k = 0; k < ENTRIES; k++) begin
+      ram_select[k] <= !clear_write && write_entry == ENTRY_W'(k);
+    end
   end
 
   // A modify between the choice and the write leaves the entry dirty, so writing
-  // its newer data is harmless and saves a 128-bit register per bank.
-  assign ram_write_data = entry_data[ram_entry];
+  // its newer data is harmless and saves a 128-bit register per bank. The entry
+  // select is one-hot and all zero for a clear write, which gives the zero word
+  // without another gate in front of the RAM.
+  always_comb begin
+    ram_write_data = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      ram_write_data = ram_write_data | (entry_data[k] & {128{ram_select[k]}});
+    end
+  end
 
   // pipeline
   always_ff @(posedge clk) begin
