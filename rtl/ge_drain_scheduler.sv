@@ -210,21 +210,21 @@ module ge_drain_scheduler
   // checks
   for (genvar s = 0; s < SEARCHES; s++) begin : g_check
     for (genvar p = 0; p < 5; p++) begin : g_stage
-      issue_not_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+      issue_not_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         issue[s] && pipeline_valid[p] |-> pipeline_bins[8*p +: 8] != candidate_bin[s]);
     end
 
-    issue_occupied: assert property (@(posedge clk) disable iff (!rst_n)
+    issue_occupied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       issue[s] |-> occupancy[{candidate_bin[s], candidate_position[s][1:0]}]);
   end
 
-  single_issue: assert property (@(posedge clk) disable iff (!rst_n)
+  single_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(issue) && $onehot0(clear) && (issue_valid == |clear));
 
-  queue_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_count <= 2'(QUEUE_DEPTH) && !(queue_push && !queue_pop && queue_count == 2'(QUEUE_DEPTH)));
 
-  drain_held: assert property (@(posedge clk) disable iff (!rst_n)
+  drain_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     drain_valid && !drain_ready |=> drain_valid && $stable(drain_index) && $stable(drain_value));
 
 endmodule

@@ -508,27 +508,27 @@ module ge_event_coalescer
   // checks
   for (genvar first = 0; first < WAYS; first++) begin : g_check_unique
     for (genvar second = first + 1; second < WAYS; second++) begin : g_pair
-      unique_index: assert property (@(posedge clk) disable iff (!rst_n)
+      unique_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         compare_valid && way_occupied[first] && way_occupied[second] |-> way_index[first] != way_index[second]);
     end
   end
 
-  merge_held: assert property (@(posedge clk) disable iff (!rst_n)
+  merge_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stall |=> merge_valid && merge_evict && $stable(merge_index) && $stable(merge_value) && $stable(merge_way)
               && $stable(merge_bin) && $stable(evict_index) && $stable(evict_value));
 
-  stages_held: assert property (@(posedge clk) disable iff (!rst_n)
+  stages_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stall |=> $stable(hash_valid) && $stable(read_valid) && $stable(compare_valid)
               && $stable(hash_index) && $stable(read_index) && $stable(compare_index)
               && $stable(hash_value) && $stable(read_value) && $stable(compare_value));
 
-  no_accept_on_stall: assert property (@(posedge clk) disable iff (!rst_n)
+  no_accept_on_stall: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stall |-> !event_ready);
 
-  set_clear_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  set_clear_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     merge_valid |-> !drain_clear[{merge_bin, merge_way}]);
 
-  victim_not_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  victim_not_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     compare_valid && full && !hit |-> !way_pending[victim_way]);
 
 endmodule

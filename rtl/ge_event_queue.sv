@@ -71,6 +71,6 @@ module ge_event_queue
   assign popped = pop;
   assign empty = !valid[0];
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) push_valid |-> !valid[DEPTH-1] || pop);
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> !valid[DEPTH-1] || pop);
 
 endmodule

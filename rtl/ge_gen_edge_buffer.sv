@@ -150,19 +150,19 @@ module ge_gen_edge_buffer
 
   // every beat has a reserved slot and ends its burst where the request did
   property beat_has_slot;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       rsp_valid |-> reserved[fill_pointer] && !filled[fill_pointer];
   endproperty
   assert property (beat_has_slot);
 
   property beat_order;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       rsp_valid |-> rsp_last == burst_end[fill_pointer];
   endproperty
   assert property (beat_order);
 
   property room_for_burst;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       reserve |-> free_slots >= 4'(reserve_length);
   endproperty
   assert property (room_for_burst);

@@ -108,7 +108,7 @@ module ge_gen_requester
 
   // credit bounds
   property credit_in_range;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       3'(credits) + 3'(edge_req_credit) - 3'(issue) <= 3'(EDGE_REQ_CREDITS);
   endproperty
   assert property (credit_in_range);

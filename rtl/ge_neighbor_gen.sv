@@ -184,13 +184,13 @@ module ge_neighbor_gen
     );
 
     property credit_in_range;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         4'(credits[k]) + 4'(lane_credit[k]) <= 4'(LANE_CREDITS) + 4'(send[k]);
     endproperty
     assert property (credit_in_range);
 
     property send_with_credit;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (rst_n !== 1'b1)
         send[k] |-> credits[k] != '0;
     endproperty
     assert property (send_with_credit);

@@ -1,4 +1,4 @@
-// Creedite-GE shared sizes, formats and helpers
+// Creedite-GE sizes, formats and common functions
 package ge_pkg;
 
   // generator lanes per tile

@@ -473,25 +473,25 @@ module ge_vertex_update
 
   // invariants
   property pending_in_range;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       14'(pending_count) + 14'(set_last) >= 14'(clear_last) && 14'(pending_count) + 14'(set_last) - 14'(clear_last) <= 14'(2048);
   endproperty
   assert property (pending_in_range);
 
   property no_pending_while_clearing;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       clearing |-> pending_count == '0 && set_last == '0 && clear_last == '0;
   endproperty
   assert property (no_pending_while_clearing);
 
   property one_host_done;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0(host_done);
   endproperty
   assert property (one_host_done);
 
   property host_done_expected;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       |host_done |-> host_in_flight;
   endproperty
   assert property (host_done_expected);

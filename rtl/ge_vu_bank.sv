@@ -328,7 +328,7 @@ module ge_vu_bank
   for (genvar k = 0; k < ENTRIES; k++) begin : g_distinct
     for (genvar j = k + 1; j < ENTRIES; j++) begin : g_pair
       property distinct_words;
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
           !(entry_valid[k] && entry_valid[j] && entry_word[k] == entry_word[j]);
       endproperty
       assert property (distinct_words);
@@ -336,13 +336,13 @@ module ge_vu_bank
   end
 
   property fill_not_modified;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       !(s2_valid && s2_fill && changed && s2_entry == s3_entry);
   endproperty
   assert property (fill_not_modified);
 
   property grant_only_candidate;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
       grant |-> candidate;
   endproperty
   assert property (grant_only_candidate);

@@ -171,6 +171,6 @@ module ge_xbar_source
   assign holding = |entry_valid;
 
   // The lane spends a credit per event, so a write always finds a free entry
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> has_space);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> has_space);
 
 endmodule
