@@ -1,0 +1,8 @@
+# Layout scripts run in laypnr at a pinned thread count.
+#
+# --no-guess ends a run with exit status 2 or more where an SDC object matches
+# nothing, a setting is defaulted or a script stops on an error. Status 1 only
+# says that the run's own end checks (setup, limits) missed, which the placed
+# timing report and its target judge, so it is let through.
+PNR_THREADS ?= 4
+PNR = run_pnr() { laypnr -threads $(PNR_THREADS) -no_splash -exit --no-guess "$$1"; status=$$?; test $$status -le 1; }; run_pnr

@@ -1,0 +1,7 @@
+# Four-state simulation with Poppy
+
+TOOL_COMMANDS += poppy
+POPPY_VERSION := $(shell poppy --version 2>&1)
+
+# $(call poppy_run,BENCH_TOP,FILE_LIST,PLUSARGS,LOG)
+poppy_run = poppy sim --threads $(THREADS) --seed 1 --top $(1) -f $(2) $(3) > $(4) 2>&1
