@@ -1,0 +1,200 @@
+# Creedite-GE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+THREADS := 4
+BUILD_DIR := build
+SIGNOFF_DIR := $(BUILD_DIR)/signoff
+export BUILD_DIR THREADS
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# commands every step needs, to which each tools/*.mk adds its own
+TOOL_COMMANDS := python3 sha1sum verilator signoff
+
+# platform
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SRAMS := fakeregfile_128x64 fakeram_256x128
+
+# The first Liberty file sets the units (ps, fF), so a cell library leads and the SRAM views, in ns and pF, come last.
+SLOW_LIBERTY := $(foreach vt,RVT LVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+SLOW_MACRO_LIBERTY := $(foreach sram,$(SRAMS),$(LIB_DIR)/$(sram).lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# The port budgets in the SDC use the sign-off procedures, which the SDC sources from here.
+SDC_PROCEDURE_DIR := /opt/signoff
+
+# designs
+design_info = $(shell python3 tests/design_info.py designs/$(1).json $(2))
+TILE_RTL := $(call design_info,ge_tile,files)
+CLUSTER_RTL := $(call design_info,ge_cluster,files)
+
+# Stage stamps are named by a hash of the inputs' names and contents, so a fresh checkout over an old build folder redoes
+# only the stages whose inputs changed. $(call content_hash,FILES,WORDS)
+content_hash = $(shell { echo '$(strip $(2))'; sha1sum $(sort $(1)); } 2>&1 | sha1sum | cut -c1-16)
+
+include $(sort $(wildcard tools/*.mk))
+-include flow/flow.mk
+
+.PHONY: check-tools
+check-tools:
+	@for command in $(TOOL_COMMANDS); do command -v $$command > /dev/null || { echo "not installed: $$command"; exit 1; }; done
+
+.PHONY: help
+help:
+	@echo "make synth-tile synth-cluster      synthesis of each level"
+	@echo "make bench-tile bench-cluster      testbench in Verilator and in the four-state simulator"
+	@echo "make equiv-tile                  synthesized tile netlist against the RTL"
+	@echo "make equiv-tile-place            placed tile netlist against the RTL"
+	@echo "make early-tile early-cluster      constraints and taps before routing"
+	@echo "make tile-place                    tile layout through global placement"
+	@echo "make ci                            what CI runs"
+	@echo "make signoff                       every level from RTL to GDS, then sign-off"
+
+# synthesis
+TILE_SYNTH_DIR := $(BUILD_DIR)/ge_tile/synth
+TILE_SYNTH_SDC := constraints/ge_tile/ge_tile.sdc
+SYNTH_SETTINGS := $(SYNTH_VERSION) $(SLOW_LIBERTY) $(SLOW_MACRO_LIBERTY) $(TECH_LEF) $(CELL_LEF)
+TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) $(TILE_SYNTH_SDC) tools/synth.tcl tools/synth.mk,$(SYNTH_SETTINGS))
+TILE_SYNTH_STAMP := $(TILE_SYNTH_DIR)/done.$(TILE_SYNTH_HASH)
+TILE_NETLIST := $(TILE_SYNTH_DIR)/ge_tile.v
+
+CLUSTER_SYNTH_DIR := $(BUILD_DIR)/ge_cluster/synth
+CLUSTER_SYNTH_SDC := constraints/ge_cluster/ge_cluster.sdc
+CLUSTER_SYNTH_HASH := $(call content_hash,$(CLUSTER_RTL) $(CLUSTER_SYNTH_SDC) tools/synth.tcl tools/synth.mk,$(SYNTH_SETTINGS))
+CLUSTER_SYNTH_STAMP := $(CLUSTER_SYNTH_DIR)/done.$(CLUSTER_SYNTH_HASH)
+CLUSTER_NETLIST := $(CLUSTER_SYNTH_DIR)/ge_cluster.v
+
+.PHONY: synth-tile synth-cluster
+synth-tile: $(TILE_SYNTH_STAMP)
+synth-cluster: $(CLUSTER_SYNTH_STAMP)
+
+# The layout stages take the netlist and its SDC by name.
+$(TILE_NETLIST) $(TILE_SYNTH_DIR)/ge_tile.sdc: | $(TILE_SYNTH_STAMP)
+	test -f $@
+
+$(CLUSTER_NETLIST) $(CLUSTER_SYNTH_DIR)/ge_cluster.sdc: | $(CLUSTER_SYNTH_STAMP)
+	test -f $@
+
+$(TILE_SYNTH_STAMP):
+	rm -rf $(TILE_SYNTH_DIR)
+	mkdir -p $(TILE_SYNTH_DIR)
+	@echo "synthesis of ge_tile in $(TILE_SYNTH_DIR)"
+	@$(call synthesize,ge_tile,$(TILE_SYNTH_DIR),$(TILE_SYNTH_SDC),$(TILE_RTL),)
+	cp $(TILE_SYNTH_SDC) $(TILE_SYNTH_DIR)/ge_tile.sdc
+	@$(call synth_summary,$(TILE_SYNTH_DIR))
+	touch $@
+
+# The tile is a black box at the top, and is hardened on its own.
+$(CLUSTER_SYNTH_STAMP):
+	rm -rf $(CLUSTER_SYNTH_DIR)
+	mkdir -p $(CLUSTER_SYNTH_DIR)
+	@echo "synthesis of ge_cluster in $(CLUSTER_SYNTH_DIR)"
+	@$(call synthesize,ge_cluster,$(CLUSTER_SYNTH_DIR),$(CLUSTER_SYNTH_SDC),$(CLUSTER_RTL),ge_tile)
+	cp $(CLUSTER_SYNTH_SDC) $(CLUSTER_SYNTH_DIR)/ge_cluster.sdc
+	@$(call synth_summary,$(CLUSTER_SYNTH_DIR))
+	touch $@
+
+# testbench
+# Each run takes one line of the design's plusargs and must end in BENCH PASS, built and judged as in the sign-off bench
+# check, where the simulator's own closing lines (starting with "- ") are passed over. The file lists tb/NAME_tb.f hold the RTL, the SRAM
+# models and the bench.
+bench_runs = python3 tests/design_info.py designs/$(1).json plusargs
+bench_period = $$(python3 tests/design_info.py designs/$(1).json period)
+bench_verdict = grep -v '^- ' $(1) | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: bench-tile bench-cluster
+bench-tile: bench-ge_tile-verilator bench-ge_tile-four-state
+bench-cluster: bench-ge_cluster-verilator bench-ge_cluster-four-state
+
+bench-%-verilator:
+	rm -rf $(BUILD_DIR)/$*/bench/verilator
+	mkdir -p $(BUILD_DIR)/$*/bench/verilator
+	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -j $(THREADS) --top-module $(call design_info,$*,bench-top) \
+	  --Mdir $(BUILD_DIR)/$*/bench/verilator -o bench -f tb/$*_tb.f \
+	  > $(BUILD_DIR)/$*/bench/verilator/build.log 2>&1 || { tail -20 $(BUILD_DIR)/$*/bench/verilator/build.log; exit 1; }
+	@failed=0; run=0; \
+	while read -r plusargs; do \
+	  run=$$((run + 1)); \
+	  log=$(BUILD_DIR)/$*/bench/verilator/run$$run.log; \
+	  $(BUILD_DIR)/$*/bench/verilator/bench +verilator+seed+1 $$plusargs +period_ns=$(call bench_period,$*) > $$log 2>&1 || true; \
+	  if $(call bench_verdict,$$log); then echo "pass  $$plusargs"; else echo "FAIL  $$plusargs ($$log)"; failed=1; fi; \
+	done < <($(call bench_runs,$*)); \
+	exit $$failed
+
+bench-%-four-state:
+	rm -rf $(BUILD_DIR)/$*/bench/four-state
+	mkdir -p $(BUILD_DIR)/$*/bench/four-state
+	@failed=0; run=0; \
+	while read -r plusargs; do \
+	  run=$$((run + 1)); \
+	  log=$(BUILD_DIR)/$*/bench/four-state/run$$run.log; \
+	  $(call four_state_run,$(call design_info,$*,bench-top),tb/$*_tb.f,$$plusargs +period_ns=$(call bench_period,$*),$$log) || true; \
+	  if $(call bench_verdict,$$log); then echo "pass  $$plusargs"; else echo "FAIL  $$plusargs ($$log)"; failed=1; fi; \
+	done < <($(call bench_runs,$*)); \
+	exit $$failed
+
+# equivalence
+TILE_PLACED_NETLIST := $(BUILD_DIR)/ge_tile/place/4_place.v
+TILE_PLACED_DEF := $(BUILD_DIR)/ge_tile/place/4_place.def
+TILE_CLOCKS := 'clk_core'
+TILE_SCAN_CONSTANTS := scan_en: 0, test_mode: 0
+
+.PHONY: equiv-tile equiv-tile-place
+equiv-tile: $(TILE_SYNTH_STAMP)
+	@echo "equivalence of $(TILE_NETLIST) with the RTL"
+	@$(call equivalence,ge_tile,$(TILE_RTL),$(TILE_NETLIST),$(TILE_SYNTH_DIR)/stages,$(BUILD_DIR)/ge_tile/equiv/synth,$(TILE_CLOCKS),$(TILE_SCAN_CONSTANTS),)
+
+# After scan stitching the chain outputs are driven, where the RTL ties them low.
+equiv-tile-place: tile-place
+	@echo "equivalence of $(TILE_PLACED_NETLIST) with the RTL"
+	@$(call equivalence,ge_tile,$(TILE_RTL),$(TILE_PLACED_NETLIST),$(TILE_SYNTH_DIR)/stages,$(BUILD_DIR)/ge_tile/equiv/place,$(TILE_CLOCKS),$(TILE_SCAN_CONSTANTS),scan_out)
+
+# sign-off
+# Every run empties its own folder, so each gets one of its own.
+signoff_run = signoff run -j $(THREADS) signoff/$(1).toml
+
+.PHONY: check-tile check-cluster early-tile early-cluster signoff signoff-tile signoff-cluster
+check-tile:
+	$(call signoff_run,ge_tile) --only lock,design,bench --out $(SIGNOFF_DIR)/ge_tile.function
+
+check-cluster:
+	$(call signoff_run,ge_cluster) --only lock,design,bench --out $(SIGNOFF_DIR)/ge_cluster.function
+
+early-tile: tile-place
+	$(call signoff_run,ge_tile) --early $(TILE_PLACED_DEF) --out $(SIGNOFF_DIR)/ge_tile.early
+
+early-cluster: $(CLUSTER_SYNTH_STAMP)
+	$(call signoff_run,ge_cluster) --early $(CLUSTER_NETLIST) --out $(SIGNOFF_DIR)/ge_cluster.early
+
+signoff-tile: final-tile
+	$(call signoff_run,ge_tile)
+
+signoff-cluster: final-cluster signoff-tile
+	$(call signoff_run,ge_cluster)
+
+signoff: signoff-tile signoff-cluster
+
+# CI
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS := check-tools check-tile check-cluster synth-tile tile-place equiv-tile-place early-tile tile-floorplan-check \
+  synth-cluster early-cluster
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

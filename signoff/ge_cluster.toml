@@ -1,0 +1,94 @@
+include = "signoff/ge_cluster.limits.toml"
+design = "designs/ge_cluster.json"
+
+# clk_ctrl is clk_core divided by two outside the cluster, so the two keep a fixed phase.
+related_clocks = [["clk_core", "clk_ctrl"]]
+
+[files]
+synth = "build/ge_cluster/synth/ge_cluster.v"
+def = "build/ge_cluster/final/ge_cluster.def"
+gds = "build/ge_cluster/final/ge_cluster.gds"
+
+# modes, each timed by its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/ge_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ge_cluster/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ge_cluster/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ge_cluster/mbist.sdc"]
+
+# Outside shift the scan pins carry no tester strobe. They get a quarter of the core period, because scan_in reaches the
+# tile chains without a top register and the tile takes half the period behind its pin.
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func", "capture", "mbist"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# hardened tile, placed eight times
+[[macro]]
+name = "ge_tile"
+lef = "build/ge_tile/final/ge_tile.lef"
+gds = "build/ge_tile/final/ge_tile.gds"
+lib = { slow = "build/ge_tile/final/ge_tile_slow.lib", typical = "build/ge_tile/final/ge_tile_typical.lib", fast = "build/ge_tile/final/ge_tile_fast.lib" }
+
+# SRAMs inside the tiles, with the project's models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "top flops join the tile chains after their scan outputs, and the chains are stitched after global placement"
+
+# test mode bypasses the reset synchronizers, so the tester drives the resets straight
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode selects the raw reset pins, which the tester holds steady around each capture"
+
+# resets, asserted asynchronously and released through a two-flop synchronizer in their own domain
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctrl_rst_n"]
+reason = "outside pins, released through u_core_reset_sync and u_ctrl_reset_sync"
+
+# IEEE 1149.1 clears the TAP asynchronously, also with tck stopped
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "TRST resets the TAP controller, its registers and the BIST request flops, and is released while TMS holds Test-Logic-Reset"
+
+# BIST data held across the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_seq.request_sel*"]
+reason = "SEL is held from its request toggle until the acknowledge, and the core takes it on a request seen through u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_seq.status_hold*"]
+reason = "the status word is held until the next request, and tck takes it on an acknowledge seen through u_acknowledge_sync"
+
+# BIST handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_seq.request$*", "u_bist_seq.request_run*", "u_bist_seq.acknowledge$*"]
+reason = "request and acknowledge toggles, and RUN as a level, each through a two-flop synchronizer"

@@ -1,0 +1,61 @@
+# The IR feed points are the cluster's via stacks on the tile's M5 straps, copied from the grid stage.
+include = ["signoff/ge_tile.limits.toml", "signoff/ge_tile.power.toml"]
+design = "designs/ge_tile.json"
+
+[files]
+synth = "build/ge_tile/synth/ge_tile.v"
+def = "build/ge_tile/final/ge_tile.def"
+gds = "build/ge_tile/final/ge_tile.gds"
+
+# modes, each timed by its own constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/ge_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ge_tile/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ge_tile/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ge_tile/mbist.sdc"]
+
+# Every tile port is registered on both sides of the boundary, so each side takes half the period.
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "capture", "mbist"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# SRAMs, with the project's models since the kit's two-port model has other ports and both OR a write into the old word
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# committed copies of built files
+[[rebuilt]]
+committed = "signoff/ge_tile.power.toml"
+built = "build/ge_tile/grid/power_sources.toml"
+
+# The tile has no test-mode logic of its own, and keeps the pin so that its port list stays that of the specification.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test mode acts only at the top, on the reset synchronizers"
