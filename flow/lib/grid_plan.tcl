@@ -1,0 +1,43 @@
+# Supply mesh numbers shared by the tile and the cluster
+
+# The tile's M5 straps are its supply pins, and the cluster reaches them only
+# through M5-to-M8 via stacks where its M8 straps cross them. Both levels read
+# these numbers, so the tile's IR run can be fed at exactly those crossings.
+
+# rails (M1 and M2 follow the rows)
+set rail_width 0.018
+set rail_pitch 0.54
+
+# tile and spine straps on M5, one VDD and one VSS per pitch
+set m5_width 0.312
+set m5_pitch 4.32
+set m5_offset 1.08
+
+# cluster straps on M8, VDD centred on the spine's centre line, VSS half a pitch away
+set m8_width 1.6
+set m8_pitch 10.88
+
+# cluster straps on M9, a VDD and a VSS strap under every bump column
+set m9_width 1.6
+set m9_pair_spacing 4.0
+
+# flip-chip bumps, checkerboard of VDD and VSS
+set bump_pitch 50.0
+set bump_pad 16.0
+
+# spine height between the tile rows, fixed here because it places the M8 straps over the tiles
+set spine_height 75.6
+
+# M8 centre lines as the tile sees them, measured from its spine-facing edge
+proc m8_lines {net height} {
+  set first [expr {fmod(-$::spine_height / 2.0, $::m8_pitch) + $::m8_pitch}]
+  if {$net eq "VSS"} {
+    set first [expr {$first + $::m8_pitch / 2.0}]
+  }
+  set first [expr {fmod($first, $::m8_pitch)}]
+  set lines {}
+  for {set y $first} {$y < $height} {set y [expr {$y + $::m8_pitch}]} {
+    lappend lines [format %.3f $y]
+  }
+  return $lines
+}

@@ -1,0 +1,17 @@
+# Picture of a placed DEF, drawn by OpenROAD's viewer without a display
+
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram {fakeregfile_128x64 fakeram_256x128} {
+  read_lef $platform_dir/lef/$sram.lef
+}
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+# cells and macros without the supply straps, 5,000 pixels wide, since the viewer leaves out cells of under a pixel
+save_image -width 5000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
