@@ -1,0 +1,1038 @@
+// Self-checking testbench of the cluster against the reference model's cases
+`timescale 1ps / 1ps
+
+module ge_cluster_tb;
+
+  localparam int CLUSTER = 6;
+  localparam logic [7:0] SLICE = 8'h2A;
+  localparam int WATCHDOG_CYCLES = 600000;
+  localparam logic [31:0] IDCODE = 32'h0C1E0001;
+
+  // register offsets
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_STATUS = 16'h008;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h00C;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h010;
+  localparam logic [15:0] REG_CLUSTER = 16'h014;
+  localparam logic [15:0] REG_SLICE = 16'h018;
+  localparam logic [15:0] REG_EDGE_BASE_LO = 16'h01C;
+  localparam logic [15:0] REG_EDGE_BASE_HI = 16'h020;
+  localparam logic [15:0] REG_COUNTERS = 16'h040;
+  localparam logic [15:0] REG_VACC_INDEX = 16'h080;
+  localparam logic [15:0] REG_VACC_DATA_LO = 16'h084;
+  localparam logic [15:0] REG_VACC_DATA_HI = 16'h088;
+  localparam logic [15:0] REG_VACC_CTRL = 16'h08C;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // clocks: clk_ctrl is clk_core divided by two, rising edges together
+  real period_ns;
+  int half_period_ps;
+  logic clk_core;
+  logic clk_ctrl;
+  logic core_rst_n;
+  logic ctrl_rst_n;
+  longint cycle;
+
+  // cluster ports
+  logic         pass_in_valid;
+  logic [575:0] pass_in_data;
+  logic         pass_out_valid;
+  logic [575:0] pass_out_data;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [3:0]   m_axi_arid;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [255:0] m_axi_rdata;
+  logic [3:0]   m_axi_rid;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [15:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [15:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         irq;
+  logic         link_in_valid;
+  logic         link_in_ready;
+  logic [63:0]  link_in_data;
+  logic         link_out_valid;
+  logic         link_out_ready;
+  logic [63:0]  link_out_data;
+  logic         tck;
+  logic         tms;
+  logic         tdi;
+  logic         tdo;
+  logic         trst_n;
+  logic [35:0]  scan_in;
+  logic [35:0]  scan_out;
+  logic         scan_en;
+  logic         test_mode;
+
+  // bench state
+  int round_trip;
+  int link_stall_percent;
+  int failures;
+  string test;
+
+  ge_cluster dut (
+    .clk_core       (clk_core),
+    .clk_ctrl       (clk_ctrl),
+    .core_rst_n     (core_rst_n),
+    .ctrl_rst_n     (ctrl_rst_n),
+    .pass_in_valid  (pass_in_valid),
+    .pass_in_data   (pass_in_data),
+    .pass_out_valid (pass_out_valid),
+    .pass_out_data  (pass_out_data),
+    .m_axi_arvalid  (m_axi_arvalid),
+    .m_axi_arready  (m_axi_arready),
+    .m_axi_araddr   (m_axi_araddr),
+    .m_axi_arid     (m_axi_arid),
+    .m_axi_arlen    (m_axi_arlen),
+    .m_axi_arsize   (m_axi_arsize),
+    .m_axi_arburst  (m_axi_arburst),
+    .m_axi_rvalid   (m_axi_rvalid),
+    .m_axi_rready   (m_axi_rready),
+    .m_axi_rdata    (m_axi_rdata),
+    .m_axi_rid      (m_axi_rid),
+    .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .irq            (irq),
+    .link_in_valid  (link_in_valid),
+    .link_in_ready  (link_in_ready),
+    .link_in_data   (link_in_data),
+    .link_out_valid (link_out_valid),
+    .link_out_ready (link_out_ready),
+    .link_out_data  (link_out_data),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .tdo            (tdo),
+    .trst_n         (trst_n),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode)
+  );
+
+  ge_tb_case u_case ();
+
+  ge_tb_axi_memory u_memory (
+    .clk        (clk_core),
+    .core_rst_n (core_rst_n),
+    .round_trip (round_trip),
+    .cycle      (cycle),
+    .arvalid    (m_axi_arvalid),
+    .arready    (m_axi_arready),
+    .araddr     (m_axi_araddr),
+    .arid       (m_axi_arid),
+    .arlen      (m_axi_arlen),
+    .arsize     (m_axi_arsize),
+    .arburst    (m_axi_arburst),
+    .rvalid     (m_axi_rvalid),
+    .rready     (m_axi_rready),
+    .rdata      (m_axi_rdata),
+    .rid        (m_axi_rid),
+    .rresp      (m_axi_rresp),
+    .rlast      (m_axi_rlast)
+  );
+
+  ge_tb_axil_host u_host (
+    .clk     (clk_ctrl),
+    .cycle   (cycle),
+    .awvalid (s_axil_awvalid),
+    .awready (s_axil_awready),
+    .awaddr  (s_axil_awaddr),
+    .wvalid  (s_axil_wvalid),
+    .wready  (s_axil_wready),
+    .wdata   (s_axil_wdata),
+    .wstrb   (s_axil_wstrb),
+    .bvalid  (s_axil_bvalid),
+    .bready  (s_axil_bready),
+    .bresp   (s_axil_bresp),
+    .arvalid (s_axil_arvalid),
+    .arready (s_axil_arready),
+    .araddr  (s_axil_araddr),
+    .rvalid  (s_axil_rvalid),
+    .rready  (s_axil_rready),
+    .rdata   (s_axil_rdata),
+    .rresp   (s_axil_rresp)
+  );
+
+  ge_tb_tap_driver u_tap (
+    .tck    (tck),
+    .tms    (tms),
+    .tdi    (tdi),
+    .trst_n (trst_n),
+    .tdo    (tdo)
+  );
+
+  ge_tb_link_driver u_link (
+    .clk               (clk_core),
+    .core_rst_n        (core_rst_n),
+    .cycle             (cycle),
+    .out_stall_percent (link_stall_percent),
+    .link_in_valid     (link_in_valid),
+    .link_in_ready     (link_in_ready),
+    .link_in_data      (link_in_data),
+    .link_out_valid    (link_out_valid),
+    .link_out_ready    (link_out_ready),
+    .link_out_data     (link_out_data)
+  );
+
+  ge_tb_pass_checker u_pass (
+    .clk            (clk_core),
+    .pass_in_valid  (pass_in_valid),
+    .pass_in_data   (pass_in_data),
+    .pass_out_valid (pass_out_valid),
+    .pass_out_data  (pass_out_data)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    half_period_ps = $rtoi(period_ns * 500.0);
+    clk_core = 1'b0;
+    clk_ctrl = 1'b0;
+    forever begin
+      #(half_period_ps);
+      clk_core = 1'b1;
+      clk_ctrl = ~clk_ctrl;
+      #(half_period_ps);
+      clk_core = 1'b0;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+  end
+
+  // watchdog
+  initial begin
+    #1;
+    repeat (WATCHDOG_CYCLES) @(posedge clk_core);
+    $display("ERROR: watchdog: run %s still going after %0d cycles", test, WATCHDOG_CYCLES);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  task automatic fail(input string message);
+    $display("ERROR: %s", message);
+    failures++;
+  endtask
+
+  // No port takes or offers a transfer while the logic behind it is in reset.
+  // Reset flops clear on the first edge after assertion, so judge from the second.
+  int core_low_edges;
+  int ctrl_low_edges;
+  always @(posedge clk_core) begin
+    core_low_edges <= core_rst_n ? 0 : core_low_edges + 1;
+    if (core_low_edges >= 2 && (link_in_ready !== 1'b0 || m_axi_rready !== 1'b0 || link_out_valid !== 1'b0
+                                || m_axi_arvalid !== 1'b0)) begin
+      fail($sformatf("core port ready or valid high in core reset (link_in_ready %b rready %b link_out_valid %b arvalid %b)",
+                     link_in_ready, m_axi_rready, link_out_valid, m_axi_arvalid));
+    end
+  end
+  always @(posedge clk_ctrl) begin
+    ctrl_low_edges <= ctrl_rst_n ? 0 : ctrl_low_edges + 1;
+    if (ctrl_low_edges >= 2 && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)) begin
+      fail("AXI4-Lite ready high in ctrl reset");
+    end
+  end
+
+  // register access
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    u_host.write(address, data, 4'hF, response);
+    if (response !== OKAY) begin
+      fail($sformatf("write of %h to %h answered %b", data, address, response));
+    end
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    u_host.read(address, data, response);
+    if (response !== OKAY) begin
+      fail($sformatf("read of %h answered %b", address, response));
+    end
+  endtask
+
+  task automatic vacc_wait();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_VACC_CTRL, status);
+      polls++;
+    end while (status[31] !== 1'b0 && polls < 200);
+    if (polls >= 200) begin
+      fail("VACC_CTRL.BUSY never fell");
+    end
+  endtask
+
+  task automatic write_record(input int tile, input int index, input logic [63:0] record);
+    reg_write(REG_VACC_INDEX, {18'd0, 3'(tile), 11'(index)});
+    reg_write(REG_VACC_DATA_LO, record[31:0]);
+    reg_write(REG_VACC_DATA_HI, record[63:32]);
+    reg_write(REG_VACC_CTRL, 32'h2);
+    vacc_wait();
+  endtask
+
+  task automatic read_record(input int tile, input int index, output logic [63:0] record);
+    reg_write(REG_VACC_INDEX, {18'd0, 3'(tile), 11'(index)});
+    reg_write(REG_VACC_CTRL, 32'h1);
+    vacc_wait();
+    reg_read(REG_VACC_DATA_LO, record[31:0]);
+    reg_read(REG_VACC_DATA_HI, record[63:32]);
+  endtask
+
+  // resets
+
+  task automatic wait_ports();
+    int waited;
+    waited = 0;
+    while ((link_in_ready !== 1'b1 || m_axi_rready !== 1'b1) && waited < 200) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail("core ports never came out of reset");
+    end
+  endtask
+
+  // every reset at its minimum length, asserted together on a falling edge of
+  // clk_core in the given clk_ctrl phase
+  task automatic reset_all(input int phase);
+    @(negedge clk_core);
+    while (clk_ctrl !== phase[0]) begin
+      @(negedge clk_core);
+    end
+    fork
+      u_tap.reset(40000);
+      begin
+        core_rst_n = 1'b0;
+        ctrl_rst_n = 1'b0;
+        repeat (8) @(negedge clk_core);
+        core_rst_n = 1'b1;
+        ctrl_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // TAP and BIST
+
+  task automatic tap_read_status(output logic [31:0] status);
+    logic [63:0] out;
+    logic [3:0] captured;
+    u_tap.shift_ir(IR_BIST_STATUS, captured);
+    u_tap.shift_dr(32, 64'd0, out);
+    status = out[31:0];
+  endtask
+
+  task automatic tap_write_ctrl(input logic run, input int select);
+    logic [63:0] out;
+    logic [3:0] captured;
+    u_tap.shift_ir(IR_BIST_CTRL, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("IR captured %b, expected 0001", captured));
+    end
+    u_tap.shift_dr(8, 64'({7'(select), run}), out);
+  endtask
+
+  task automatic check_idcode();
+    logic [63:0] out;
+    u_tap.shift_dr(32, 64'd0, out);
+    if (out[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE after TAP reset reads %h", out[31:0]));
+    end else begin
+      $display("IDCODE %h", out[31:0]);
+    end
+  endtask
+
+  // March C- of all 96 macros; it leaves every SRAM word zero, so untouched
+  // records read as value 0, not pending, degree 0
+  task automatic run_bist(input int fail_macro, input int fail_addr, input int fail_bit);
+    logic [31:0] status;
+    int polls;
+    tap_write_ctrl(1'b1, fail_macro < 0 ? 0 : fail_macro);
+    #(5us);
+    polls = 0;
+    do begin
+      tap_read_status(status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 40);
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("BIST not done, BIST_STATUS %h", status));
+    end
+    $display("BIST_STATUS %h after %0d polls", status, polls);
+    if (fail_macro < 0) begin
+      if (status[2] !== 1'b0 || status[9:3] !== 7'd0) begin
+        fail($sformatf("clean BIST reports a failure, BIST_STATUS %h", status));
+      end
+    end else begin
+      if (status[2] !== 1'b1 || status[9:3] !== 7'd1 || status[10] !== 1'b1 || status[18:11] !== 8'(fail_addr)
+          || status[25:19] !== 7'(fail_bit) || status[31:26] !== 6'd0) begin
+        fail($sformatf("BIST_STATUS %h, expected one failing macro (%0d) at address %0d bit %0d", status, fail_macro,
+                       fail_addr, fail_bit));
+      end else begin
+        $display("BIST macro %0d failed at address %0d bit %0d", fail_macro, status[18:11], status[25:19]);
+      end
+      // a macro that passed reports no failure when selected
+      tap_write_ctrl(1'b1, (fail_macro + 1) % 96);
+      tap_read_status(status);
+      if (status[10] !== 1'b0) begin
+        fail($sformatf("macro %0d reported failing, BIST_STATUS %h", (fail_macro + 1) % 96, status));
+      end
+    end
+    tap_write_ctrl(1'b0, 0);
+    u_tap.idle(8);
+    tap_read_status(status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b0) begin
+      fail($sformatf("BIST still busy or done after RUN cleared, BIST_STATUS %h", status));
+    end
+  endtask
+
+  // case set-up, run and checks
+
+  task automatic configure(input logic mode);
+    reg_write(REG_CLUSTER, 32'(CLUSTER));
+    reg_write(REG_SLICE, 32'(SLICE));
+    reg_write(REG_EDGE_BASE_LO, u_case.edge_base[31:0]);
+    reg_write(REG_EDGE_BASE_HI, 32'(u_case.edge_base[39:32]));
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    reg_write(REG_CTRL, {29'd0, mode, 2'b00});
+  endtask
+
+  task automatic start_case(input string name, input logic first_reset);
+    logic [31:0] data;
+    if (first_reset) begin
+      reset_all(0);
+      wait_ports();
+      u_tap.idle(1);
+      check_idcode();
+    end
+    run_bist(-1, 0, 0);
+    u_case.load(name);
+    u_memory.u_store.load(name, u_case.edge_base, u_case.error_beat_count);
+    if (u_case.cluster != CLUSTER || u_case.slice_number != int'(SLICE)) begin
+      fail("case made for another cluster or slice");
+    end
+    reg_read(REG_ID, data);
+    if (data !== 32'h47450001) begin
+      fail($sformatf("ID reads %h", data));
+    end
+    configure(u_case.mode[0]);
+    for (int i = 0; i < u_case.record_count; i++) begin
+      write_record(int'(u_case.records[i][77:75]), int'(u_case.records[i][74:64]), u_case.records[i][63:0]);
+    end
+    u_link.received.delete();
+    u_link.received_cycle.delete();
+  endtask
+
+  task automatic start_run();
+    reg_write(REG_CTRL, {29'd0, u_case.mode[0], 2'b01});
+    for (int i = 0; i < u_case.event_count; i++) begin
+      u_link.push(u_case.events[i]);
+    end
+  endtask
+
+  // The host ends a run when two polls in a row find IDLE set and the link
+  // counts unchanged.
+  task automatic wait_end(input int limit_polls);
+    logic [31:0] status;
+    logic [31:0] sent;
+    logic [31:0] received;
+    logic [63:0] last_counts;
+    int idle_polls;
+    int polls;
+    idle_polls = 0;
+    polls = 0;
+    last_counts = '1;
+    while (idle_polls < 2 && polls < limit_polls) begin
+      reg_read(REG_STATUS, status);
+      reg_read(REG_COUNTERS + 16'h8, sent);
+      reg_read(REG_COUNTERS + 16'hC, received);
+      polls++;
+      if (status[0] === 1'b1 && {sent, received} === last_counts && u_link.empty() && u_memory.outstanding() == 0) begin
+        idle_polls++;
+      end else begin
+        idle_polls = 0;
+      end
+      last_counts = {sent, received};
+      repeat (8) @(negedge clk_core);
+    end
+    if (idle_polls < 2) begin
+      fail($sformatf("%s: cluster not idle after %0d polls, STATUS %h", u_case.name, polls, status));
+    end
+  endtask
+
+  task automatic check_records();
+    logic [63:0] record;
+    logic [63:0] expected;
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < u_case.expect_count; i++) begin
+      expected = u_case.expect_records[i][63:0];
+      read_record(int'(u_case.expect_records[i][77:75]), int'(u_case.expect_records[i][74:64]), record);
+      if ((record & ~64'h1_0000_0000) !== (expected & ~64'h1_0000_0000)) begin
+        wrong++;
+        if (wrong <= 8) begin
+          fail($sformatf("%s: record %0d/%0d is value %0d pending %b degree %0d, expected value %0d pending %b degree %0d",
+                         u_case.name, u_case.expect_records[i][77:75], u_case.expect_records[i][74:64],
+                         record[63:34], record[33], record[9:0], expected[63:34], expected[33], expected[9:0]));
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%s: %0d of %0d records wrong", u_case.name, wrong, u_case.expect_count));
+    end else begin
+      $display("%s: %0d records match the model", u_case.name, u_case.expect_count);
+    end
+  endtask
+
+  // link output: an exact multiset, or in MIN mode the least value per vertex
+  task automatic check_link_out();
+    int expected [logic [63:0]];
+    logic [29:0] least [logic [17:0]];
+    logic [29:0] seen [logic [17:0]];
+    logic [63:0] word;
+    int wrong;
+    wrong = 0;
+    foreach (u_link.received[i]) begin
+      word = u_link.received[i];
+      if (word[63:56] !== SLICE) begin
+        wrong++;
+        fail($sformatf("%s: link_out word %h carries slice %h", u_case.name, word, word[63:56]));
+      end
+    end
+    if (u_case.remote_least == 0) begin
+      for (int i = 0; i < u_case.remote_count; i++) begin
+        word = u_case.remote[i];
+        expected[word] = expected.exists(word) ? expected[word] + 1 : 1;
+      end
+      foreach (u_link.received[i]) begin
+        word = u_link.received[i];
+        if (!expected.exists(word) || expected[word] == 0) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("%s: unexpected link_out word %h", u_case.name, word));
+          end
+        end else begin
+          expected[word]--;
+        end
+      end
+      foreach (expected[key]) begin
+        if (expected[key] > 0) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("%s: missing link_out word %h", u_case.name, key));
+          end
+        end
+      end
+    end else begin
+      for (int i = 0; i < u_case.remote_count; i++) begin
+        least[u_case.remote[i][47:30]] = u_case.remote[i][29:0];
+      end
+      foreach (u_link.received[i]) begin
+        word = u_link.received[i];
+        if (!least.exists(word[47:30]) || word[29:0] < least[word[47:30]]) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("%s: link_out word %h below the model's least", u_case.name, word));
+          end
+        end else if (!seen.exists(word[47:30]) || word[29:0] < seen[word[47:30]]) begin
+          seen[word[47:30]] = word[29:0];
+        end
+      end
+      foreach (least[key]) begin
+        if (!seen.exists(key) || seen[key] != least[key]) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("%s: vertex %05h never got its least value %0d on the link", u_case.name, key, least[key]));
+          end
+        end
+      end
+    end
+    if (wrong == 0) begin
+      $display("%s: %0d link_out words match the model", u_case.name, u_link.received.size());
+    end
+  endtask
+
+  // every counter against the model, and against what the bench saw
+  task automatic check_counters(input int beat_base, input int error_base);
+    logic [31:0] value [6];
+    string names [6];
+    names = '{"EVT_ACCEPTED", "EVT_DELIVERED", "LINK_SENT", "LINK_RECEIVED", "LINK_DROPPED", "AXI_ERRORS"};
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_COUNTERS + 16'(4 * i), value[i]);
+      if (u_case.counter_checked[i] && value[i] !== u_case.counter_value[i]) begin
+        fail($sformatf("%s: %s is %0d, model %0d", u_case.name, names[i], value[i], u_case.counter_value[i]));
+      end
+    end
+    if (value[0] !== value[1]) begin
+      fail($sformatf("%s: %0d events accepted but %0d delivered", u_case.name, value[0], value[1]));
+    end
+    if (value[2] !== 32'(u_link.received.size())) begin
+      fail($sformatf("%s: LINK_SENT %0d, %0d words seen", u_case.name, value[2], u_link.received.size()));
+    end
+    if (value[5] !== 32'(u_memory.error_beats - error_base)) begin
+      fail($sformatf("%s: AXI_ERRORS %0d, %0d error beats sent", u_case.name, value[5], u_memory.error_beats - error_base));
+    end
+    if (u_case.counter_checked[7] && 32'(u_memory.beats - beat_base) !== u_case.counter_value[7]) begin
+      fail($sformatf("%s: %0d edge beats read, model %0d", u_case.name, u_memory.beats - beat_base, u_case.counter_value[7]));
+    end
+    $display("%s: accepted %0d delivered %0d sent %0d received %0d dropped %0d axi errors %0d, %0d beats", u_case.name,
+             value[0], value[1], value[2], value[3], value[4], value[5], u_memory.beats - beat_base);
+  endtask
+
+  task automatic check_irq(input logic expected);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[2] !== expected || irq !== expected) begin
+      fail($sformatf("%s: STATUS.AXI_ERROR %b irq %b, expected %b", u_case.name, status[2], irq, expected));
+    end
+  endtask
+
+  task automatic run_case(input string name, input logic first_reset);
+    int beat_base;
+    int error_base;
+    start_case(name, first_reset);
+    beat_base = u_memory.beats;
+    error_base = u_memory.error_beats;
+    start_run();
+    wait_end(2000);
+    check_counters(beat_base, error_base);
+    check_link_out();
+    check_records();
+  endtask
+
+  // runs
+
+  // Throughput: the host polls EVT_ACCEPTED while the sweep runs, and the
+  // AXI model logs the cycle of every beat. Both rates are taken between 25%
+  // and 75% of the run's total, where every tile is busy.
+  task automatic test_throughput(input string name, input string prefix);
+    longint sample_cycle [$];
+    int sample_value [$];
+    logic [31:0] value;
+    int total;
+    int low;
+    int high;
+    int beat_base;
+    int error_base;
+    real events_rate;
+    real edges_rate;
+    longint first_cycle;
+    longint last_cycle;
+    int first_value;
+    int last_value;
+    logic [1:0] response;
+    start_case(name, 1'b1);
+    beat_base = u_memory.beats;
+    error_base = u_memory.error_beats;
+    start_run();
+    total = int'(u_case.counter_value[0]);
+    do begin
+      u_host.read(REG_COUNTERS, value, response);
+      sample_cycle.push_back(u_host.return_cycle);
+      sample_value.push_back(int'(value));
+    end while (int'(value) < total && sample_value.size() < 20000);
+    wait_end(2000);
+    check_counters(beat_base, error_base);
+    check_records();
+
+    low = total / 4;
+    high = 3 * total / 4;
+    first_cycle = -1;
+    foreach (sample_value[i]) begin
+      if (first_cycle < 0 && sample_value[i] >= low) begin
+        first_cycle = sample_cycle[i];
+        first_value = sample_value[i];
+      end
+      if (sample_value[i] <= high) begin
+        last_cycle = sample_cycle[i];
+        last_value = sample_value[i];
+      end
+    end
+    events_rate = real'(last_value - first_value) / real'(last_cycle - first_cycle);
+    low = beat_base + (u_memory.beats - beat_base) / 4;
+    high = beat_base + 3 * (u_memory.beats - beat_base) / 4;
+    edges_rate = 8.0 * real'(high - low) / real'(u_memory.beat_cycle[high] - u_memory.beat_cycle[low]);
+    $display("%s: round trip %0d cycles, events window %0d cycles, beats window %0d cycles", name, round_trip,
+             last_cycle - first_cycle, u_memory.beat_cycle[high] - u_memory.beat_cycle[low]);
+    $display("FIGURE %sevents_per_cycle %0.3f", prefix, events_rate);
+    $display("FIGURE %sedges_per_cycle %0.3f", prefix, edges_rate);
+    if (prefix == "" && (events_rate < 7.9 || edges_rate < 7.9)) begin
+      fail($sformatf("cluster throughput %0.3f events and %0.3f edges a cycle, target 8", events_rate, edges_rate));
+    end
+  endtask
+
+  // AXI error beats on the first, middle and last beat and on a split burst
+  task automatic test_errors();
+    logic [31:0] status;
+    run_case("cluster_errors", 1'b1);
+    check_irq(1'b1);
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[0] !== 1'b1) begin
+      fail("IRQ_STATUS.AXI_ERROR not set after error beats");
+    end
+    reg_write(REG_IRQ_STATUS, 32'h1);
+    check_irq(1'b0);
+  endtask
+
+  // R6: STATUS polled back to back while one event at a time crosses the
+  // tiles. Between the start word's acceptance and the chain's link_out word
+  // an event is always in flight, so a read taken in that time must not find
+  // IDLE. We allow four cycles for the link input register before the
+  // crossbar counts the event.
+  task automatic test_link();
+    logic [31:0] status;
+    logic [1:0] response;
+    longint issued [$];
+    longint returned [$];
+    logic idle [$];
+    longint start_cycle;
+    longint end_cycle;
+    int beat_base;
+    int error_base;
+    start_case("cluster_link", 1'b1);
+    beat_base = u_memory.beats;
+    error_base = u_memory.error_beats;
+    link_stall_percent = 30;
+    start_run();
+    while (u_link.received.size() == 0 && issued.size() < 5000) begin
+      u_host.read(REG_STATUS, status, response);
+      issued.push_back(u_host.issue_cycle);
+      returned.push_back(u_host.return_cycle);
+      idle.push_back(status[0]);
+    end
+    start_cycle = u_link.marker_cycle[1];
+    end_cycle = u_link.received_cycle[0];
+    foreach (idle[i]) begin
+      if (idle[i] === 1'b1 && issued[i] > start_cycle + 4 && returned[i] < end_cycle) begin
+        fail($sformatf("STATUS.IDLE read at cycle %0d while the chain's event was in flight (cycles %0d to %0d)",
+                       issued[i], start_cycle, end_cycle));
+      end
+    end
+    $display("%0d STATUS polls, chain from cycle %0d to %0d", idle.size(), start_cycle, end_cycle);
+    wait_end(2000);
+    check_counters(beat_base, error_base);
+    check_link_out();
+    check_records();
+    check_irq(1'b0);
+    link_stall_percent = 0;
+  endtask
+
+  // host access details: strobes, unmapped addresses, busy
+  task automatic test_min();
+    logic [31:0] data;
+    logic [1:0] response;
+    run_case("cluster_min", 1'b1);
+    u_host.write(REG_CLUSTER, 32'h3, 4'b0111, response);
+    reg_read(REG_CLUSTER, data);
+    if (response !== OKAY || data[3:0] !== 4'(CLUSTER)) begin
+      fail($sformatf("partial-strobe write answered %b and changed CLUSTER to %0d", response, data[3:0]));
+    end
+    u_host.read(16'h0F0, data, response);
+    if (response !== DECERR) begin
+      fail($sformatf("read of an unmapped address answered %b", response));
+    end
+    u_host.write(16'h0F4, 32'h1, 4'hF, response);
+    if (response !== DECERR) begin
+      fail($sformatf("write to an unmapped address answered %b", response));
+    end
+    reg_read(REG_CTRL, data);
+    if (data[1:0] !== 2'b00) begin
+      fail($sformatf("CTRL START and STOP read %b", data[1:0]));
+    end
+    reg_read(REG_STATUS, data);
+    if (data[1] !== 1'b1) begin
+      fail("STATUS.RUNNING clear while the run is started");
+    end
+    reg_write(REG_CTRL, 32'h2);
+    reg_read(REG_STATUS, data);
+    if (data[1] !== 1'b0) begin
+      fail("STATUS.RUNNING still set after STOP");
+    end
+  endtask
+
+  // core reset alone in mid-traffic: ctrl side answers, core side SLVERR,
+  // pass-through keeps flowing, then a whole run from the start
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    int sent_before;
+    for (int phase = 0; phase < 2; phase++) begin
+      start_case("cluster_min", phase == 0);
+      start_run();
+      repeat (300 + 7 * phase) @(negedge clk_core);
+      while (clk_ctrl !== phase[0]) begin
+        @(negedge clk_core);
+      end
+      $display("core reset at cycle %0d, %0d reads outstanding", cycle, u_memory.outstanding());
+      core_rst_n = 1'b0;
+      u_link.pending.delete();
+      u_link.push({4'd0, 12'd0, SLICE, 8'd0, 18'(CLUSTER << 14 | 2 << 11 | 5), 30'd9});
+      u_host.read(REG_STATUS, data, response);
+      if (response !== SLVERR || data !== 32'd0) begin
+        fail($sformatf("STATUS in core reset answered %b with %h", response, data));
+      end
+      u_host.write(REG_VACC_CTRL, 32'h1, 4'hF, response);
+      if (response !== SLVERR) begin
+        fail($sformatf("VACC_CTRL write in core reset answered %b", response));
+      end
+      reg_read(REG_SLICE, data);
+      if (data[7:0] !== SLICE) begin
+        fail("SLICE lost in a core reset");
+      end
+      repeat (8) @(negedge clk_core);
+      core_rst_n = 1'b1;
+      // the word offered through the reset goes in the first cycle with link_in_ready high
+      sent_before = u_link.sent;
+      wait_ports();
+      @(negedge clk_core);
+      if (u_link.sent != sent_before + 1) begin
+        fail("link word offered through the reset not taken in the first ready cycle");
+      end
+      reg_read(REG_STATUS, data);
+      if (data[1] !== 1'b0) begin
+        fail("STATUS.RUNNING set after a core reset");
+      end
+      // the core reset cleared the engine's slice copy, so the word is dropped
+      wait_end(400);
+      for (int i = 0; i < 6; i++) begin
+        reg_read(REG_COUNTERS + 16'(4 * i), data);
+        if (data !== 32'(i == 4)) begin
+          fail($sformatf("counter %0d reads %0d after a core reset and one dropped link word", i, data));
+        end
+      end
+    end
+    run_case("cluster_min", 1'b1);
+  endtask
+
+  // R7: ctrl reset in mid-run leaves the run intact; an outstanding record
+  // read completes with its response dropped
+  task automatic test_reset_ctrl();
+    logic [31:0] data;
+    int beat_base;
+    int error_base;
+    start_case("cluster_min", 1'b1);
+    beat_base = u_memory.beats;
+    error_base = u_memory.error_beats;
+    start_run();
+    repeat (200) @(negedge clk_core);
+    reg_write(REG_VACC_INDEX, 32'h0000_1803);
+    reg_write(REG_VACC_CTRL, 32'h1);
+    @(negedge clk_ctrl);
+    ctrl_rst_n = 1'b0;
+    repeat (4) @(negedge clk_ctrl);
+    ctrl_rst_n = 1'b1;
+    // the first access in the first cycle after the reset ends
+    reg_read(REG_IRQ_ENABLE, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("IRQ_ENABLE reads %h after a ctrl reset", data));
+    end
+    reg_read(REG_STATUS, data);
+    if (data[1] !== 1'b1) begin
+      fail("ctrl reset stopped the run");
+    end
+    reg_write(REG_CLUSTER, 32'(CLUSTER));
+    reg_write(REG_SLICE, 32'(SLICE));
+    vacc_wait();
+    wait_end(2000);
+    check_counters(beat_base, error_base);
+    check_link_out();
+    check_records();
+  endtask
+
+  // all resets together at their minimum length, in both clk_ctrl phases,
+  // with an access on every port in the first cycle after release
+  task automatic test_reset_all();
+    logic [31:0] data;
+    int sent_before;
+    for (int phase = 0; phase < 2; phase++) begin
+      start_case("cluster_link", 1'b1);
+      start_run();
+      repeat (150) @(negedge clk_core);
+      fork
+        reset_all(phase);
+        begin
+          @(negedge core_rst_n);
+          u_link.pending.delete();
+          u_link.push({4'd0, 12'd0, SLICE, 8'd0, 18'(CLUSTER << 14 | 4 << 11 | 9), 30'd9});
+          sent_before = u_link.sent;
+        end
+        begin
+          @(negedge ctrl_rst_n);
+          @(posedge ctrl_rst_n);
+          reg_read(REG_ID, data);
+          if (data !== 32'h47450001) begin
+            fail($sformatf("ID right after ctrl reset reads %h", data));
+          end
+        end
+      join
+      wait_ports();
+      @(negedge clk_core);
+      if (u_link.sent != sent_before + 1) begin
+        fail("link word offered through the reset not taken in the first ready cycle");
+      end
+      u_tap.idle(1);
+      check_idcode();
+    end
+    run_case("cluster_link", 1'b1);
+  endtask
+
+  // TAP: BYPASS, and trst_n with tck stopped in the middle of a BIST run
+  task automatic test_tap();
+    logic [63:0] out;
+    logic [3:0] captured;
+    logic [31:0] status;
+    reset_all(1);
+    wait_ports();
+    u_tap.idle(1);
+    check_idcode();
+    u_tap.shift_ir(IR_BYPASS, captured);
+    u_tap.shift_dr(16, 64'hA5C3, out);
+    if (out[15:0] !== 16'h4B86) begin
+      fail($sformatf("BYPASS shifted %h out for A5C3 in", out[15:0]));
+    end
+    tap_write_ctrl(1'b1, 0);
+    u_tap.reset(40000);
+    u_tap.idle(10);
+    tap_read_status(status);
+    if (status[0] !== 1'b0 || status[1] !== 1'b0) begin
+      fail($sformatf("BIST still running after trst_n, BIST_STATUS %h", status));
+    end
+    run_case("cluster_link", 1'b0);
+  endtask
+
+  task automatic test_bist_fail();
+    string instance_text;
+    int address;
+    int bit_number;
+    int macro;
+    macro = -1;
+    if (!$value$plusargs("sram_fault=%s", instance_text) || !$value$plusargs("sram_fault_addr=%d", address)
+        || !$value$plusargs("sram_fault_bit=%d", bit_number)) begin
+      fail("bist_fail needs +sram_fault, +sram_fault_addr and +sram_fault_bit");
+      return;
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int n = 0; n < 8; n++) begin
+        if (instance_text == $sformatf("u_tile_%0d.u_coalescer.u_bin_ram_%0d", tile, n)) begin
+          macro = 12 * tile + n;
+        end
+      end
+      for (int n = 0; n < 4; n++) begin
+        if (instance_text == $sformatf("u_tile_%0d.u_vertex_update.u_record_ram_%0d", tile, n)) begin
+          macro = 12 * tile + 8 + n;
+        end
+      end
+    end
+    if (macro < 0) begin
+      fail($sformatf("no macro is named %s", instance_text));
+      return;
+    end
+    reset_all(0);
+    wait_ports();
+    u_tap.idle(1);
+    check_idcode();
+    run_bist(macro, address, bit_number);
+  endtask
+
+  initial begin
+    int seed;
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    link_stall_percent = 0;
+    failures = 0;
+    if (!$value$plusargs("round_trip=%d", round_trip)) begin
+      round_trip = 48;
+    end
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+
+    case (test)
+      "workload": test_throughput("cluster_even", "");
+      "random_dest": test_throughput("cluster_random", "random_");
+      "long_trip": test_throughput("cluster_even", "long_trip_");
+      "errors": test_errors();
+      "link": test_link();
+      "min": test_min();
+      "reset_core": test_reset_core();
+      "reset_ctrl": test_reset_ctrl();
+      "reset_all": test_reset_all();
+      "tap": test_tap();
+      "bist_fail": test_bist_fail();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    failures += u_memory.error_count + u_host.error_count + u_link.error_count + u_pass.error_count;
+    $display("pass-through: %0d cycles checked, %0d wrong", u_pass.checks, u_pass.error_count);
+    if (u_pass.checks == 0) begin
+      fail("pass-through never checked");
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d failures)", failures);
+      $error("%0d failures", failures);
+    end
+    $finish;
+  end
+
+endmodule
