@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second reading of the plan against the
+requirements added cases S1 to S6. Each row gives the failing case, its
+severity, the fix now in the plan and the specification, and the test or run
+that covers it. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - Deflected events for vertices 0, 8, 16 and 24, all in one record bank, each need a read and a write of one single-port RAM. The write buffer fills in three cycles, the coalescer stalls and the loop through vertex update, generator and crossbar closes.
+     - high
+     - The vertex update unit never waits for the generator. A vertex that should propagate while the generator is full is written back pending, so every wait ends at an SRAM port.
+     - ge_tile_tb ``+test=hold``: lanes held off while a full bin of one record bank is lowered again and again, no hang, every event accounted for
+   * - R2
+     - Bin 17 holds A to D and vertex V of bin 17 gets an event every cycle. Each misses, the bin is always in flight, A to D never drain and the bank stops draining.
+     - high
+     - A miss into a full bin evicts a way whose entry is not in flight, so V then merges. Evictions and drains each keep a slot in the vertex update unit.
+     - ge_tile_tb ``+test=bins``: 200 back-to-back events for one vertex into a full bin, one accepted a cycle, drains continue
+   * - R3
+     - RREADY cannot follow the addressed tile (1,250 - 690 - 690 - 40 = -170 ps), and 4 beats a tile carry only 3.2 edges a cycle at an 80-cycle round trip.
+     - high
+     - Space for a whole burst is reserved at request, RREADY is registered and high, and each tile buffers 10 beats for a stated 48-cycle round trip.
+     - ge_cluster_tb ``+test=workload`` measures edges_per_cycle at 48 cycles, ``+test=long_trip`` records the rate at 80 cycles
+   * - R4
+     - A degree-8 list at a random offset takes 1.875 beats on average, so 8 edges a cycle cannot be reached.
+     - high
+     - Edge lists start on a beat and the record holds that beat. The workload uses lists that fill whole beats.
+     - the R3 run, and the model test of ceil(d/8) beats for degrees 1 to 1,023
+   * - R5
+     - A burst that returns SLVERR on every beat was dropped by the top, and the generator waited for ever.
+     - high
+     - Error beats reach the tile with a flag, fill their reserved slots and have their edges dropped. They are counted, set a sticky status bit and raise ``irq``.
+     - ge_cluster_tb ``+test=errors`` and ge_tile_tb ``+test=errors``: errors on the first, middle and last beat and on a burst split at 4 KB
+   * - R6
+     - Tile 2 sends its last event to tile 6 at cycle t and reports idle at t+1, while tile 6 is idle until t+3, so the cluster reads idle with an event in flight.
+     - high
+     - The idle bit covers tiles, crossbar, link and AXI master, with crossbar accept and deliver counts, and link counters let the host end a run after two equal polls.
+     - ge_cluster_tb ``+test=link``: STATUS polled back to back while single events cross the tiles
+   * - R7
+     - With the core in reset an indirect read was accepted and never answered, a ctrl reset mid-run changed the configuration under the engine, and ports accepted words before the tiles left reset.
+     - medium
+     - Configuration is copied into core flops at start, core registers answer SLVERR in core reset, an access outstanding at a ctrl reset completes with its response discarded, and port readies come from flops released after the last reset stage.
+     - ge_cluster_tb ``+test=reset_core``, ``+test=reset_ctrl``, ``+test=reset_all``, and ge_tile_tb ``+test=reset``
+   * - R8
+     - With one register a source, a model of the crossbar saturates at 6.3 events a cycle with two lanes.
+     - medium
+     - Four-entry credit-counted source buffers issue out of order by destination and are matched every cycle.
+     - ge_cluster_tb ``+test=workload`` (even destinations) and ``+test=random_dest`` (random destinations)
+   * - R9
+     - Drains of vertices 0, 8, 16 and 24 all hit one record bank and run at half a drain a cycle.
+     - medium
+     - Record bank and bin come from one invertible hash of the index, and the drain skips bins whose record bank is busy.
+     - ge_tile_tb ``+test=workload`` measures drains_per_cycle on a strided vertex set
+   * - R10
+     - The drop along the tile's M5 straps between via stacks was counted at neither level.
+     - medium
+     - The tile's IR analysis is fed only at the top's via-stack points, and the M8 pitch and M5 strap width and pitch are fixed in the first floorplan.
+     - tile sign-off ``ir`` with sources at the via-stack points, which the layout writes (not yet run)
+   * - R11
+     - Counters on the divided clock counted 5 of 10 drops, and a single-cycle AXI error was missed half the time.
+     - low
+     - Event counters run on ``clk_core`` and are read synchronously.
+     - every cluster run checks each counter against the model
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - In ADD mode a sweep can send a vertex after part of the same push step has already been added to it, because one record field is both source and sum. Vertex 1000 receives 50 from vertex 0 and later sends 75 instead of 50.
+     - high
+     - Pending source vertices and edge destinations are disjoint sets of ids in ADD mode, with outputs from index 0. The reference model rejects a case that breaks this.
+     - model test of the rejection, and ge_tile_tb ``+test=modes`` in ADD mode with disjoint vectors
+   * - S2
+     - The drain and an eviction could take the same entry in one cycle, so an ADD-mode sum was applied twice and the drain's clear could drop the allocation.
+     - high
+     - The drain skips every entry of a bin that has an event anywhere in the coalescer pipeline, including one entering in that cycle.
+     - ge_tile_tb ``+test=bins`` in ADD mode with a fifth vertex at gaps of 0 to 13 cycles, and an assertion in the coalescer
+   * - S3
+     - With ``trst_n`` held low and ``tck`` stopped, TAP flops with synchronous reset keep their power-up state, and a BIST request could start March tests in the field.
+     - high
+     - The TAP state, instruction and BIST control registers are non-scan flops with asynchronous reset from ``trst_n``.
+     - ge_cluster_tb ``+test=tap``: ``trst_n`` with ``tck`` stopped in the middle of a BIST run
+   * - S4
+     - After a core reset with reads outstanding, the interconnect still returns their beats, which would be taken as answers to new reads.
+     - high
+     - The interconnect port of the cluster is reset with ``core_rst_n`` and discards outstanding reads, which the specification now requires of chip integration.
+     - ge_cluster_tb ``+test=reset_core`` with the memory model discarding reads at core reset
+   * - S5
+     - A core reset of this cluster held ``pass_out_valid`` low and lost the neighbouring controller's data.
+     - high
+     - The pass-through stages have no reset, and ``pass_out_valid`` is exempt from the hold-low rule.
+     - ge_cluster_tb ``+test=reset_core``: the pass-through checker runs every cycle through the core reset
+   * - S6
+     - The idle bit could be set in the cycle after the crossbar delivered the only live event, before the tile's registered status showed it.
+     - medium
+     - ``STATUS.IDLE`` needs 16 consecutive quiet cycles and clears at once on any accept or deliver.
+     - ge_cluster_tb ``+test=link`` with a path of single live events through every tile

@@ -1,0 +1,321 @@
+Creedite-GE plan
+================
+
+Creedite-GE is one cluster of the graph analytics accelerator. It runs graph
+algorithms as vertex-update events: an event names a destination vertex and
+carries a value, the tile that owns the vertex merges it with other pending
+events for that vertex, applies it to the vertex record, and, if the record
+changed, reads the vertex's edge list and sends one new event to every
+neighbour. The cluster holds eight identical tiles (``ge_tile``) and a top
+level (``ge_cluster``), each hardened on its own, on ASAP7 at 800 MHz
+(1.25 ns at SS, 0.63 V, 100 C).
+
+What is seen at the ports and registers is specified in the interface
+specification (``doc/interface.rst``). This document explains how the design
+meets it, and derives the main sizes and margins.
+
+Tile
+----
+
+A tile owns 2,048 vertices. Events arrive from the crossbar at one a cycle
+and pass through five units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - input queue
+     - ``u_queue``
+     - 8 entries, returns a credit to the crossbar for each entry that leaves
+   * - event coalescer
+     - ``u_coalescer``
+     - hashes the index into 256 bins of four ways in two banks, merges events for one vertex, evicts from a full bin
+   * - drain scheduler
+     - ``u_coalescer.u_drain``
+     - picks one occupied entry a cycle with a two-level priority search over the 1,024 occupancy flops
+   * - vertex update unit
+     - ``u_vertex_update``
+     - read-modify-write of the records in four single-port banks, pending bits, sweep, host access
+   * - neighbor generator
+     - ``u_generator``
+     - edge list reads in bursts, a 10-beat edge buffer, ``LANES`` lanes of one edge a cycle
+   * - BIST engine
+     - ``u_bist``
+     - March C- over the 12 SRAMs with per-macro results
+
+The bins sit in eight 128x64 two-port SRAMs (bank *b*, way *w* is
+``u_bin_ram_{4b+w}``), the records in four 256x128 single-port SRAMs. Every
+SRAM sits behind a wrapper that holds its BIST multiplexers, so the
+multiplexers are behind the functional address and data registers and off
+the tag compare.
+
+Coalescer pipeline
+~~~~~~~~~~~~~~~~~~
+
+The path from the event port register to the bin write is six cycles: the
+port register, the hash register, the SRAM read, the read-data register, the
+tag compare with the way choice, and the merge whose result is written. The
+merge accumulator is a one-cycle loop (add or min, operand select and forward
+mux), so an event for the same vertex as the one ahead of it merges in the
+next cycle. Events for a bin whose entry is still in flight take its tags and
+value by forwarding from the later stages, because the SRAM read was made
+before the write.
+
+The drain reads only the bank that the coalescer is not reading in that
+cycle, since each SRAM has one read port. It never picks an entry of a bin
+that has an event anywhere in the coalescer pipeline. Without that rule an
+eviction and a drain could both take one entry (review S2).
+
+Vertex update
+~~~~~~~~~~~~~
+
+The index hash spreads strided indices over the four record banks, so a
+drain of vertices 0, 8, 16 and 24 uses all four banks (review R9). Because a
+record RAM has no write mask, each update is a read-modify-write of the whole
+word, at most one every second cycle per bank, so four banks give two updates
+a cycle against the one drain a cycle needed. A write buffer per bank and a
+same-word loop let two records of one word be in flight together. The unit
+never waits for the generator: a vertex that should propagate while the
+generator's queue is full is written back with its pending bit set, and the
+sweep sends it later (review R1).
+
+Edge buffer depth
+~~~~~~~~~~~~~~~~~
+
+The cluster must carry 8 edges a cycle, which is one 256-bit beat a cycle on
+the AXI read channel, or one beat every eight cycles for each tile. With the
+stated round trip of 48 cycles at the cluster's pins, each tile has
+48 / 8 = 6 beats in flight. The registers between the pins and the tile (the
+R input register, the column register and the tile's port register) and the
+request path add about four beats of round trip, so the buffer holds
+6 + 4 = 10 beats. A burst is requested only when its beats are reserved,
+which lets RREADY stay high (review R3).
+
+Lanes
+~~~~~
+
+A tile must send one edge a cycle on average. One lane would have to send on
+every cycle, with no slack for the burst gaps and credit stalls, so two lanes
+are planned. ``LANES`` stays at 2 after the first synthesis, for the reason
+given under Sizes.
+
+Sizes
+~~~~~
+
+The first synthesis of each level at SS and 1.25 ns (runs/trial_synthesis.rst)
+gave the tile 38,667 cells, 9,883 of them registers, and the top 36,631 cells
+with the tiles as black boxes. Both are far above the first estimates of
+22,000 and 16,000. The tile's registers are mostly storage that the plan asks
+for: the generator's 10-beat edge buffer is 2,560 flops, the occupancy is
+1,024, the write buffers of the four record banks are about 1,800, and the
+event queue and port registers about 1,000. In the top, the crossbar's 17
+four-entry buffers and its allocator take 22,600 cells, and the pass-through
+alone is 1,731 flops. Every ASAP7 scan flop has only an inverted output, and
+synthesis keeps each register's polarity, so about one cell in four of the
+register-heavy units is an inverter. We therefore plan the tile at 39,000
+cells and the top at 37,000, about 350,000 placed in the cluster, within the
+tile's ceiling of 44,000. The top is above its 32,000 ceiling and stays open
+until clock-gate inference removes the enable multiplexers of its register
+banks. No function was cut or added to move these numbers.
+
+``LANES`` stays at 2. With one lane a tile would have to send an event on
+every cycle. A lane's credit loop through its tile port, the crossbar buffer
+and back is about seven cycles, and the four credits of a crossbar source
+then give at most 4/7 of an event a cycle, so one lane cannot reach the
+target. Three lanes would add a third multiplier lane to every tile and eight
+sources to the crossbar, and take the tile further from its estimate.
+
+Top
+---
+
+The top sits in the spine between the tile rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - function
+   * - reset synchronizers
+     - ``u_core_reset_sync``, ``u_ctrl_reset_sync``
+     - asynchronous assertion, release after two edges, bypassed in test mode
+   * - event crossbar
+     - ``u_crossbar``
+     - 16 lanes and the link input to 8 tiles and the link output
+   * - event link
+     - ``u_link``
+     - link words in and out, slice check
+   * - AXI4 read master
+     - ``u_axi``
+     - edge list reads of all tiles, R data fanned out by column
+   * - registers
+     - ``u_regs``
+     - AXI4-Lite slave on ``clk_ctrl``, configuration copy, counters, idle, record access
+   * - pass-through
+     - ``u_pass``
+     - three register stages of 577 bits at the west end, centre and east end
+   * - TAP and BIST sequencer
+     - ``u_tap``, ``u_bist_seq``
+     - IEEE 1149.1 controller and the MBIST control and results of 96 macros
+
+Crossbar buffering
+~~~~~~~~~~~~~~~~~~
+
+With one register per source a crossbar with uniform destinations saturates
+well below 8 events a cycle (review R8), because an event waiting for a busy
+tile blocks the events behind it. Each source therefore has four entries
+that issue out of order by destination, and a separable allocator matches
+destinations to sources every cycle with round-robin priority.
+
+The tile ports use credits because both sides register them. For the event
+input, a credit comes back about six cycles after the crossbar sends (the
+crossbar output register, the column register, the tile's input register,
+the queue, the tile's ready register and the top's return register), so the
+tile's queue of 8 entries, and the 8 credits that the crossbar holds for it,
+keep one event a cycle flowing. A lane needs half an event a cycle at the
+target rate, so its four credits cover a round trip of up to eight cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - domain
+   * - ``clk_core``
+     - 1.25 ns
+     - north pin
+     - tiles and most of the top
+   * - ``clk_ctrl``
+     - 2.5 ns
+     - north pin, divided by two from ``clk_core`` outside the cluster
+     - AXI4-Lite slave and ctrl registers
+   * - ``tck``
+     - 40 ns
+     - north pin
+     - TAP, asynchronous
+
+Paths between ``clk_ctrl`` and ``clk_core`` are timed as synchronous, because
+both rising edges of ``clk_ctrl`` coincide with rising edges of ``clk_core``.
+A single event from the ctrl side (START, STOP, an interrupt clear, a record
+access) is passed to the core by a request and acknowledge handshake, since
+two core edges see each ctrl cycle and a toggle would fire falsely when only
+one side is reset. Core counters are read directly (review R11). ``tck`` crossings use a request and acknowledge handshake through
+two-flop synchronizers.
+
+The tile's tree is built from its clock pin, and the top's tree from the north
+pins is balanced against the tiles' insertion delay from their timing views,
+so that skew stays within 100 ps across the hierarchy.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - core 1.25 ns, ctrl 2.5 ns, tck 40 ns
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - core and ctrl 10 ns, tck 40 ns
+     - ``scan_en`` 1, ``test_mode`` 1
+   * - ``capture``
+     - core 1.25 ns, ctrl 2.5 ns, tck 40 ns
+     - ``scan_en`` 0, ``test_mode`` 1
+   * - ``mbist``
+     - core 1.25 ns, ctrl 2.5 ns, tck 40 ns
+     - ``scan_en`` 0, ``test_mode`` 0, BIST select 1
+
+Port budgets
+------------
+
+The cluster's port budgets are the specification's: AXI4-Lite 1,125 ps on
+``clk_ctrl``, AXI4 read 690 ps, event link 500 ps, pass-through 560 ps, scan
+4 ns in shift, TAP 16 ns, each side, with a BUFx4 driver and 8 fF of load.
+
+Every tile port is registered inside the tile, and every top signal to a tile
+leaves a register at the tile's edge, so a path between tile and top is one
+register-to-register hop of a few tens of microns. We split the period evenly
+and give each side of the tile boundary 50% of it (625 ps) as input and
+output delay, against the mean clock arrival at the tile's registers. A hop
+of 50 um on M5 with one buffer takes well under 100 ps, so each side keeps
+about 500 ps for its clock-to-output or setup and the skew between the trees.
+
+Resets
+------
+
+Each reset's minimum length follows from the chain it must clear. The core
+reset passes a two-flop synchronizer, one register per tile column and the
+tile's own reset register. The synchronizer's output falls at once, the
+column and tile registers follow on the next two edges, and one further edge
+clears every synchronously reset flop in the tiles. That is three core
+cycles. The ctrl side must also see the core in reset to answer SLVERR, and
+it samples only on ``clk_ctrl`` edges, so the reset must span at least two
+``clk_ctrl`` cycles, four core cycles. The specification asks for eight core
+cycles (10 ns), which covers both with margin. The ctrl reset passes its own
+synchronizer and clears in three ``clk_ctrl`` edges, so four ``clk_ctrl``
+cycles are asked for. ``trst_n`` acts asynchronously on the TAP, and 40 ns
+(one ``tck`` period) lets the core-side synchronizers of the BIST request see
+the request fall.
+
+After release, the port readies and valids stay low until the last reset
+stage in the tiles has released, four core cycles after the pin, so no port
+accepts a transfer while the logic behind it is in reset.
+
+IR drop shares
+--------------
+
+The requirement allows 3% of the supply per rail at 1.25 times the heavier of
+full-load functional and scan-shift power, which is 3% / 1.25 = 2.4% at the
+functional workload. The tile takes 0.6% of it, measured with its supply fed
+only at the top's via-stack points on its M5 straps (review R10), and the top
+takes 1.8% from the bumps down to those points. The limits of both levels are
+set at these shares.
+
+Scan and MBIST
+--------------
+
+Full scan uses 36 chains, four in each tile and four in the top, each with
+its own pins. The tile's chains are equal in length. The chain order, with
+each cell's instance, position, location and inversion (ASAP7's scan flop has
+only QN), is written for diagnosis, as is the BIST macro map with each
+macro's number, tile, instance and placement. Macro *m* is in tile *m* / 12 at
+position *m* mod 12 (positions 0 to 7 are the bin ways, 8 to 11 the record
+banks).
+
+Floorplan
+---------
+
+The tile's outline is set for 53% utilization of standard-cell area (taps
+included, fill excluded) over the core less the macros. At the first
+placement (runs/trial_placement.rst) that gave a die of 153.1 x 132.8 um, wider
+than the first estimate because the four upright bin-RAM pairs stand beside
+the four record RAMs, with 10.8 um channels between facing pin edges. The
+record RAMs sit along the edge away from the spine as two facing pairs, the
+left one of each pair mirrored, and the bin RAMs beside them as facing pairs
+by bank. All tile pins are on the spine-facing edge, grouped in the order of
+the units behind them.
+
+The cluster places the tiles in two rows of four, the north row in R0 and the
+south row in MX, with 10.8 um channels and the 75.6 um spine between the rows.
+The outline is 649.3 x 345.6 um, an aspect ratio of 1.88. The spine's height
+is set by routing, because the pass-through bus, the tile ports and the R
+fan-out all run along it, and its cells fill only about 16% of its rows.
+
+Power grid
+~~~~~~~~~~
+
+The tile's supply pins are its M5 straps, 0.312 um wide at a 4.32 um pitch.
+The top's M8 straps are 1.6 um wide at a 10.88 um pitch, placed so that both
+tile rows see the same crossings, and M9 runs in pairs under each bump column
+of the 50 um bump array. Via stacks from M8 down to the tiles' M5 straps sit
+at fixed points, and the tile's IR analysis is fed only at those points, so
+the drop along the M5 straps between stacks is counted in the tile's 0.6%.
