@@ -4,5 +4,7 @@
 # nothing, a setting is defaulted or a script stops on an error. Status 1 only
 # says that the run's own end checks (setup, limits) missed, which the placed
 # timing report and its target judge, so it is let through.
+TOOL_COMMANDS += laypnr
+PNR_VERSION := $(shell laypnr -version 2>&1)
 PNR_THREADS ?= 4
 PNR = run_pnr() { laypnr -threads $(PNR_THREADS) -no_splash -exit --no-guess "$$1"; status=$$?; test $$status -le 1; }; run_pnr

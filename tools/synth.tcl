@@ -32,6 +32,11 @@ set_design_rules -same_polarity -keep_macros
 set_register_policy keep
 set_keep_registers
 
+# clock gates
+# Banks that share an enable get an integrated clock gate, small ones keep their multiplexer. The gate's test enable is
+# tied low here and taken to scan_en when the scan flops go in.
+set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_CLOCK_GATE_MIN_BITS)
+
 # constraints
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $sdc
 
@@ -50,3 +55,6 @@ report_checks -path_count 20 > $out_dir/$top.paths.txt
 # netlist
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/$top.registers.tsv
+
+# Equivalence needs the hints on the gated registers beside the stages.
+write_hints $out_dir/hints
