@@ -43,7 +43,6 @@ CLUSTER_RTL := $(call design_info,ge_cluster,files)
 content_hash = $(shell { echo '$(strip $(2))'; sha1sum $(sort $(1)); } 2>&1 | sha1sum | cut -c1-16)
 
 include $(sort $(wildcard tools/*.mk))
--include flow/flow.mk
 
 .PHONY: check-tools
 check-tools:
@@ -56,7 +55,8 @@ help:
 	@echo "make equiv-tile                  synthesized tile netlist against the RTL"
 	@echo "make equiv-tile-place            placed tile netlist against the RTL"
 	@echo "make early-tile early-cluster      constraints and taps before routing"
-	@echo "make tile-place                    tile layout through global placement"
+	@echo "make tile-place cluster-place      layout of each level through global placement"
+	@echo "make tile-floorplan-check cluster-floorplan-check   placed layout against the floorplan and scan targets"
 	@echo "make ci                            what CI runs"
 	@echo "make signoff                       every level from RTL to GDS, then sign-off"
 
@@ -68,41 +68,48 @@ TILE_SYNTH_HASH := $(call content_hash,$(TILE_RTL) $(TILE_SYNTH_SDC) tools/synth
 TILE_SYNTH_STAMP := $(TILE_SYNTH_DIR)/done.$(TILE_SYNTH_HASH)
 TILE_NETLIST := $(TILE_SYNTH_DIR)/ge_tile.v
 
-CLUSTER_SYNTH_DIR := $(BUILD_DIR)/ge_cluster/synth
-CLUSTER_SYNTH_SDC := constraints/ge_cluster/ge_cluster.sdc
-CLUSTER_SYNTH_HASH := $(call content_hash,$(CLUSTER_RTL) $(CLUSTER_SYNTH_SDC) tools/synth.tcl tools/synth.mk,$(SYNTH_SETTINGS))
-CLUSTER_SYNTH_STAMP := $(CLUSTER_SYNTH_DIR)/done.$(CLUSTER_SYNTH_HASH)
-CLUSTER_NETLIST := $(CLUSTER_SYNTH_DIR)/ge_cluster.v
-
 .PHONY: synth-tile synth-cluster
 synth-tile: $(TILE_SYNTH_STAMP)
-synth-cluster: $(CLUSTER_SYNTH_STAMP)
 
 # The layout stages take the netlist and its SDC by name.
 $(TILE_NETLIST) $(TILE_SYNTH_DIR)/ge_tile.sdc: | $(TILE_SYNTH_STAMP)
-	test -f $@
-
-$(CLUSTER_NETLIST) $(CLUSTER_SYNTH_DIR)/ge_cluster.sdc: | $(CLUSTER_SYNTH_STAMP)
 	test -f $@
 
 $(TILE_SYNTH_STAMP):
 	rm -rf $(TILE_SYNTH_DIR)
 	mkdir -p $(TILE_SYNTH_DIR)
 	@echo "synthesis of ge_tile in $(TILE_SYNTH_DIR)"
-	@$(call synthesize,ge_tile,$(TILE_SYNTH_DIR),$(TILE_SYNTH_SDC),$(TILE_RTL),)
+	@$(call synthesize,ge_tile,$(TILE_SYNTH_DIR),$(TILE_SYNTH_SDC),$(TILE_RTL),,)
 	cp $(TILE_SYNTH_SDC) $(TILE_SYNTH_DIR)/ge_tile.sdc
 	@$(call synth_summary,$(TILE_SYNTH_DIR))
 	touch $@
 
-# The tile is a black box at the top, and is hardened on its own.
-$(CLUSTER_SYNTH_STAMP):
+# tile layout and its views
+include flow/flow.mk
+
+# The tile is hardened on its own and stands in the cluster's synthesis as its placed slow view. Without that view the
+# lane outputs would be untimed, and the crossbar entries that they load would get no clock gate.
+CLUSTER_SYNTH_DIR := $(BUILD_DIR)/ge_cluster/synth
+CLUSTER_SYNTH_SDC := constraints/ge_cluster/ge_cluster.sdc
+CLUSTER_SYNTH_HASH := $(call content_hash,$(CLUSTER_RTL) $(CLUSTER_SYNTH_SDC) tools/synth.tcl tools/synth.mk,$(SYNTH_SETTINGS) $(TILE_VIEWS_SS_HASH))
+CLUSTER_SYNTH_STAMP := $(CLUSTER_SYNTH_DIR)/done.$(CLUSTER_SYNTH_HASH)
+CLUSTER_NETLIST := $(CLUSTER_SYNTH_DIR)/ge_cluster.v
+synth-cluster: $(CLUSTER_SYNTH_STAMP)
+
+$(CLUSTER_NETLIST) $(CLUSTER_SYNTH_DIR)/ge_cluster.sdc: | $(CLUSTER_SYNTH_STAMP)
+	test -f $@
+
+$(CLUSTER_SYNTH_STAMP): | $(TILE_VIEWS_SS_STAMP)
 	rm -rf $(CLUSTER_SYNTH_DIR)
 	mkdir -p $(CLUSTER_SYNTH_DIR)
 	@echo "synthesis of ge_cluster in $(CLUSTER_SYNTH_DIR)"
-	@$(call synthesize,ge_cluster,$(CLUSTER_SYNTH_DIR),$(CLUSTER_SYNTH_SDC),$(CLUSTER_RTL),ge_tile)
+	@$(call synthesize,ge_cluster,$(CLUSTER_SYNTH_DIR),$(CLUSTER_SYNTH_SDC),$(CLUSTER_RTL),ge_tile,$(TILE_SS_LIBERTY))
 	cp $(CLUSTER_SYNTH_SDC) $(CLUSTER_SYNTH_DIR)/ge_cluster.sdc
 	@$(call synth_summary,$(CLUSTER_SYNTH_DIR))
 	touch $@
+
+# cluster layout
+include flow/cluster.mk
 
 # testbench
 # Each run takes one line of the design's plusargs and must end in BENCH PASS, built and judged as in the sign-off bench
@@ -152,12 +159,12 @@ TILE_SCAN_CONSTANTS := scan_en: 0, test_mode: 0
 .PHONY: equiv-tile equiv-tile-place
 equiv-tile: $(TILE_SYNTH_STAMP)
 	@echo "equivalence of $(TILE_NETLIST) with the RTL"
-	@$(call equivalence,ge_tile,$(TILE_RTL),$(TILE_NETLIST),$(TILE_SYNTH_DIR)/stages,$(BUILD_DIR)/ge_tile/equiv/synth,$(TILE_CLOCKS),$(TILE_SCAN_CONSTANTS),)
+	@$(call equivalence,ge_tile,$(TILE_RTL),$(TILE_NETLIST),$(TILE_SYNTH_DIR)/hints,$(BUILD_DIR)/ge_tile/equiv/synth,$(TILE_CLOCKS),$(TILE_SCAN_CONSTANTS),)
 
 # After scan stitching the chain outputs are driven, where the RTL ties them low.
 equiv-tile-place: tile-place
 	@echo "equivalence of $(TILE_PLACED_NETLIST) with the RTL"
-	@$(call equivalence,ge_tile,$(TILE_RTL),$(TILE_PLACED_NETLIST),$(TILE_SYNTH_DIR)/stages,$(BUILD_DIR)/ge_tile/equiv/place,$(TILE_CLOCKS),$(TILE_SCAN_CONSTANTS),scan_out)
+	@$(call equivalence,ge_tile,$(TILE_RTL),$(TILE_PLACED_NETLIST),$(TILE_SYNTH_DIR)/hints,$(BUILD_DIR)/ge_tile/equiv/place,$(TILE_CLOCKS),$(TILE_SCAN_CONSTANTS),scan_out)
 
 # sign-off
 # Every run empties its own folder, so each gets one of its own.
@@ -187,7 +194,7 @@ signoff: signoff-tile signoff-cluster
 # CI
 # Every step runs even after a failure, and the last line counts them.
 CI_STEPS := check-tools check-tile check-cluster synth-tile tile-place equiv-tile-place early-tile tile-floorplan-check \
-  synth-cluster early-cluster
+  synth-cluster early-cluster cluster-place cluster-floorplan-check
 
 .PHONY: ci
 ci:

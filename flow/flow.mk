@@ -1,74 +1,75 @@
-# Layout stages through placement, for the tile and the cluster
+# Tile layout stages through placement, and the tile views for the cluster
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD_DIR ?= build
 export PLATFORM_DIR BUILD_DIR
+TOOL_COMMANDS += openroad
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl))
+LAYOUT_SETTINGS := $(PNR_VERSION) $(PNR_THREADS) $(PLATFORM_DIR)
+
+# Each stage leaves a stamp named by a hash of its own script and of the stage before it, which goes back to the synthesis
+# hash. A stage is redone when anything up its chain changes, whatever the file dates, and only its newest stamp is kept.
+# $(call layout_stage,SCRIPT,LOG,STAMP)
+layout_stage = rm -f $(dir $(3))done.$(word 2,$(subst ., ,$(notdir $(3)))).* \
+  && mkdir -p $(dir $(2)) $(dir $(3)) \
+  && { $(PNR) $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }; } \
+  && touch $(3)
 
 # tile
 TILE := $(BUILD_DIR)/ge_tile
+TILE_FLOW := flow/ge_tile/setup.tcl $(FLOW_LIB) tools/pnr.mk
 
-$(TILE)/floorplan/1_floorplan.odb: $(TILE)/synth/ge_tile.v $(TILE)/synth/ge_tile.sdc flow/ge_tile/setup.tcl flow/ge_tile/floorplan.tcl $(FLOW_LIB)
-	mkdir -p $(@D)
-	$(PNR) flow/ge_tile/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+TILE_FLOORPLAN_HASH := $(call content_hash,flow/ge_tile/floorplan.tcl $(TILE_FLOW),$(TILE_SYNTH_HASH) $(LAYOUT_SETTINGS))
+TILE_FLOORPLAN_STAMP := $(TILE)/floorplan/done.floorplan.$(TILE_FLOORPLAN_HASH)
+TILE_GRID_HASH := $(call content_hash,flow/ge_tile/grid.tcl,$(TILE_FLOORPLAN_HASH))
+TILE_GRID_STAMP := $(TILE)/floorplan/done.grid.$(TILE_GRID_HASH)
+TILE_SCAN_HASH := $(call content_hash,flow/ge_tile/scan.tcl,$(TILE_GRID_HASH))
+TILE_SCAN_STAMP := $(TILE)/place/done.scan.$(TILE_SCAN_HASH)
+TILE_PLACE_HASH := $(call content_hash,flow/ge_tile/place.tcl,$(TILE_SCAN_HASH))
+TILE_PLACE_STAMP := $(TILE)/place/done.place.$(TILE_PLACE_HASH)
 
-$(TILE)/floorplan/2_grid.odb: $(TILE)/floorplan/1_floorplan.odb flow/ge_tile/grid.tcl
-	$(PNR) flow/ge_tile/grid.tcl > $(@D)/grid.log 2>&1 || (tail -20 $(@D)/grid.log; exit 1)
+$(TILE_FLOORPLAN_STAMP): | $(TILE_SYNTH_STAMP)
+	$(call layout_stage,flow/ge_tile/floorplan.tcl,$(TILE)/floorplan/floorplan.log,$@)
 
-$(TILE)/place/3_scan.odb: $(TILE)/floorplan/2_grid.odb flow/ge_tile/scan.tcl
-	mkdir -p $(@D)
-	$(PNR) flow/ge_tile/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
+$(TILE_GRID_STAMP): | $(TILE_FLOORPLAN_STAMP)
+	$(call layout_stage,flow/ge_tile/grid.tcl,$(TILE)/floorplan/grid.log,$@)
 
-$(TILE)/place/4_place.def: $(TILE)/place/3_scan.odb flow/ge_tile/place.tcl
-	$(PNR) flow/ge_tile/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+$(TILE_SCAN_STAMP): | $(TILE_GRID_STAMP)
+	$(call layout_stage,flow/ge_tile/scan.tcl,$(TILE)/place/scan.log,$@)
+
+$(TILE_PLACE_STAMP): | $(TILE_SCAN_STAMP)
+	$(call layout_stage,flow/ge_tile/place.tcl,$(TILE)/place/place.log,$@)
 
 # Tile views for the cluster, one session a corner. The slow session also writes the LEF.
-$(TILE)/abstract/ge_tile.lef $(TILE)/abstract/ge_tile_ss.lib &: $(TILE)/place/4_place.def flow/ge_tile/abstract.tcl
-	mkdir -p $(@D)
-	export CORNER=SS; $(PNR) flow/ge_tile/abstract.tcl > $(@D)/abstract_ss.log 2>&1 || (tail -20 $(@D)/abstract_ss.log; exit 1)
+TILE_VIEWS_SS_HASH := $(call content_hash,flow/ge_tile/abstract.tcl,$(TILE_PLACE_HASH) SS)
+TILE_VIEWS_SS_STAMP := $(TILE)/abstract/done.views_ss.$(TILE_VIEWS_SS_HASH)
+TILE_VIEWS_FF_HASH := $(call content_hash,flow/ge_tile/abstract.tcl,$(TILE_PLACE_HASH) FF)
+TILE_VIEWS_FF_STAMP := $(TILE)/abstract/done.views_ff.$(TILE_VIEWS_FF_HASH)
+TILE_LEF := $(TILE)/abstract/ge_tile.lef
+TILE_SS_LIBERTY := $(TILE)/abstract/ge_tile_ss.lib
 
-$(TILE)/abstract/ge_tile_ff.lib: $(TILE)/place/4_place.def flow/ge_tile/abstract.tcl
-	mkdir -p $(@D)
-	export CORNER=FF; $(PNR) flow/ge_tile/abstract.tcl > $(@D)/abstract_ff.log 2>&1 || (tail -20 $(@D)/abstract_ff.log; exit 1)
+$(TILE_VIEWS_SS_STAMP): | $(TILE_PLACE_STAMP)
+	export CORNER=SS; $(call layout_stage,flow/ge_tile/abstract.tcl,$(TILE)/abstract/abstract_ss.log,$@)
 
-TILE_ABSTRACT := $(TILE)/abstract/ge_tile.lef $(TILE)/abstract/ge_tile_ss.lib $(TILE)/abstract/ge_tile_ff.lib
+$(TILE_VIEWS_FF_STAMP): | $(TILE_PLACE_STAMP)
+	export CORNER=FF; $(call layout_stage,flow/ge_tile/abstract.tcl,$(TILE)/abstract/abstract_ff.log,$@)
 
-.PHONY: tile-place tile-abstract tile-floorplan-check
-tile-place: $(TILE)/place/4_place.def
-tile-abstract: $(TILE_ABSTRACT)
+# Files of a stage, for the steps that read them by name
+$(TILE)/place/4_place.def $(TILE)/place/4_place.v $(TILE)/place/scan_chains.tsv: | $(TILE_PLACE_STAMP)
+	test -f $@
 
-tile-floorplan-check: $(TILE)/place/4_place.def
-	python3 scripts/check_floorplan.py --design ge_tile --def $< --chains $(TILE)/place/scan_chains.tsv
+$(TILE_LEF) $(TILE_SS_LIBERTY): | $(TILE_VIEWS_SS_STAMP)
+	test -f $@
 
-# cluster, with the tiles as placed abstracts
-CLUSTER := $(BUILD_DIR)/ge_cluster
-CLUSTER_FLOW := flow/ge_cluster/setup.tcl $(FLOW_LIB)
+.PHONY: tile-place tile-abstract tile-floorplan-check tile-pictures
+tile-place: $(TILE_PLACE_STAMP)
+tile-abstract: $(TILE_VIEWS_SS_STAMP) $(TILE_VIEWS_FF_STAMP)
 
-$(CLUSTER)/floorplan/1_floorplan.odb: $(CLUSTER)/synth/ge_cluster.v $(CLUSTER)/synth/ge_cluster.sdc $(TILE_ABSTRACT) flow/ge_cluster/floorplan.tcl $(CLUSTER_FLOW)
-	mkdir -p $(@D)
-	$(PNR) flow/ge_cluster/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+tile-floorplan-check: $(TILE_PLACE_STAMP)
+	python3 scripts/check_floorplan.py --design ge_tile --def $(TILE)/place/4_place.def --chains $(TILE)/place/scan_chains.tsv
 
-$(CLUSTER)/floorplan/2_grid.odb $(CLUSTER)/grid/power_sources.toml &: $(CLUSTER)/floorplan/1_floorplan.odb flow/ge_cluster/grid.tcl
-	$(PNR) flow/ge_cluster/grid.tcl > $(CLUSTER)/floorplan/grid.log 2>&1 || (tail -20 $(CLUSTER)/floorplan/grid.log; exit 1)
-
-$(CLUSTER)/place/3_scan.odb: $(CLUSTER)/floorplan/2_grid.odb flow/ge_cluster/scan.tcl
-	mkdir -p $(@D)
-	$(PNR) flow/ge_cluster/scan.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
-
-$(CLUSTER)/place/4_place.def: $(CLUSTER)/place/3_scan.odb flow/ge_cluster/place.tcl
-	$(PNR) flow/ge_cluster/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
-
-# pictures of the placed tile and cluster
-$(TILE)/place/tile.png: $(TILE)/place/4_place.def flow/lib/picture.tcl
-	DEF=$< IMAGE=$@ LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
-
-$(CLUSTER)/place/cluster.png: $(CLUSTER)/place/4_place.def $(TILE_ABSTRACT) flow/lib/picture.tcl
-	DEF=$< IMAGE=$@ LEFS='$(TILE)/abstract/ge_tile.lef' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; exit 1)
-
-.PHONY: cluster-place cluster-pictures cluster-floorplan-check
-cluster-place: $(CLUSTER)/place/4_place.def
-cluster-pictures: $(TILE)/place/tile.png $(CLUSTER)/place/cluster.png
-
-cluster-floorplan-check: $(CLUSTER)/place/4_place.def $(TILE)/abstract/ge_tile.lef
-	python3 scripts/check_floorplan.py --design ge_cluster --def $< --chains $(CLUSTER)/place/scan_chains.tsv --lef $(TILE)/abstract/ge_tile.lef
+# picture of the placed tile
+tile-pictures: $(TILE_PLACE_STAMP) flow/lib/picture.tcl
+	DEF=$(TILE)/place/4_place.def IMAGE=$(TILE)/place/tile.png LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
+	  > $(TILE)/place/picture.log 2>&1 || (tail -20 $(TILE)/place/picture.log; exit 1)

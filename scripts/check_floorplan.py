@@ -6,8 +6,10 @@ settings (flow/DESIGN/setup.tcl). Utilization must lie within -3 and +5 points
 of the target, because placement repair adds buffers after the outline is
 sized. At the cluster, the tiles must form a north row in R0 and a south row
 in MX (DEF orientations N and FS), west to east, with their pins facing the
-spine and plain channels of at most 12 um between neighbours. Every check
-must find what it needs, or it fails.
+spine and plain channels of at most 12 um between neighbours, and the eight
+tiles' chains and the top's are judged together. No chain holds the first
+stage of a synchronizer or a tck flop, and none ends on a synchronizer. Every
+check must find what it needs, or it fails.
 """
 
 import argparse
@@ -26,6 +28,9 @@ DESIGN_RULES = {
         "pin_sides": [("*", "S")],
         "chains": 4,
         "utilization": True,
+        "off_chain": ["*_sync.stage1*"],
+        "off_chain_clocks": ["tck"],
+        "not_last": ["*_sync.*"],
     },
     "ge_cluster": {
         "signal_top": "M7",
@@ -34,6 +39,11 @@ DESIGN_RULES = {
         "pin_sides": [("pass_in_*", "W"), ("pass_out_*", "E"), ("m_axi_*", "S"), ("*", "N")],
         "chains": 4,
         "utilization": False,
+        "off_chain": ["*_sync.stage1*"],
+        "off_chain_clocks": ["tck"],
+        "not_last": ["*_sync.*"],
+        "tile_chains": 4,
+        "tile_count": 8,
         "tile_master": "ge_tile",
         "tile_rows": [("N", True, [f"u_tile_{k}" for k in range(4)]), ("FS", False, [f"u_tile_{k}" for k in range(4, 8)])],
     },
@@ -165,7 +175,7 @@ def read_chains(path):
         fields = line.split("\t")
         if len(fields) != 8:
             raise CheckError(f"scan chain order line {number} is not read: {line[:60]}")
-        chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2], fields[3]))
+        chains.setdefault(int(fields[0]), []).append((int(fields[1]), fields[2], fields[3], fields[7]))
     return chains
 
 
@@ -191,7 +201,7 @@ def component_box(component, masters):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def run_checks(design_name, design, masters, settings, chains):
+def run_checks(design_name, design, masters, settings, chains, tile_chains=None):
     rules = DESIGN_RULES[design_name]
     results = []
 
@@ -289,6 +299,31 @@ def run_checks(design_name, design, masters, settings, chains):
             problems.append(f"chain {number} positions are not 0 to {len(chain) - 1}")
     record("scan chains", bool(lengths) and not problems, f"lengths {lengths} {problems[:3]}")
 
+    # synchronizers and tck flops off the chains, and no chain ending on a synchronizer
+    misplaced = []
+    for number, chain in sorted(chains.items()):
+        for position, name, _, clock in chain:
+            if clock in rules["off_chain_clocks"] or any(glob_match(pattern, name) for pattern in rules["off_chain"]):
+                misplaced.append(f"{name} in chain {number}")
+        if chain and any(glob_match(pattern, chain[-1][1]) for pattern in rules["not_last"]):
+            misplaced.append(f"chain {number} ends on {chain[-1][1]}")
+    record("scan exclusions", bool(chains) and not misplaced, f"{sum(lengths)} cells {misplaced[:3]}")
+
+    # every tile's chains with the top's
+    if "tile_chains" in rules:
+        tile_lengths = [len(chain) for _, chain in sorted((tile_chains or {}).items())]
+        all_lengths = tile_lengths * rules["tile_count"] + lengths
+        balance = []
+        if len(tile_lengths) != rules["tile_chains"]:
+            balance.append(f"{len(tile_lengths)} tile chains, wanted {rules['tile_chains']}")
+        elif max(tile_lengths) - min(tile_lengths) > 1:
+            balance.append(f"unequal tile chains {tile_lengths}")
+        mean = sum(all_lengths) / len(all_lengths) if all_lengths else 0.0
+        if all_lengths and max(all_lengths) > (1 + CHAIN_SPREAD) * mean:
+            balance.append(f"longest {max(all_lengths)} over {1 + CHAIN_SPREAD:.2f} times the mean {mean:.1f}")
+        record("chain balance", bool(lengths) and not balance,
+               f"{len(all_lengths)} chains, tile {tile_lengths}, top {lengths}, longest {max(all_lengths, default=0)} against a mean of {mean:.1f} {balance[:3]}")
+
     # routing layers
     top = rules["signal_top"]
     layer_problems = []
@@ -359,6 +394,7 @@ def main(argv=None):
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", help="default: flow/DESIGN/setup.tcl")
     parser.add_argument("--lef", action="append", default=[], help="LEF views besides the kit's cells and SRAMs")
+    parser.add_argument("--tile-chains", help="the tile's chain order, needed at the cluster")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
     args = parser.parse_args(argv)
     try:
@@ -370,7 +406,12 @@ def main(argv=None):
         design = parse_def(args.def_file)
         settings = parse_settings(args.settings or os.path.join("flow", args.design, "setup.tcl"))
         chains = read_chains(args.chains)
-        results = run_checks(args.design, design, masters, settings, chains)
+        tile_chains = None
+        if "tile_chains" in DESIGN_RULES[args.design]:
+            if not args.tile_chains:
+                raise CheckError("the tile's chain order is needed (--tile-chains)")
+            tile_chains = read_chains(args.tile_chains)
+        results = run_checks(args.design, design, masters, settings, chains, tile_chains)
     except (CheckError, KeyError, ValueError) as error:
         print(f"FAIL  {args.design}: {error}")
         return 1

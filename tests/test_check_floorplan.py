@@ -155,8 +155,19 @@ def build_cluster(folder, **broken):
         components.append(f"- u_tile_{column} ge_tile + FIXED ( {x} 35000 ) N ;")
         south_orient = "N" if broken.get("south_unflipped") and column == 2 else "FS"
         components.append(f"- u_tile_{column + 4} ge_tile + FIXED ( {x} 5000 ) {south_orient} ;")
-    for k in range(8):
-        components.append(f"- flop_{k} SDFHx1_ASAP7_75t_R + PLACED ( {2000 + 1350 * k} 29000 ) N ;")
+
+    # top chains of two flops, one of them a synchronizer's second stage
+    names = [f"flop_{k}" for k in range(8)]
+    names[2] = "u_seq.u_request_sync.stage2"
+    if broken.get("first_stage_on_chain"):
+        names[5] = "u_seq.u_request_sync.stage1"
+    if broken.get("chain_ends_on_synchronizer"):
+        names[2], names[3] = names[3], names[2]
+    clocks = ["clk_core"] * 8
+    if broken.get("tck_on_chain"):
+        clocks[6] = "tck"
+    for k, name in enumerate(names):
+        components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED ( {2000 + 1350 * k} 29000 ) N ;")
     if broken.get("channel_cell"):
         components.append("- stray SDFHx1_ASAP7_75t_R + PLACED ( 11200 40000 ) N ;")
     rows = [f"ROW ROW_{k} site 1000 {25500 + 270 * k} N DO 900 BY 1 STEP 54 0 ;" for k in range(30)]
@@ -180,8 +191,17 @@ def build_cluster(folder, **broken):
 
     with open(os.path.join(folder, "chains.tsv"), "w") as stream:
         stream.write("chain\tposition\tinstance\tcell\tx_um\ty_um\tinverted\tclock\n")
-        for k in range(8):
-            stream.write(f"{32 + k // 2}\t{k % 2}\tflop_{k}\tSDFHx1_ASAP7_75t_R\t0\t0\t{(k + 1) % 2}\tclk_core\n")
+        for k, name in enumerate(names):
+            stream.write(f"{32 + k // 2}\t{k % 2}\t{name}\tSDFHx1_ASAP7_75t_R\t0\t0\t{(k + 1) % 2}\t{clocks[k]}\n")
+
+    # tile chains of two flops, or four where the tiles outweigh the top
+    tile_length = 4 if broken.get("long_tile_chains") else 2
+    if not broken.get("no_tile_chains"):
+        with open(os.path.join(folder, "tile_chains.tsv"), "w") as stream:
+            stream.write("chain\tposition\tinstance\tcell\tx_um\ty_um\tinverted\tclock\n")
+            for chain in range(4):
+                for position in range(tile_length):
+                    stream.write(f"{chain}\t{position}\ttile_flop_{chain}_{position}\tSDFHx1_ASAP7_75t_R\t0\t0\t{(position + 1) % 2}\tclk_core\n")
     with open(os.path.join(folder, "setup.tcl"), "w") as stream:
         stream.write("set macro_halo 0.5\nset scan_chains 4\nset max_signal_layer M7\n")
 
@@ -189,7 +209,8 @@ def build_cluster(folder, **broken):
 def run_cluster_check(folder):
     command = [sys.executable, SCRIPT, "--design", "ge_cluster", "--def", os.path.join(folder, "block.def"),
                "--chains", os.path.join(folder, "chains.tsv"), "--settings", os.path.join(folder, "setup.tcl"),
-               "--platform", os.path.join(folder, "platform"), "--lef", os.path.join(folder, "tile.lef")]
+               "--platform", os.path.join(folder, "platform"), "--lef", os.path.join(folder, "tile.lef"),
+               "--tile-chains", os.path.join(folder, "tile_chains.tsv")]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -267,6 +288,21 @@ class CheckClusterFloorplanTest(unittest.TestCase):
 
     def test_missing_m9_mesh_fails(self):
         self.check(False, "routing layers", no_m9=True)
+
+    def test_synchronizer_first_stage_on_chain_fails(self):
+        self.check(False, "scan exclusions", first_stage_on_chain=True)
+
+    def test_chain_ending_on_synchronizer_fails(self):
+        self.check(False, "scan exclusions", chain_ends_on_synchronizer=True)
+
+    def test_tck_flop_on_chain_fails(self):
+        self.check(False, "scan exclusions", tck_on_chain=True)
+
+    def test_tile_chains_over_the_mean_fail(self):
+        self.check(False, "chain balance", long_tile_chains=True)
+
+    def test_missing_tile_chain_order_fails(self):
+        self.check(False, "ge_cluster: scan chain order not found", no_tile_chains=True)
 
 
 if __name__ == "__main__":

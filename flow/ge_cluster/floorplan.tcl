@@ -53,6 +53,7 @@ foreach row [$block getRows] {
 # instances.
 source flow/lib/scan.tcl
 swap_scan_flops scan_en $scan_kept
+enable_clock_gates_in_shift scan_en
 
 # x of an anchor along the spine, in um
 proc anchor_x {anchor} {

@@ -10,7 +10,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 global_placement -density $placement_density
 
 source flow/lib/scan.tcl
-set chains [stitch_scan_chains $scan_chains scan_in scan_out DLLx1_ASAP7_75t_R {} $scan_first_port]
+set chains [stitch_scan_chains $scan_chains scan_in scan_out DLLx1_ASAP7_75t_R {} $scan_first_port $scan_not_last]
 file mkdir $build_dir/place
 write_chain_order $chains $build_dir/place/scan_chains.tsv $scan_first_port
 puts "scan chains: [lmap chain $chains {llength $chain}]"

@@ -78,11 +78,15 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # scan
-# The top's own chains are the last four scan ports, and the TAP stays off
-# every chain, since it drives the test itself.
+# The top's own chains are the last four scan ports. The TAP stays off every
+# chain, since it drives the test itself, and so do the tck side of the BIST
+# sequencer and the first stage of every synchronizer, because a scan path out
+# of a first stage would be a second reader of a metastable flop. The chain
+# output reads no synchronizer flop either.
 set scan_chains 4
 set scan_first_port 32
-set scan_kept {u_tap.*}
+set scan_kept {u_tap.* u_bist_seq.u_acknowledge_sync.* u_bist_seq.request* u_bist_seq.bist_status* *_sync.stage1*}
+set scan_not_last {*_sync.*}
 
 # placement
 # The spine is sized by routing, so its cells fill about a tenth of the rows.

@@ -102,9 +102,10 @@ place_pins -hor_layers M4 -ver_layers M3 -min_distance 2 -min_distance_in_tracks
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# scan flops in place of plain ones, before placement sees them
+# scan flops in place of plain ones and clock gates open in shift, before placement sees them
 source flow/lib/scan.tcl
 swap_scan_flops scan_en
+enable_clock_gates_in_shift scan_en
 
 file mkdir $build_dir/floorplan
 write_db $build_dir/floorplan/1_floorplan.odb

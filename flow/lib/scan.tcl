@@ -1,25 +1,38 @@
 # Scan flops, chains by location and the chain order
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Replaces every plain rising-edge flop by the scan flop of the same drive and
 # threshold. The swap is done in the database because the router has no scan
 # commands. Flops with an asynchronous reset have no scan twin and stay plain,
-# as do flops whose name matches one of the kept patterns.
+# as do flops whose name matches one of the kept patterns. Every kept pattern
+# must match some flop.
 proc swap_scan_flops {scan_enable_port {kept_patterns {}}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable [[$block findBTerm $scan_enable_port] getNet]
   set swapped 0
+  set unused $kept_patterns
   foreach inst [$block getInsts] {
-    if {![regexp {^DFFHQN(x[123])_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive flavor]} {
-      continue
-    }
-    set kept 0
-    foreach pattern $kept_patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set kept 1
+    set master_name [[$inst getMaster] getName]
+    if {[string match DFF* $master_name]} {
+      foreach pattern $unused {
+        if {[string match $pattern [$inst getName]]} {
+          set unused [lsearch -all -inline -not -exact $unused $pattern]
+        }
       }
     }
-    if {$kept} {
+    if {![regexp {^DFFHQN(x[123])_ASAP7_75t_(R|L|SL)$} $master_name -> drive flavor]} {
+      continue
+    }
+    if {[matches_any [$inst getName] $kept_patterns]} {
       continue
     }
     set scan_master [$db findMaster SDFH${drive}_ASAP7_75t_$flavor]
@@ -38,8 +51,52 @@ proc swap_scan_flops {scan_enable_port {kept_patterns {}}} {
     [$inst findITerm SE] connect $enable
     incr swapped
   }
+  if {[llength $unused] > 0} {
+    error "kept scan patterns match no flop: $unused"
+  }
   puts "scan flops: $swapped swapped"
   return $swapped
+}
+
+# Synthesis ties the test enable of every clock gate low. It goes to scan_en,
+# not test_mode: in shift every register behind a gate must be clocked, and in
+# capture, where scan_en is low and test_mode high, the functional enable must
+# still act so that the gated registers capture what they would in function.
+# A tie cell left without loads is removed.
+proc enable_clock_gates_in_shift {scan_enable_port} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm $scan_enable_port] getNet]
+  set gates 0
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set test_enable [$inst findITerm SE]
+    set old_net [$test_enable getNet]
+    if {$old_net ne "NULL"} {
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend ties [$iterm getInst]
+        }
+      }
+      $test_enable disconnect
+    }
+    $test_enable connect $enable
+    incr gates
+  }
+  foreach tie [lsort -unique $ties] {
+    if {![regexp {^TIE} [[$tie getMaster] getName]]} {
+      error "clock gate test enable was driven by [$tie getName], not a tie cell"
+    }
+    set net [[lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "clock gates: $gates test enables on $scan_enable_port"
+  return $gates
 }
 
 # Clock port behind a register's clock pin, through buffers, inverters and clock gates
@@ -104,8 +161,9 @@ proc strip_order {flops pin_edge_at_bottom} {
 # Splits the scan flops of the block into equal chains by location, from west
 # to east, and stitches SI to the previous QN. A lockup latch on the previous
 # flop's clock is put in where a chain passes from one clock tree to another.
-# Chain k uses bit first_port + k of the scan ports.
-proc stitch_scan_chains {chain_count scan_in_port scan_out_port lockup_master {domain_order {}} {first_port 0}} {
+# Chain k uses bit first_port + k of the scan ports, and no chain ends on a
+# flop that matches not_last.
+proc stitch_scan_chains {chain_count scan_in_port scan_out_port lockup_master {domain_order {}} {first_port 0} {not_last {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
@@ -137,6 +195,13 @@ proc stitch_scan_chains {chain_count scan_in_port scan_out_port lockup_master {d
       lappend ordered {*}[strip_order $members 1]
       set domains [lsearch -all -inline -not -exact $domains $domain]
     }
+
+    # The scan output must not read a synchronizer flop, so the nearest other flop is moved to the end.
+    set last [expr {[llength $ordered] - 1}]
+    while {$last > 0 && [matches_any [[lindex $ordered $last] getName] $not_last]} {
+      incr last -1
+    }
+    set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
     lappend chains $ordered
   }
 
