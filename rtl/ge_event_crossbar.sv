@@ -1,8 +1,9 @@
 // Event crossbar from the generator lanes and the link input to the tiles and the link output.
 // Every source buffers four events and may issue any of them, oldest first per destination.
 // Allocation takes one cycle: every destination with a credit offers to one requesting source,
-// round robin, and every source accepts one offer. The accepted pairs are registered, and in the
-// next cycle the chosen entries are read out towards their destinations and their credits returned.
+// round robin, and every source accepts one offer. A lane's credit is returned at acceptance. The
+// accepted pairs are registered, and in the next cycle the chosen entries are read out towards
+// their destinations.
 module ge_event_crossbar
   import ge_pkg::*;
 (
@@ -39,6 +40,10 @@ module ge_event_crossbar
 
   logic [SOURCES-1:0][DESTINATIONS-1:0] source_request;
   logic [SOURCES-1:0][DESTINATIONS-1:0] source_offer;
+  // The link source is paced by its free entries, so its acceptance goes nowhere.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [SOURCES-1:0]                   source_accepted;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [SOURCES-1:0][DESTINATIONS-1:0] source_issue;
   logic [SOURCES-1:0][EVENT_W-1:0]      source_issue_data;
   logic [SOURCES-1:0]                   source_holding;
@@ -79,6 +84,7 @@ module ge_event_crossbar
       .has_space   (source_has_space[s]),
       .request     (source_request[s]),
       .offer       (source_offer[s]),
+      .accepted    (source_accepted[s]),
       .issue       (source_issue[s]),
       .issue_data  (source_issue_data[s]),
       .holding     (source_holding[s])
@@ -198,12 +204,8 @@ module ge_event_crossbar
     end
   end
 
-  // Lane credits, one for every entry read out
-  always_comb begin
-    for (int s = 0; s < LANE_SOURCES; s++) begin
-      lane_credit[s] = |source_issue[s];
-    end
-  end
+  // Lane credits, one for every entry accepted
+  assign lane_credit = source_accepted[LANE_SOURCES-1:0];
 
   // Event counts for the counters, one cycle late
   logic [4:0] accepted_now;

@@ -1,7 +1,9 @@
 // Edge list requests: splits each vertex's list into bursts of up to four beats
 // that stay inside one 4 KB page, and issues a burst only with a request credit
-// and buffer slots free for all of its beats. The next vertex is taken from the
-// queue in the cycle that the current one issues its last burst.
+// and buffer slots free for all of its beats. A burst is cut short to the free
+// slots once two are free, so the buffer never waits empty for a whole burst of
+// room. The next vertex is taken from the queue in the cycle that the current
+// one issues its last burst.
 module ge_gen_requester
   import ge_pkg::*;
 (
@@ -39,6 +41,7 @@ module ge_gen_requester
 
   logic [1:0]          credits;
   logic [2:0]          page_room;
+  logic [2:0]          whole_length;
   logic [2:0]          length;
   logic                issue;
   logic                final_burst;
@@ -47,17 +50,25 @@ module ge_gen_requester
   assign page_room = 3'd4 - 3'(current_address[6:0] - 7'd124);
 
   always_comb begin
-    length = 3'd4;
+    whole_length = 3'd4;
     if (current_beats < 8'd4) begin
-      length = current_beats[2:0];
+      whole_length = current_beats[2:0];
     end
-    if (current_address[6:0] > 7'd124 && page_room < length) begin
-      length = page_room;
+    if (current_address[6:0] > 7'd124 && page_room < whole_length) begin
+      whole_length = page_room;
+    end
+  end
+
+  // Burst length, cut to the free slots
+  always_comb begin
+    length = whole_length;
+    if (free_slots < 4'(whole_length)) begin
+      length = free_slots[2:0];
     end
   end
 
   assign final_burst = current_beats == 8'(length);
-  assign issue = current_valid && credits != '0 && free_slots >= 4'(length);
+  assign issue = current_valid && credits != '0 && (length == whole_length || length >= 3'd2);
   assign vertex_pop = vertex_valid && (!current_valid || (issue && final_burst));
 
   always_ff @(posedge clk) begin
@@ -80,23 +91,19 @@ module ge_gen_requester
     end
   end
 
-  // request port, credit counted
+  // Request port, credit counted
+  // The tile's port register is the only register on the way out.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      edge_req_valid <= 1'b0;
       credits <= 2'(EDGE_REQ_CREDITS);
     end else begin
-      edge_req_valid <= issue;
       credits <= credits - 2'(issue) + 2'(edge_req_credit);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      edge_req_addr <= {current_address, 5'b00000};
-      edge_req_len <= 2'(length - 3'd1);
-    end
-  end
+  assign edge_req_valid = issue;
+  assign edge_req_addr = {current_address, 5'b00000};
+  assign edge_req_len = 2'(length - 3'd1);
 
   assign reserve = issue;
   assign reserve_length = length;
@@ -104,7 +111,7 @@ module ge_gen_requester
   assign reserve_final_edges = current_final_edges;
   assign reserve_value = current_value;
 
-  assign busy = current_valid || edge_req_valid;
+  assign busy = current_valid;
 
   // credit bounds
   property credit_in_range;

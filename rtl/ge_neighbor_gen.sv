@@ -1,8 +1,9 @@
 // Neighbor generator. Propagating vertices wait in a short queue, and the
 // requester fetches each edge list in bursts into reserved slots of the edge
 // buffer, running ahead of the lanes by as many beats as the buffer holds. The
-// lanes take LANES edges of the head beat a cycle, each lane sending only with a
-// credit of its own port, and a beat that came back with an error is dropped.
+// lanes take LANES edges of the head beat a cycle while every lane with an edge
+// left can take one, and a beat that came back with an error is dropped. Each
+// lane holds its events until its own port has a credit.
 module ge_neighbor_gen
   import ge_pkg::*;
 (
@@ -65,11 +66,10 @@ module ge_neighbor_gen
 
   // lanes
   logic [LANES-1:0]        active;
-  logic [LANES-1:0]        has_credit;
+  logic [LANES-1:0]        lane_ready;
   logic [LANES-1:0]        send;
   logic                    go;
   logic                    last_step;
-  logic [2:0]              credits [LANES];
   logic [LANES-1:0]        lane_busy;
 
   ge_gen_vertex_queue u_queue (
@@ -135,16 +135,14 @@ module ge_neighbor_gen
     .busy                (buffer_busy)
   );
 
-  // One step sends an edge on every lane that has one left in the head beat. The
-  // lanes step together, so a lane out of credits holds the others.
+  // One step sends an edge on every lane that has one left in the head beat
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       active[k] = 32'(step) * LANES + k < 32'(head_edges);
-      has_credit[k] = credits[k] != '0;
     end
   end
 
-  assign go = head_filled && !head_error && &(~active | has_credit);
+  assign go = head_filled && !head_error && &(~active | lane_ready);
   assign last_step = (32'(step) + 1) * LANES >= 32'(head_edges);
   assign release_head = head_filled && (head_error || (go && last_step));
   assign send = go ? active : '0;
@@ -159,41 +157,20 @@ module ge_neighbor_gen
     end
   end
 
-  // lane credits
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      if (!rst_n) begin
-        credits[k] <= 3'(LANE_CREDITS);
-      end else begin
-        credits[k] <= credits[k] - 3'(send[k]) + 3'(lane_credit[k]);
-      end
-    end
-  end
-
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     ge_gen_lane u_lane (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .cfg_mode   (cfg_mode),
-      .send       (send[k]),
-      .edge_word  (head_edge_words[32*k +: 32]),
-      .value      (head_value),
-      .lane_valid (lane_valid[k]),
-      .lane_data  (lane_data[EVENT_W*k +: EVENT_W]),
-      .busy       (lane_busy[k])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .cfg_mode    (cfg_mode),
+      .send        (send[k]),
+      .send_ready  (lane_ready[k]),
+      .edge_word   (head_edge_words[32*k +: 32]),
+      .value       (head_value),
+      .lane_valid  (lane_valid[k]),
+      .lane_data   (lane_data[EVENT_W*k +: EVENT_W]),
+      .lane_credit (lane_credit[k]),
+      .busy        (lane_busy[k])
     );
-
-    property credit_in_range;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-        4'(credits[k]) + 4'(lane_credit[k]) <= 4'(LANE_CREDITS) + 4'(send[k]);
-    endproperty
-    assert property (credit_in_range);
-
-    property send_with_credit;
-      @(posedge clk) disable iff (rst_n !== 1'b1)
-        send[k] |-> credits[k] != '0;
-    endproperty
-    assert property (send_with_credit);
   end
 
   assign busy = vertex_valid || requester_busy || buffer_busy || |lane_busy;

@@ -1,7 +1,8 @@
 // Crossbar source buffer: four entries that issue oldest first per destination.
 // Requests and the oldest entry per destination are formed from the entry flops, less the
 // entry that is being read out in this cycle, so the allocator never sees a stale request.
-// The accepted entry is registered with its destination and read out in the next cycle.
+// The accepted entry is registered with its destination and read out in the next cycle, and
+// its credit goes back to the lane at acceptance.
 module ge_xbar_source
   import ge_pkg::*;
 (
@@ -16,6 +17,7 @@ module ge_xbar_source
   output logic [DESTINATIONS-1:0] request,
   input  logic [DESTINATIONS-1:0] offer,
 
+  output logic                    accepted,
   output logic [DESTINATIONS-1:0] issue,
   output logic [EVENT_W-1:0]      issue_data,
   output logic                    holding
@@ -107,6 +109,8 @@ module ge_xbar_source
     .issued (issue)
   );
 
+  assign accepted = |accept;
+
   always_comb begin
     accept_slot = '0;
     for (int d = 0; d < DESTINATIONS; d++) begin
@@ -170,7 +174,9 @@ module ge_xbar_source
 
   assign holding = |entry_valid;
 
-  // The lane spends a credit per event, so a write always finds a free entry
+  // The credit comes back at acceptance, one cycle before the entry is freed, and it takes at
+  // least the two port registers and the tile's output register to come back as a write.
+  // A write therefore always finds a free entry.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> has_space);
 
 endmodule
