@@ -28,6 +28,8 @@ TILE_SCAN_HASH := $(call content_hash,flow/ge_tile/scan.tcl,$(TILE_GRID_HASH))
 TILE_SCAN_STAMP := $(TILE)/place/done.scan.$(TILE_SCAN_HASH)
 TILE_PLACE_HASH := $(call content_hash,flow/ge_tile/place.tcl,$(TILE_SCAN_HASH))
 TILE_PLACE_STAMP := $(TILE)/place/done.place.$(TILE_PLACE_HASH)
+TILE_GROUTE_HASH := $(call content_hash,flow/ge_tile/groute.tcl flow/lib/congestion_map.py,$(TILE_PLACE_HASH))
+TILE_GROUTE_STAMP := $(TILE)/groute/done.groute.$(TILE_GROUTE_HASH)
 
 $(TILE_FLOORPLAN_STAMP): | $(TILE_SYNTH_STAMP)
 	$(call layout_stage,flow/ge_tile/floorplan.tcl,$(TILE)/floorplan/floorplan.log,$@)
@@ -40,6 +42,13 @@ $(TILE_SCAN_STAMP): | $(TILE_GRID_STAMP)
 
 $(TILE_PLACE_STAMP): | $(TILE_SCAN_STAMP)
 	$(call layout_stage,flow/ge_tile/place.tcl,$(TILE)/place/place.log,$@)
+
+# Global route of the placed tile, kept where it overflows, with a map of the overflow
+$(TILE_GROUTE_STAMP): | $(TILE_PLACE_STAMP)
+	$(call layout_stage,flow/ge_tile/groute.tcl,$(TILE)/groute/groute.log,$@)
+	python3 flow/lib/congestion_map.py --report $(TILE)/groute/congestion.rpt --def $(TILE)/place/4_place.def \
+	  --image $(TILE)/groute/congestion.png > $(TILE)/groute/congestion.txt
+	grep -E 'GRT-9011|GRT-0018' $(TILE)/groute/groute.log; cat $(TILE)/groute/summary.rpt
 
 # Tile views for the cluster, one session a corner. The slow session also writes the LEF.
 TILE_VIEWS_SS_HASH := $(call content_hash,flow/ge_tile/abstract.tcl,$(TILE_PLACE_HASH) SS)
@@ -62,8 +71,9 @@ $(TILE)/place/4_place.def $(TILE)/place/4_place.v $(TILE)/place/scan_chains.tsv:
 $(TILE_LEF) $(TILE_SS_LIBERTY): | $(TILE_VIEWS_SS_STAMP)
 	test -f $@
 
-.PHONY: tile-place tile-abstract tile-floorplan-check tile-pictures
+.PHONY: tile-place tile-groute tile-abstract tile-floorplan-check tile-pictures
 tile-place: $(TILE_PLACE_STAMP)
+tile-groute: $(TILE_GROUTE_STAMP)
 tile-abstract: $(TILE_VIEWS_SS_STAMP) $(TILE_VIEWS_FF_STAMP)
 
 tile-floorplan-check: $(TILE_PLACE_STAMP)

@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 set scan_growth [expr {(1.35 - 1.08) * 0.27}]
 set cell_area [expr {$cell_area + $flop_count * $scan_growth}]
 
-# SRAM columns, west to east: two record pairs, then the two bin banks
+# SRAM columns, west to east
 set records [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $record_master"] {get_full_name $cell}]]
 set bins [lsort -dictionary [lmap cell [get_cells -hierarchical -filter "ref_name == $bin_master"] {get_full_name $cell}]]
 if {[llength $records] != 4 || [llength $bins] != 8} {
@@ -37,9 +37,15 @@ set record_width 16.72
 set record_height 84.0
 set bin_width 8.36
 set bin_height 33.6
-set record_span [expr {4 * $record_width + 2 * $record_channel + $macro_gap}]
-set bin_span [expr {4 * $bin_width + 2 * $bin_channel + $macro_gap}]
-set core_width [expr {ceil(($record_span + $macro_gap + $bin_span) / 0.216 + 4) * 0.216}]
+set core_width [expr {-$macro_gap}]
+foreach {kind index} $macro_columns {
+  if {$kind eq "records"} {
+    set core_width [expr {$core_width + 2 * $record_width + $record_channel + $macro_gap}]
+  } else {
+    set core_width [expr {$core_width + 2 * $bin_width + $bin_channel + $macro_gap}]
+  }
+}
+set core_width [expr {ceil($core_width / 0.216 + 4) * 0.216}]
 
 # Height follows the target utilization, but never cuts into the band of
 # port registers under the record RAMs.
@@ -63,28 +69,29 @@ proc on_site_grid {x} {
   return [expr {$::core_margin + ceil(($x - $::core_margin) / 0.216 - 1e-6) * 0.216}]
 }
 
-# Record RAMs hang from the north edge. The left RAM of each pair is mirrored
-# so that both pin edges face the channel between them.
+# Every SRAM hangs from the north edge. In each pair the west RAM is mirrored
+# so that both pin edges face the channel between them. Bin bank b has ways
+# 4b and 4b+2 in its mirrored column and 4b+1 and 4b+3 facing them.
 set record_y [expr {$core_top - $record_height}]
-set x $core_margin
-foreach {west east} $records {
-  place_macro -macro_name $west -location [list $x $record_y] -orientation MY -exact
-  set x [on_site_grid [expr {$x + $record_width + $record_channel}]]
-  place_macro -macro_name $east -location [list $x $record_y] -orientation R0 -exact
-  set x [on_site_grid [expr {$x + $record_width + $macro_gap}]]
-}
-
-# Bin RAMs by bank, ways 4b and 4b+2 in the mirrored column, 4b+1 and 4b+3 facing them
 set upper_y [expr {$core_top - $bin_height}]
 set lower_y [expr {$upper_y - $bin_height - $macro_gap}]
-foreach bank {0 1} {
-  set ways [lrange $bins [expr {4 * $bank}] [expr {4 * $bank + 3}]]
-  set east_x [on_site_grid [expr {$x + $bin_width + $bin_channel}]]
-  place_macro -macro_name [lindex $ways 0] -location [list $x $upper_y] -orientation MY -exact
-  place_macro -macro_name [lindex $ways 2] -location [list $x $lower_y] -orientation MY -exact
-  place_macro -macro_name [lindex $ways 1] -location [list $east_x $upper_y] -orientation R0 -exact
-  place_macro -macro_name [lindex $ways 3] -location [list $east_x $lower_y] -orientation R0 -exact
-  set x [on_site_grid [expr {$east_x + $bin_width + $macro_gap}]]
+set x $core_margin
+foreach {kind index} $macro_columns {
+  if {$kind eq "records"} {
+    lassign [lrange $records [expr {2 * $index}] [expr {2 * $index + 1}]] west east
+    place_macro -macro_name $west -location [list $x $record_y] -orientation MY -exact
+    set x [on_site_grid [expr {$x + $record_width + $record_channel}]]
+    place_macro -macro_name $east -location [list $x $record_y] -orientation R0 -exact
+    set x [on_site_grid [expr {$x + $record_width + $macro_gap}]]
+  } else {
+    set ways [lrange $bins [expr {4 * $index}] [expr {4 * $index + 3}]]
+    set east_x [on_site_grid [expr {$x + $bin_width + $bin_channel}]]
+    place_macro -macro_name [lindex $ways 0] -location [list $x $upper_y] -orientation MY -exact
+    place_macro -macro_name [lindex $ways 2] -location [list $x $lower_y] -orientation MY -exact
+    place_macro -macro_name [lindex $ways 1] -location [list $east_x $upper_y] -orientation R0 -exact
+    place_macro -macro_name [lindex $ways 3] -location [list $east_x $lower_y] -orientation R0 -exact
+    set x [on_site_grid [expr {$east_x + $bin_width + $macro_gap}]]
+  }
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

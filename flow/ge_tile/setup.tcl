@@ -14,6 +14,7 @@ set target_utilization 0.53
 set record_master fakeram_256x128
 set bin_master fakeregfile_128x64
 set macro_halo 1.08
+set macro_columns {records 0 records 1 bins 0 bins 1}
 set record_channel 10.8
 set bin_channel 10.8
 set macro_gap 2.16
@@ -34,6 +35,7 @@ set pin_groups {
 # routing
 set min_signal_layer M2
 set max_signal_layer M5
+set routing_adjustment 0.25
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R
