@@ -91,7 +91,9 @@ stated round trip of 48 cycles at the cluster's pins, each tile has
 R input register, the column register and the tile's port register) and the
 request path add about four beats of round trip, so the buffer holds
 6 + 4 = 10 beats. A burst is requested only when its beats are reserved,
-which lets RREADY stay high (review R3).
+which lets RREADY stay high (review R3). Because bursts are up to four beats,
+waiting for four free slots would leave the buffer partly idle, so a burst is
+cut to the free slots once two are free.
 
 Lanes
 ~~~~~
@@ -121,11 +123,11 @@ until clock-gate inference removes the enable multiplexers of its register
 banks. No function was cut or added to move these numbers.
 
 ``LANES`` stays at 2. With one lane a tile would have to send an event on
-every cycle. A lane's credit loop through its tile port, the crossbar buffer
-and back is about seven cycles, and the four credits of a crossbar source
-then give at most 4/7 of an event a cycle, so one lane cannot reach the
-target. Three lanes would add a third multiplier lane to every tile and eight
-sources to the crossbar, and take the tile further from its estimate.
+every cycle, with no slack for the gap between one vertex's last edge and the
+next vertex's first beat, or for a cycle lost in the crossbar's matching. Two
+lanes give twice the peak rate that a tile needs. Three lanes would add a
+third multiplier lane to every tile and eight sources to the crossbar, and
+take the tile further from its estimate.
 
 Top
 ---
@@ -176,6 +178,13 @@ the queue, the tile's ready register and the top's return register), so the
 tile's queue of 8 entries, and the 8 credits that the crossbar holds for it,
 keep one event a cycle flowing. A lane needs half an event a cycle at the
 target rate, so its four credits cover a round trip of up to eight cycles.
+The loop is kept short on purpose. A lane spends its credit only when the
+event leaves the lane's value pipeline, holds the event there while it has
+none, and may use a credit in the cycle it arrives, and the crossbar returns
+the credit when it accepts the entry. The loop is then four cycles. A first
+version spent the credit at the generator's step, ahead of the three-stage
+pipeline, and its nine-cycle loop held a lane to 0.4 events a cycle
+(runs/throughput.rst).
 
 Clocks
 ------
