@@ -341,11 +341,12 @@ Vertex update and sweep
 Evictions and drained entries update records as in Merge modes. When
 ``cfg_run`` is high and the generator can take a vertex, the sweep reads
 records in index order, sends each pending one to the generator and clears its
-pending bit. It uses only the record bank cycles that host accesses,
-evictions and drained entries leave free, so it never delays them, but it
-does not wait for the drain to run dry. (A sweep that waited for an empty
-drain starved the generator under steady traffic, because new events keep
-some entry occupied almost every cycle.) A record that receives an update while it is pending stays pending, with
+pending bit. It issues only in record bank cycles that host accesses,
+evictions and drained entries leave free, but it does not wait for the drain
+to run dry, which under steady traffic would starve the generator. A sweep
+read holds one of its bank's two write-buffer entries for about four cycles,
+so an update that arrives behind it in that bank can wait. While every bank
+is saturated by updates the sweep makes no progress. A record that receives an update while it is pending stays pending, with
 the updated value. The generator requests each propagating vertex's edge list
 in bursts of at most four beats that never cross a 4 KB boundary, and sends
 one event a cycle on each lane.

@@ -233,7 +233,6 @@ module ge_tile
     .drain_value         (drain_value),
     .drain_ready         (drain_ready),
     .record_bank_busy    (record_bank_busy),
-    .drain_idle          (!coalescer_occupied),
     .vacc_valid          (vacc_valid_q),
     .vacc_write          (vacc_write_q),
     .vacc_index          (vacc_index_q),

@@ -24,7 +24,6 @@ module ge_vertex_update
   output logic                    drain_ready,
 
   output logic [3:0]              record_bank_busy,
-  input  logic                    drain_idle,
 
   input  logic                    vacc_valid,
   input  logic                    vacc_write,
@@ -223,10 +222,12 @@ module ge_vertex_update
 
   // sweep
   assign sweep_position = index_hash(sweep_index);
-  assign sweep_active = cfg_run && drain_idle && pending_count != '0;
+  assign sweep_active = cfg_run && pending_count != '0;
   assign sweep_on = sweep_active && can_send;
 
-  // per-bank choice: host first, then evictions and drains in turn, then the sweep
+  // Per-bank choice: host first, then evictions and drains in turn, then the sweep.
+  // A sweep read still holds a buffer entry for three cycles, so an update of the
+  // same bank right behind it can wait for an entry.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       host_request[b] = host_waiting && host_position[1:0] == 2'(b);
@@ -405,7 +406,7 @@ module ge_vertex_update
       record_bank_busy <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        record_bank_busy[b] <= clearing || (free_count[b] <= FREE_W'(evict_request[b]) + FREE_W'(drain_request[b]) + FREE_W'(evict_second_valid && evict_second_bank == 2'(b)) + FREE_W'(drain_second_valid && drain_second_bank == 2'(b)));
+        record_bank_busy[b] <= clearing || (3'(free_count[b]) <= 3'(evict_request[b]) + 3'(drain_request[b]) + 3'(evict_second_valid && evict_second_bank == 2'(b)) + 3'(drain_second_valid && drain_second_bank == 2'(b)));
       end
     end
   end
