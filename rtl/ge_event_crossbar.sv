@@ -1,9 +1,8 @@
 // Event crossbar from the generator lanes and the link input to the tiles and the link output.
 // Every source buffers four events and may issue any of them, oldest first per destination.
-// Allocation takes one cycle: every destination with a credit offers to one requesting source,
-// round robin, and every source accepts one offer. A lane's credit is returned at acceptance. The
-// accepted pairs are registered, and in the next cycle the chosen entries are read out towards
-// their destinations.
+// A wavefront arbiter matches destinations that have a credit to requesting sources in one cycle,
+// with rotating priority. The granted entries are registered and read out towards their
+// destinations in the next cycle, when the lane also gets its credit back.
 module ge_event_crossbar
   import ge_pkg::*;
 (
@@ -38,12 +37,9 @@ module ge_event_crossbar
   localparam int LINK_DESTINATION = TILES;
   localparam int OUT_QUEUE_DEPTH = 3;
 
-  logic [SOURCES-1:0][DESTINATIONS-1:0] source_request;
-  logic [SOURCES-1:0][DESTINATIONS-1:0] source_offer;
-  // The link source is paced by its free entries, so its acceptance goes nowhere.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [SOURCES-1:0]                   source_accepted;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [DESTINATIONS-1:0]              rotation;
+  logic [SOURCES-1:0][DESTINATIONS-1:0] source_column_request;
+  logic [SOURCES-1:0][DESTINATIONS-1:0] source_column_grant;
   logic [SOURCES-1:0][DESTINATIONS-1:0] source_issue;
   logic [SOURCES-1:0][EVENT_W-1:0]      source_issue_data;
   logic [SOURCES-1:0]                   source_holding;
@@ -52,8 +48,6 @@ module ge_event_crossbar
   logic [SOURCES-1:0]                   source_write_remote;
   logic [SOURCES-1:0]                   source_has_space;
 
-  logic [DESTINATIONS-1:0][SOURCES-1:0] destination_request;
-  logic [DESTINATIONS-1:0][SOURCES-1:0] destination_grant;
   logic [DESTINATIONS-1:0][SOURCES-1:0] destination_issue;
   logic [DESTINATIONS-1:0]              destination_available;
   logic [DESTINATIONS-1:0]              destination_issued;
@@ -78,26 +72,34 @@ module ge_event_crossbar
     ge_xbar_source u_source (
       .clk,
       .rst_n,
-      .write_valid (source_write[s]),
-      .write_data  (source_write_data[s]),
-      .write_remote(source_write_remote[s]),
-      .has_space   (source_has_space[s]),
-      .request     (source_request[s]),
-      .offer       (source_offer[s]),
-      .accepted    (source_accepted[s]),
-      .issue       (source_issue[s]),
-      .issue_data  (source_issue_data[s]),
-      .holding     (source_holding[s])
+      .write_valid   (source_write[s]),
+      .write_data    (source_write_data[s]),
+      .write_remote  (source_write_remote[s]),
+      .has_space     (source_has_space[s]),
+      .rotation      (rotation),
+      .column_request(source_column_request[s]),
+      .column_grant  (source_column_grant[s]),
+      .issue         (source_issue[s]),
+      .issue_data    (source_issue_data[s]),
+      .holding       (source_holding[s])
     );
   end
 
-  // Transpose between source and destination views
+  // Match of destinations to sources
+  ge_xbar_arbiter u_arbiter (
+    .clk,
+    .rst_n,
+    .available     (destination_available),
+    .rotation      (rotation),
+    .column_request(source_column_request),
+    .column_grant  (source_column_grant)
+  );
+
+  // Entries read out, by destination
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       for (int d = 0; d < DESTINATIONS; d++) begin
-        destination_request[d][s] = source_request[s][d];
         destination_issue[d][s] = source_issue[s][d];
-        source_offer[s][d] = destination_grant[d][s];
       end
     end
     for (int d = 0; d < DESTINATIONS; d++) begin
@@ -105,23 +107,9 @@ module ge_event_crossbar
     end
   end
 
-  // Destination arbiters
-  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_destination
-    ge_xbar_arbiter #(
-      .WIDTH(SOURCES)
-    ) u_arbiter (
-      .clk,
-      .rst_n,
-      .enable (destination_available[d]),
-      .request(destination_request[d]),
-      .grant  (destination_grant[d]),
-      .issued (destination_issue[d])
-    );
-  end
-
   // Tile credits
   // The count is charged one cycle after the grant, so a destination with its last credit
-  // already issued in this cycle must not be offered again.
+  // already issued in this cycle must not be granted again.
   logic [TILES-1:0][3:0] tile_credits;
   logic [TILES-1:0]      tile_available;
 
@@ -204,8 +192,14 @@ module ge_event_crossbar
     end
   end
 
-  // Lane credits, one for every entry accepted
-  assign lane_credit = source_accepted[LANE_SOURCES-1:0];
+  // Lane credits, one for every entry read out
+  // The credit leaves from the issue register rather than with the grant, because the grant
+  // settles too late in the cycle to reach the port registers at the tile edge.
+  always_comb begin
+    for (int s = 0; s < LANE_SOURCES; s++) begin
+      lane_credit[s] = |source_issue[s];
+    end
+  end
 
   // Event counts for the counters, one cycle late
   logic [4:0] accepted_now;
@@ -233,5 +227,17 @@ module ge_event_crossbar
   end
 
   assign empty = !(|source_holding) & !out_valid;
+
+  // One event a destination and cycle, and never one without room behind it
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_destination_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(destination_issue[d]));
+  end
+
+  for (genvar d = 0; d < TILES; d++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tile_valid[d] |-> tile_credits[d] != 4'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tile_credits[d] <= 4'(EVT_IN_CREDITS));
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_push |-> (out_count < 2'(OUT_QUEUE_DEPTH)) || out_pop);
 
 endmodule

@@ -1,54 +1,160 @@
-// Round-robin arbiter whose pointer moves past the last issued request
-module ge_xbar_arbiter #(
-  parameter int WIDTH = 4
-) (
-  input  logic             clk,
-  input  logic             rst_n,
+// Crossbar arbiter: a wrapped wavefront that matches destinations to sources in one cycle.
+// The array has one row per tile, holding that tile's lanes, a row for the link source, and one
+// column per destination. Diagonals are visited in turn and each cell grants to a free lane of its
+// row that requests its column while the column is still free, so no free destination is left with
+// a request from a free source. Columns are relabelled by a pointer that moves every cycle, which
+// rotates the first diagonal and with it the priority over all rows and columns.
+module ge_xbar_arbiter
+  import ge_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
 
-  input  logic             enable,
-  input  logic [WIDTH-1:0] request,
-  output logic [WIDTH-1:0] grant,
-
-  input  logic [WIDTH-1:0] issued
+  input  logic [DESTINATIONS-1:0]              available,
+  output logic [DESTINATIONS-1:0]              rotation,
+  input  logic [SOURCES-1:0][DESTINATIONS-1:0] column_request,
+  output logic [SOURCES-1:0][DESTINATIONS-1:0] column_grant
 );
 
-  // Positions at or after the pointer, as a thermometer mask
-  logic [WIDTH-1:0] priority_mask;
-  logic [WIDTH-1:0] masked_request;
-  logic [WIDTH-1:0] masked_first;
-  logic [WIDTH-1:0] request_first;
-  logic [WIDTH-1:0] mask_next;
+  localparam int ROWS = TILES + 1;
+  localparam int LINK_SOURCE = TILES * LANES;
 
-  assign masked_request = request & priority_mask;
-  assign masked_first = masked_request & (~masked_request + 1'b1);
-  assign request_first = request & (~request + 1'b1);
-
-  always_comb begin
-    if (!enable) begin
-      grant = '0;
-    end else if (|masked_request) begin
-      grant = masked_first;
-    end else begin
-      grant = request_first;
+  // Source of a lane position in a row, or SOURCES where the row has no such lane
+  function automatic int row_source(input int row, input int lane);
+    if (row < TILES) begin
+      return row * LANES + lane;
     end
-  end
-
-  // Pointer update, one cycle after the grant
-  always_comb begin
-    logic passed;
-    passed = 1'b0;
-    for (int i = 0; i < WIDTH; i++) begin
-      mask_next[i] = passed;
-      passed = passed | issued[i];
+    if (lane == 0) begin
+      return LINK_SOURCE;
     end
-  end
+    return SOURCES;
+  endfunction
+
+  // Rotation and lane pointers
+  logic [LANES-1:0] lane_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      priority_mask <= '1;
-    end else if (|issued) begin
-      priority_mask <= mask_next;
+      rotation <= ROWS'(1);
+      lane_first <= LANES'(1);
+    end else begin
+      rotation <= (rotation << 1) | (rotation >> (ROWS - 1));
+      lane_first <= (lane_first << 1) | (lane_first >> (LANES - 1));
     end
   end
+
+  // Column c stands for destination (c + r) mod ROWS while rotation[r] is set. The sources
+  // present their requests by column with the same rotation.
+  logic [ROWS-1:0] column_available;
+
+  always_comb begin
+    column_available = '0;
+    for (int c = 0; c < ROWS; c++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        column_available[c] = column_available[c] | (rotation[r] & available[(c + r) % ROWS]);
+      end
+    end
+  end
+
+  // Lane k is tried before lane j in this cycle
+  logic [LANES-1:0][LANES-1:0] lane_ahead;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int j = 0; j < LANES; j++) begin
+        lane_ahead[k][j] = 1'b0;
+        for (int f = 0; f < LANES; f++) begin
+          if ((k - f + LANES) % LANES < (j - f + LANES) % LANES) begin
+            lane_ahead[k][j] = lane_ahead[k][j] | lane_first[f];
+          end
+        end
+      end
+    end
+  end
+
+  // Wavefront
+  // Diagonal k holds the cells (row (k + c) mod ROWS, column c).
+  always_comb begin
+    logic [SOURCES-1:0] source_free;
+    logic [ROWS-1:0]    column_free;
+    logic [LANES-1:0]   wants;
+    logic [LANES-1:0]   wins;
+    int                 row;
+    int                 source;
+
+    source_free = '1;
+    column_free = column_available;
+    column_grant = '0;
+    for (int k = 0; k < ROWS; k++) begin
+      for (int c = 0; c < ROWS; c++) begin
+        row = (k + c) % ROWS;
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          source = row_source(row, lane);
+          wants[lane] = 1'b0;
+          if (source < SOURCES) begin
+            wants[lane] = source_free[source] & column_request[source][c];
+          end
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          wins[lane] = column_free[c] & wants[lane];
+          for (int other = 0; other < LANES; other++) begin
+            if (other != lane) begin
+              wins[lane] = wins[lane] & !(wants[other] & lane_ahead[other][lane]);
+            end
+          end
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+          source = row_source(row, lane);
+          if (source < SOURCES) begin
+            column_grant[source][c] = wins[lane];
+            source_free[source] = source_free[source] & !wins[lane];
+          end
+        end
+        column_free[c] = column_free[c] & !(|wants);
+      end
+    end
+  end
+
+  // Match checks
+  logic [ROWS-1:0]    column_matched;
+  logic [SOURCES-1:0] source_matched;
+  logic               match_open;
+
+  always_comb begin
+    column_matched = '0;
+    match_open = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      source_matched[s] = |column_grant[s];
+      column_matched = column_matched | column_grant[s];
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      match_open = match_open | (!source_matched[s] & |(column_request[s] & column_available & ~column_matched));
+    end
+  end
+
+  for (genvar c = 0; c < ROWS; c++) begin : g_column_check
+    logic [SOURCES-1:0] granted_sources;
+
+    always_comb begin
+      for (int s = 0; s < SOURCES; s++) begin
+        granted_sources[s] = column_grant[s][c];
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(granted_sources));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |granted_sources |-> column_available[c]);
+  end
+
+  for (genvar s = 0; s < SOURCES; s++) begin : g_row_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(column_grant[s]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (column_grant[s] & ~column_request[s]) == '0);
+  end
+
+  // The match is maximal: a destination with a credit is left unmatched only when every source
+  // that requests it has a grant of its own.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !match_open);
 
 endmodule

@@ -1,8 +1,8 @@
 // Crossbar source buffer: four entries that issue oldest first per destination.
 // Requests and the oldest entry per destination are formed from the entry flops, less the
-// entry that is being read out in this cycle, so the allocator never sees a stale request.
-// The accepted entry is registered with its destination and read out in the next cycle, and
-// its credit goes back to the lane at acceptance.
+// entry that is being read out in this cycle, so the arbiter never sees a stale request.
+// A grant is registered with the oldest entry for its destination, and that entry is read out
+// and freed in the next cycle.
 module ge_xbar_source
   import ge_pkg::*;
 (
@@ -14,10 +14,10 @@ module ge_xbar_source
   input  logic                    write_remote,
   output logic                    has_space,
 
-  output logic [DESTINATIONS-1:0] request,
-  input  logic [DESTINATIONS-1:0] offer,
+  input  logic [DESTINATIONS-1:0] rotation,
+  output logic [DESTINATIONS-1:0] column_request,
+  input  logic [DESTINATIONS-1:0] column_grant,
 
-  output logic                    accepted,
   output logic [DESTINATIONS-1:0] issue,
   output logic [EVENT_W-1:0]      issue_data,
   output logic                    holding
@@ -69,6 +69,8 @@ module ge_xbar_source
     end
   end
 
+  logic [DESTINATIONS-1:0] request;
+
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
       request[d] = 1'b0;
@@ -94,27 +96,34 @@ module ge_xbar_source
     end
   end
 
-  // Accept one offer and register the entry that serves it
-  logic [DESTINATIONS-1:0] accept;
-  logic [ENTRIES-1:0]      accept_slot;
+  // Column view for the arbiter
+  // Column c stands for destination (c + r) mod DESTINATIONS while rotation[r] is set.
+  always_comb begin
+    column_request = '0;
+    for (int c = 0; c < DESTINATIONS; c++) begin
+      for (int r = 0; r < DESTINATIONS; r++) begin
+        column_request[c] = column_request[c] | (rotation[r] & request[(c + r) % DESTINATIONS]);
+      end
+    end
+  end
 
-  ge_xbar_arbiter #(
-    .WIDTH(DESTINATIONS)
-  ) u_accept (
-    .clk,
-    .rst_n,
-    .enable (1'b1),
-    .request(offer),
-    .grant  (accept),
-    .issued (issue)
-  );
-
-  assign accepted = |accept;
+  // Register the granted entry
+  logic [DESTINATIONS-1:0] grant;
+  logic [ENTRIES-1:0]      grant_slot;
 
   always_comb begin
-    accept_slot = '0;
+    grant = '0;
+    for (int c = 0; c < DESTINATIONS; c++) begin
+      for (int r = 0; r < DESTINATIONS; r++) begin
+        grant[(c + r) % DESTINATIONS] = grant[(c + r) % DESTINATIONS] | (rotation[r] & column_grant[c]);
+      end
+    end
+  end
+
+  always_comb begin
+    grant_slot = '0;
     for (int d = 0; d < DESTINATIONS; d++) begin
-      accept_slot = accept_slot | ({ENTRIES{accept[d]}} & oldest[d]);
+      grant_slot = grant_slot | ({ENTRIES{grant[d]}} & oldest[d]);
     end
   end
 
@@ -123,8 +132,8 @@ module ge_xbar_source
       issue <= '0;
       issue_slot <= '0;
     end else begin
-      issue <= accept;
-      issue_slot <= accept_slot;
+      issue <= grant;
+      issue_slot <= grant_slot;
     end
   end
 
@@ -174,9 +183,21 @@ module ge_xbar_source
 
   assign holding = |entry_valid;
 
-  // The credit comes back at acceptance, one cycle before the entry is freed, and it takes at
+  // The credit goes back in the cycle in which the entry is read out and freed, and it takes at
   // least the two port registers and the tile's output register to come back as a write.
   // A write therefore always finds a free entry.
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> has_space);
+
+  // Every grant takes exactly one entry that is held and not being read out, so no entry is
+  // granted twice, and an entry leaves only when it is read out.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(column_grant));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~request) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |column_grant |-> $onehot(grant_slot));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_slot & ~(entry_valid & ~issue_slot)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(issue_slot) && (|issue == |issue_slot));
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_valid[e] && !issue_slot[e] |=> entry_valid[e]);
+  end
 
 endmodule
