@@ -621,8 +621,8 @@ Idle and termination
 A tile's ``stat_idle`` is high when it has no occupied bin entry, no pending
 record, no event in its input queue or any unit, and no edge read
 outstanding. ``STATUS.IDLE`` is set when every tile reports idle, the crossbar
-has delivered every event that it accepted and holds none, the link output
-holds no word and the AXI master has no read outstanding, and all of this has
+has delivered every event that it accepted and holds none, the link input
+and output hold no word and the AXI master has no read outstanding, and all of this has
 held for 16 consecutive cycles in which the crossbar neither accepted nor
 delivered an event. Any event accepted or delivered clears it at once. The
 host ends a run when two successive polls of every cluster find ``IDLE`` set

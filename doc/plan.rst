@@ -168,8 +168,15 @@ Crossbar buffering
 With one register per source a crossbar with uniform destinations saturates
 well below 8 events a cycle (review R8), because an event waiting for a busy
 tile blocks the events behind it. Each source therefore has four entries
-that issue out of order by destination, and a separable allocator matches
-destinations to sources every cycle with round-robin priority.
+that issue out of order by destination, and destinations are matched to
+sources every cycle. A one-pass separable allocator (each destination offers
+to one source round robin, each source accepts one offer) left a tile input
+idle in about 4% of cycles when several destinations offered to one source,
+which held the cluster near 7.7 events a cycle. The match is therefore made by
+a 9 x 9 wrapped wavefront arbiter (the eight tiles' lane pairs and the link
+against the nine destinations), which finds a maximal match in one cycle. Its
+diagonal priority rotates every cycle, and a pointer alternates between the
+two lanes of a pair, so priority still rotates over every source.
 
 The tile ports use credits because both sides register them. For the event
 input, a credit comes back about six cycles after the crossbar sends (the
@@ -181,7 +188,7 @@ target rate, so its four credits cover a round trip of up to eight cycles.
 The loop is kept short on purpose. A lane spends its credit only when the
 event leaves the lane's value pipeline, holds the event there while it has
 none, and may use a credit in the cycle it arrives, and the crossbar returns
-the credit when it accepts the entry. The loop is then four cycles. A first
+the credit when it reads the entry out. The loop is then five cycles. A first
 version spent the credit at the generator's step, ahead of the three-stage
 pipeline, and its nine-cycle loop held a lane to 0.4 events a cycle
 (runs/throughput.rst).
