@@ -57,6 +57,7 @@
       "+test=access",
       "+test=reset",
       "+test=bist_fail +sram_fault=u_bin_ram_5 +sram_fault_addr=37 +sram_fault_bit=21",
+      "+test=bist_fail +sram_fault=_ram_ +sram_fault_addr=90 +sram_fault_bit=54 +sram_fault_stuck=1",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -308,6 +308,8 @@ def error_lists(memory, placer, edge_base, make_dst, rng):
     crossing = ((placer.next + offset) // page_beats + 1) * page_beats - offset
     add(48, [1, 2], at=crossing - 2)
     add(40, [0, 4], at=crossing + page_beats - 1)
+    # three beats with two left in the page, split two and one
+    add(20, [2], at=crossing + 2 * page_beats - 2)
     return lists
 
 

@@ -97,6 +97,8 @@ module ge_cluster_tb;
 
   // bench state
   int round_trip;
+  int extra_latency;
+  int ar_stall_percent;
   int link_stall_percent;
   int failures;
   string test;
@@ -161,27 +163,30 @@ module ge_cluster_tb;
   ge_tb_case u_case ();
 
   ge_tb_axi_memory u_memory (
-    .clk        (clk_core),
-    .core_rst_n (core_rst_n),
-    .round_trip (round_trip),
-    .cycle      (cycle),
-    .arvalid    (m_axi_arvalid),
-    .arready    (m_axi_arready),
-    .araddr     (m_axi_araddr),
-    .arid       (m_axi_arid),
-    .arlen      (m_axi_arlen),
-    .arsize     (m_axi_arsize),
-    .arburst    (m_axi_arburst),
-    .rvalid     (m_axi_rvalid),
-    .rready     (m_axi_rready),
-    .rdata      (m_axi_rdata),
-    .rid        (m_axi_rid),
-    .rresp      (m_axi_rresp),
-    .rlast      (m_axi_rlast)
+    .clk              (clk_core),
+    .core_rst_n       (core_rst_n),
+    .round_trip       (round_trip),
+    .extra_latency    (extra_latency),
+    .ar_stall_percent (ar_stall_percent),
+    .cycle            (cycle),
+    .arvalid          (m_axi_arvalid),
+    .arready          (m_axi_arready),
+    .araddr           (m_axi_araddr),
+    .arid             (m_axi_arid),
+    .arlen            (m_axi_arlen),
+    .arsize           (m_axi_arsize),
+    .arburst          (m_axi_arburst),
+    .rvalid           (m_axi_rvalid),
+    .rready           (m_axi_rready),
+    .rdata            (m_axi_rdata),
+    .rid              (m_axi_rid),
+    .rresp            (m_axi_rresp),
+    .rlast            (m_axi_rlast)
   );
 
   ge_tb_axil_host u_host (
     .clk     (clk_ctrl),
+    .rst_n   (ctrl_rst_n),
     .cycle   (cycle),
     .awvalid (s_axil_awvalid),
     .awready (s_axil_awready),
@@ -398,10 +403,25 @@ module ge_cluster_tb;
 
   // March C- of all 96 macros; it leaves every SRAM word zero, so untouched
   // records read as value 0, not pending, degree 0
-  task automatic run_bist(input int fail_macro, input int fail_addr, input int fail_bit);
+  task automatic check_selected(input int macro, input logic failing, input int fail_addr, input int fail_bit);
+    logic [31:0] status;
+    tap_write_ctrl(1'b1, macro);
+    tap_read_status(status);
+    if (status[10] !== failing || (failing && (status[18:11] !== 8'(fail_addr) || status[25:19] !== 7'(fail_bit)))) begin
+      fail($sformatf("BIST_STATUS %h with macro %0d selected, expected failing %b at address %0d bit %0d", status, macro,
+                     failing, fail_addr, fail_bit));
+    end
+  endtask
+
+  task automatic run_bist(input logic [95:0] fail_macros, input int fail_addr, input int fail_bit);
     logic [31:0] status;
     int polls;
-    tap_write_ctrl(1'b1, fail_macro < 0 ? 0 : fail_macro);
+    int first;
+    first = 0;
+    while (first < 95 && !fail_macros[first]) begin
+      first++;
+    end
+    tap_write_ctrl(1'b1, first);
     #(5us);
     polls = 0;
     do begin
@@ -412,23 +432,23 @@ module ge_cluster_tb;
       fail($sformatf("BIST not done, BIST_STATUS %h", status));
     end
     $display("BIST_STATUS %h after %0d polls", status, polls);
-    if (fail_macro < 0) begin
+    if (fail_macros == '0) begin
       if (status[2] !== 1'b0 || status[9:3] !== 7'd0) begin
         fail($sformatf("clean BIST reports a failure, BIST_STATUS %h", status));
       end
     end else begin
-      if (status[2] !== 1'b1 || status[9:3] !== 7'd1 || status[10] !== 1'b1 || status[18:11] !== 8'(fail_addr)
-          || status[25:19] !== 7'(fail_bit) || status[31:26] !== 6'd0) begin
-        fail($sformatf("BIST_STATUS %h, expected one failing macro (%0d) at address %0d bit %0d", status, fail_macro,
-                       fail_addr, fail_bit));
+      if (status[2] !== 1'b1 || status[9:3] !== 7'($countones(fail_macros)) || status[10] !== 1'b1
+          || status[18:11] !== 8'(fail_addr) || status[25:19] !== 7'(fail_bit) || status[31:26] !== 6'd0) begin
+        fail($sformatf("BIST_STATUS %h, expected %0d failing macros, the first (%0d) at address %0d bit %0d", status,
+                       $countones(fail_macros), first, fail_addr, fail_bit));
       end else begin
-        $display("BIST macro %0d failed at address %0d bit %0d", fail_macro, status[18:11], status[25:19]);
+        $display("BIST macro %0d failed at address %0d bit %0d", first, status[18:11], status[25:19]);
       end
-      // a macro that passed reports no failure when selected
-      tap_write_ctrl(1'b1, (fail_macro + 1) % 96);
-      tap_read_status(status);
-      if (status[10] !== 1'b0) begin
-        fail($sformatf("macro %0d reported failing, BIST_STATUS %h", (fail_macro + 1) % 96, status));
+      // the next macro, and with several failing one macro of every tile at a
+      // position that moves with the tile
+      check_selected((first + 1) % 96, fail_macros[(first + 1) % 96], fail_addr, fail_bit);
+      for (int tile = 0; tile < 8 && $countones(fail_macros) > 1; tile++) begin
+        check_selected(12 * tile + (5 * tile) % 12, fail_macros[12 * tile + (5 * tile) % 12], fail_addr, fail_bit);
       end
     end
     tap_write_ctrl(1'b0, 0);
@@ -458,7 +478,13 @@ module ge_cluster_tb;
       u_tap.idle(1);
       check_idcode();
     end
-    run_bist(-1, 0, 0);
+    run_bist('0, 0, 0);
+    // an MBIST run must be followed by a core reset before functional use
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    core_rst_n = 1'b1;
+    wait_ports();
     u_case.load(name);
     u_memory.u_store.load(name, u_case.edge_base, u_case.error_beat_count);
     if (u_case.cluster != CLUSTER || u_case.slice_number != int'(SLICE)) begin
@@ -728,10 +754,11 @@ module ge_cluster_tb;
   endtask
 
   // R6: STATUS polled back to back while one event at a time crosses the
-  // tiles. Between the start word's acceptance and the chain's link_out word
-  // an event is always in flight, so a read taken in that time must not find
-  // IDLE. We allow four cycles for the link input register before the
-  // crossbar counts the event.
+  // tiles. The words ahead of the chain's start word are sent first, and the
+  // start word only once a read has found IDLE set. From the cycle after the
+  // start word is accepted on link_in until the chain's link_out word leaves,
+  // an event is always held somewhere in the cluster, the link input register
+  // included, so a read accepted in that time must not find IDLE.
   task automatic test_link();
     logic [31:0] status;
     logic [1:0] response;
@@ -742,11 +769,31 @@ module ge_cluster_tb;
     longint end_cycle;
     int beat_base;
     int error_base;
+    int start_word;
+    int polls;
     start_case("cluster_link", 1'b1);
     beat_base = u_memory.beats;
     error_base = u_memory.error_beats;
     link_stall_percent = 30;
-    start_run();
+    start_word = 0;
+    while (start_word < u_case.event_count && u_case.events[start_word][79:76] != 4'd1) begin
+      start_word++;
+    end
+    reg_write(REG_CTRL, {29'd0, u_case.mode[0], 2'b01});
+    for (int i = 0; i < start_word; i++) begin
+      u_link.push(u_case.events[i]);
+    end
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while ((status[0] !== 1'b1 || !u_link.empty()) && polls < 200);
+    if (status[0] !== 1'b1) begin
+      fail("STATUS.IDLE never set before the chain's start word");
+    end
+    for (int i = start_word; i < u_case.event_count; i++) begin
+      u_link.push(u_case.events[i]);
+    end
     while (u_link.received.size() == 0 && issued.size() < 5000) begin
       u_host.read(REG_STATUS, status, response);
       issued.push_back(u_host.issue_cycle);
@@ -756,7 +803,7 @@ module ge_cluster_tb;
     start_cycle = u_link.marker_cycle[1];
     end_cycle = u_link.received_cycle[0];
     foreach (idle[i]) begin
-      if (idle[i] === 1'b1 && issued[i] > start_cycle + 4 && returned[i] < end_cycle) begin
+      if (idle[i] === 1'b1 && issued[i] > start_cycle && returned[i] < end_cycle) begin
         fail($sformatf("STATUS.IDLE read at cycle %0d while the chain's event was in flight (cycles %0d to %0d)",
                        issued[i], start_cycle, end_cycle));
       end
@@ -803,12 +850,29 @@ module ge_cluster_tb;
     end
   endtask
 
+  // vertex index placed at hash position H, from the specification's hash
+  function automatic logic [10:0] index_of(input logic [10:0] position);
+    logic [10:0] hash;
+    for (int x = 0; x < 2048; x++) begin
+      logic [10:0] index;
+      index = 11'(x);
+      hash[10:8] = index[10:8];
+      hash[7:2] = index[7:2] ^ {3'b000, index[10:8]};
+      hash[1:0] = index[1:0] ^ index[3:2] ^ index[5:4] ^ index[7:6] ^ index[9:8] ^ {1'b0, index[10]};
+      if (hash == position) begin
+        return index;
+      end
+    end
+    return '0;
+  endfunction
+
   // core reset alone in mid-traffic: ctrl side answers, core side SLVERR,
   // pass-through keeps flowing, then a whole run from the start
   task automatic test_reset_core();
     logic [31:0] data;
     logic [1:0] response;
     int sent_before;
+    logic [63:0] record;
     for (int phase = 0; phase < 2; phase++) begin
       start_case("cluster_min", phase == 0);
       start_run();
@@ -845,6 +909,13 @@ module ge_cluster_tb;
       if (data[1] !== 1'b0) begin
         fail("STATUS.RUNNING set after a core reset");
       end
+      // A write right after the reset waits for the record clear. It goes to
+      // the last word that the clear writes, so that it is lost if it does not.
+      write_record(7 - 5 * phase, index_of(11'h3FF - 11'(2 * phase)), 64'h0000_0ABC_0000_0005);
+      read_record(7 - 5 * phase, index_of(11'h3FF - 11'(2 * phase)), record);
+      if (record !== 64'h0000_0ABC_0000_0005) begin
+        fail($sformatf("record written right after a core reset reads %h", record));
+      end
       // the core reset cleared the engine's slice copy, so the word is dropped
       wait_end(400);
       for (int i = 0; i < 6; i++) begin
@@ -857,35 +928,77 @@ module ge_cluster_tb;
     run_case("cluster_min", 1'b1);
   endtask
 
-  // R7: ctrl reset in mid-run leaves the run intact; an outstanding record
-  // read completes with its response dropped
+  // R7: ctrl reset in mid-run leaves the run intact, and an outstanding record
+  // read completes with its response dropped. The reset is asserted at every
+  // core cycle from the acceptance of the VACC_CTRL write until well after the
+  // access would have completed, so it meets the request to the core and the
+  // completion back in each of their cycles and in both clk_ctrl phases.
+  localparam int CTRL_RESET_OFFSETS = 20;
+
+  function automatic logic case_checks(input int tile, input int index);
+    for (int i = 0; i < u_case.expect_count; i++) begin
+      if (int'(u_case.expect_records[i][77:75]) == tile && int'(u_case.expect_records[i][74:64]) == index) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_reset_ctrl();
     logic [31:0] data;
+    logic [63:0] record;
+    logic [63:0] probe;
+    logic [1:0] response;
     int beat_base;
     int error_base;
+    int probe_index;
     start_case("cluster_min", 1'b1);
     beat_base = u_memory.beats;
     error_base = u_memory.error_beats;
+
+    // a record that the case never touches, read back after every reset
+    probe_index = 2047;
+    while (case_checks(5, probe_index)) begin
+      probe_index--;
+    end
+    probe = 64'h1234_5678_9ABC_DEF0 & ~64'h2_0000_0000;
+    write_record(5, probe_index, probe);
+
     start_run();
     repeat (200) @(negedge clk_core);
-    reg_write(REG_VACC_INDEX, 32'h0000_1803);
-    reg_write(REG_VACC_CTRL, 32'h1);
-    @(negedge clk_ctrl);
-    ctrl_rst_n = 1'b0;
-    repeat (4) @(negedge clk_ctrl);
-    ctrl_rst_n = 1'b1;
-    // the first access in the first cycle after the reset ends
-    reg_read(REG_IRQ_ENABLE, data);
-    if (data !== 32'd0) begin
-      fail($sformatf("IRQ_ENABLE reads %h after a ctrl reset", data));
+    for (int offset = 0; offset < CTRL_RESET_OFFSETS; offset++) begin
+      reg_write(REG_VACC_INDEX, {18'd0, 3'd5, 11'(probe_index)});
+      fork
+        u_host.write(REG_VACC_CTRL, 32'h1, 4'hF, response);
+        begin
+          do begin
+            @(posedge clk_ctrl);
+          end while (!(s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1));
+          repeat (offset + 1) @(negedge clk_core);
+          ctrl_rst_n = 1'b0;
+          repeat (8) @(negedge clk_core);
+          ctrl_rst_n = 1'b1;
+        end
+      join
+      // the first access in the first cycle after the reset ends
+      reg_read(REG_IRQ_ENABLE, data);
+      if (data !== 32'd0) begin
+        fail($sformatf("IRQ_ENABLE reads %h after a ctrl reset at offset %0d", data, offset));
+      end
+      reg_read(REG_STATUS, data);
+      if (data[1] !== 1'b1) begin
+        fail($sformatf("ctrl reset at offset %0d stopped the run", offset));
+      end
+      vacc_wait();
+      read_record(5, probe_index, record);
+      if (record !== probe) begin
+        fail($sformatf("record read after a ctrl reset at offset %0d gives %h, written %h", offset, record, probe));
+      end
     end
-    reg_read(REG_STATUS, data);
-    if (data[1] !== 1'b1) begin
-      fail("ctrl reset stopped the run");
-    end
+    $display("%0d ctrl resets during a record access, %0d host accesses abandoned", CTRL_RESET_OFFSETS,
+             u_host.abandoned);
     reg_write(REG_CLUSTER, 32'(CLUSTER));
     reg_write(REG_SLICE, 32'(SLICE));
-    vacc_wait();
     wait_end(2000);
     check_counters(beat_base, error_base);
     check_link_out();
@@ -953,30 +1066,39 @@ module ge_cluster_tb;
     run_case("cluster_link", 1'b0);
   endtask
 
+  // Every macro whose path contains the +sram_fault text fails, as the SRAM
+  // models pick them. A bin RAM has 128 words of 64 bits.
+  function automatic logic contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_bist_fail();
     string instance_text;
     int address;
     int bit_number;
-    int macro;
-    macro = -1;
+    logic [95:0] macros;
     if (!$value$plusargs("sram_fault=%s", instance_text) || !$value$plusargs("sram_fault_addr=%d", address)
         || !$value$plusargs("sram_fault_bit=%d", bit_number)) begin
       fail("bist_fail needs +sram_fault, +sram_fault_addr and +sram_fault_bit");
       return;
     end
+    macros = '0;
     for (int tile = 0; tile < 8; tile++) begin
       for (int n = 0; n < 8; n++) begin
-        if (instance_text == $sformatf("u_tile_%0d.u_coalescer.u_bin_ram_%0d", tile, n)) begin
-          macro = 12 * tile + n;
-        end
+        macros[12 * tile + n] = contains($sformatf("u_tile_%0d.u_coalescer.u_bin_ram_%0d", tile, n), instance_text)
+                                && bit_number < 64 && address < 128;
       end
       for (int n = 0; n < 4; n++) begin
-        if (instance_text == $sformatf("u_tile_%0d.u_vertex_update.u_record_ram_%0d", tile, n)) begin
-          macro = 12 * tile + 8 + n;
-        end
+        macros[12 * tile + 8 + n] = contains($sformatf("u_tile_%0d.u_vertex_update.u_record_ram_%0d", tile, n),
+                                             instance_text);
       end
     end
-    if (macro < 0) begin
+    if (macros == '0) begin
       fail($sformatf("no macro is named %s", instance_text));
       return;
     end
@@ -984,7 +1106,7 @@ module ge_cluster_tb;
     wait_ports();
     u_tap.idle(1);
     check_idcode();
-    run_bist(macro, address, bit_number);
+    run_bist(macros, address, bit_number);
   endtask
 
   initial begin
@@ -1001,6 +1123,15 @@ module ge_cluster_tb;
     end
     if (!$value$plusargs("test=%s", test)) begin
       test = "workload";
+    end
+    // Reads of the functional runs meet AR back-pressure and come back out of
+    // order between tiles. The throughput runs keep the stated round trip.
+    extra_latency = 0;
+    ar_stall_percent = 0;
+    if (test != "workload" && test != "random_dest" && test != "long_trip") begin
+      extra_latency = 40;
+      ar_stall_percent = 25;
+      link_stall_percent = 30;
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -1023,6 +1154,8 @@ module ge_cluster_tb;
 
     failures += u_memory.error_count + u_host.error_count + u_link.error_count + u_pass.error_count;
     $display("pass-through: %0d cycles checked, %0d wrong", u_pass.checks, u_pass.error_count);
+    $display("AXI model: %0d bursts, %0d of them answered before an older burst of another tile", u_memory.bursts,
+             u_memory.reordered);
     if (u_pass.checks == 0) begin
       fail("pass-through never checked");
     end

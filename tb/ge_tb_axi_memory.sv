@@ -1,10 +1,11 @@
-// AXI4 read memory: bursts answered in order, the first beat accepted a fixed
+// AXI4 read memory with AR back-pressure, answering different IDs in any order
 `timescale 1ps / 1ps
-// round trip after AR, error responses from the case's error beats
 module ge_tb_axi_memory (
   input  logic         clk,
   input  logic         core_rst_n,
   input  int           round_trip,
+  input  int           extra_latency,
+  input  int           ar_stall_percent,
   input  longint       cycle,
 
   input  logic         arvalid,
@@ -23,18 +24,25 @@ module ge_tb_axi_memory (
   output logic         rlast
 );
 
+  localparam int IDS = 16;
+
   ge_tb_edge_store u_store ();
 
-  logic [51:0] queue [$];
-  longint due [$];
-  int burst_beat;
+  // bursts per ID in AR order, each with the cycle its first beat is due
+  logic [47:0] queue [IDS][$];
+  longint due [IDS][$];
+  int burst_beat [IDS];
+  longint last_due [IDS];
+  int next_id;
 
   // results for the bench
   int error_count;
   int beats;
   int error_beats;
   int bursts;
+  int reordered;
   longint beat_cycle [$];
+  int ar_order [$];
 
   function automatic logic [27:0] page(input logic [39:0] address);
     return address[39:12];
@@ -43,15 +51,23 @@ module ge_tb_axi_memory (
   always @(posedge clk) begin
     if (!core_rst_n) begin
       // the interconnect port is reset with the core and forgets every read
-      queue.delete();
-      due.delete();
+      for (int id = 0; id < IDS; id++) begin
+        queue[id].delete();
+        due[id].delete();
+        burst_beat[id] <= 0;
+        last_due[id] <= 0;
+      end
+      ar_order.delete();
       arready <= 1'b0;
       rvalid <= 1'b0;
-      burst_beat <= 0;
     end else begin
-      logic [51:0] head;
+      logic [47:0] head;
       int beat;
-      arready <= 1'b1;
+      int pick;
+      int ready_count;
+      longint ready_at;
+
+      arready <= $urandom_range(99) >= ar_stall_percent;
 
       if (arvalid && arready) begin
         if (arsize != 3'd5 || arburst != 2'b01 || arlen > 8'd3 || araddr[4:0] != 5'd0 || arid > 4'd7
@@ -64,8 +80,15 @@ module ge_tb_axi_memory (
           $display("ERROR: AR %h is outside the edge list image", araddr);
           error_count <= error_count + 1;
         end
-        queue.push_back({arid, arlen, araddr});
-        due.push_back(cycle + longint'(round_trip));
+        // a burst never overtakes an older one of its own ID
+        ready_at = cycle + longint'(round_trip) + longint'($urandom_range(extra_latency));
+        if (ready_at < last_due[arid]) begin
+          ready_at = last_due[arid];
+        end
+        last_due[arid] <= ready_at;
+        queue[arid].push_back({arlen, araddr});
+        due[arid].push_back(ready_at);
+        ar_order.push_back(int'(arid));
         bursts <= bursts + 1;
       end
 
@@ -81,24 +104,60 @@ module ge_tb_axi_memory (
         error_count <= error_count + 1;
       end
 
-      // the next beat is shown in the cycle before it is due, so that it is
-      // accepted exactly round_trip cycles after its AR
+      // Each beat goes to a random ID among those whose oldest burst is due,
+      // so beats of different IDs interleave. The next beat is shown in the
+      // cycle before it is due, so that with one ID waiting the first beat is
+      // accepted exactly round_trip cycles after its AR.
       if (!(rvalid && !rready)) begin
         rvalid <= 1'b0;
-        if (due.size() > 0 && cycle + 1 >= due[0]) begin
-          head = queue[0];
-          beat = u_store.beat_index(head[39:0]) + burst_beat;
+        ready_count = 0;
+        for (int id = 0; id < IDS; id++) begin
+          if (due[id].size() > 0 && cycle + 1 >= due[id][0]) begin
+            ready_count++;
+          end
+        end
+        pick = -1;
+        if (ready_count > 0) begin
+          int skip;
+          skip = $urandom_range(ready_count - 1);
+          for (int id = 0; id < IDS; id++) begin
+            if (due[id].size() > 0 && cycle + 1 >= due[id][0]) begin
+              if (skip == 0 && pick < 0) begin
+                pick = id;
+              end
+              skip--;
+            end
+          end
+        end
+        if (pick >= 0) begin
+          head = queue[pick][0];
+          beat = u_store.beat_index(head[39:0]) + burst_beat[pick];
           rvalid <= 1'b1;
           rdata <= beat >= 0 ? u_store.memory[beat] : '0;
-          rid <= head[51:48];
+          rid <= 4'(pick);
           rresp <= beat >= 0 ? u_store.response(beat) : 2'b11;
-          rlast <= burst_beat == int'(head[47:40]);
-          if (burst_beat == int'(head[47:40])) begin
-            burst_beat <= 0;
-            void'(queue.pop_front());
-            void'(due.pop_front());
+          rlast <= burst_beat[pick] == int'(head[47:40]);
+          if (burst_beat[pick] == 0) begin
+            int found;
+            found = -1;
+            for (int i = 0; i < ar_order.size() && found < 0; i++) begin
+              if (ar_order[i] == pick) begin
+                found = i;
+              end
+            end
+            if (found > 0) begin
+              reordered <= reordered + 1;
+            end
+            if (found >= 0) begin
+              ar_order.delete(found);
+            end
+          end
+          if (burst_beat[pick] == int'(head[47:40])) begin
+            burst_beat[pick] <= 0;
+            void'(queue[pick].pop_front());
+            void'(due[pick].pop_front());
           end else begin
-            burst_beat <= burst_beat + 1;
+            burst_beat[pick] <= burst_beat[pick] + 1;
           end
         end
       end
@@ -106,7 +165,12 @@ module ge_tb_axi_memory (
   end
 
   function automatic int outstanding();
-    return due.size();
+    int count;
+    count = 0;
+    for (int id = 0; id < IDS; id++) begin
+      count += due[id].size();
+    end
+    return count;
   endfunction
 
 endmodule

@@ -2,6 +2,7 @@
 `timescale 1ps / 1ps
 module ge_tb_axil_host (
   input  logic        clk,
+  input  logic        rst_n,
   input  longint      cycle,
 
   output logic        awvalid,
@@ -27,6 +28,7 @@ module ge_tb_axil_host (
   localparam int TIMEOUT = 4000;
 
   int error_count;
+  int abandoned;
   longint issue_cycle;
   longint return_cycle;
 
@@ -49,6 +51,18 @@ module ge_tb_axil_host (
 
   // A ready seen high on a falling edge comes from a register, so the
   // transfer takes place at the next rising edge. Valids drop just after it.
+  // A ctrl reset resets the host with the slave: the access is abandoned and
+  // its response reads x.
+  task automatic abandon(output logic [1:0] response);
+    awvalid <= 1'b0;
+    wvalid <= 1'b0;
+    bready <= 1'b0;
+    arvalid <= 1'b0;
+    rready <= 1'b0;
+    response = 2'bxx;
+    abandoned++;
+  endtask
+
   task automatic write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobes,
                        output logic [1:0] response);
     logic address_done;
@@ -72,6 +86,10 @@ module ge_tb_axil_host (
       end
       @(posedge clk);
       #1;
+      if (rst_n === 1'b0) begin
+        abandon(response);
+        return;
+      end
       if (address_done) begin
         awvalid <= 1'b0;
       end
@@ -86,9 +104,13 @@ module ge_tb_axil_host (
     end
     bready <= 1'b1;
     @(negedge clk);
-    while (bvalid !== 1'b1 && waited < TIMEOUT) begin
+    while (bvalid !== 1'b1 && waited < TIMEOUT && rst_n !== 1'b0) begin
       @(negedge clk);
       waited++;
+    end
+    if (rst_n === 1'b0) begin
+      abandon(response);
+      return;
     end
     response = bresp;
     @(posedge clk);
@@ -108,19 +130,28 @@ module ge_tb_axil_host (
     arvalid <= 1'b1;
     araddr <= address;
     waited = 0;
-    while (arready !== 1'b1 && waited < TIMEOUT) begin
+    data = 'x;
+    while (arready !== 1'b1 && waited < TIMEOUT && rst_n !== 1'b0) begin
       @(negedge clk);
       waited++;
     end
     @(posedge clk);
     issue_cycle = cycle;
     #1;
+    if (rst_n === 1'b0) begin
+      abandon(response);
+      return;
+    end
     arvalid <= 1'b0;
     rready <= 1'b1;
     @(negedge clk);
-    while (rvalid !== 1'b1 && waited < TIMEOUT) begin
+    while (rvalid !== 1'b1 && waited < TIMEOUT && rst_n !== 1'b0) begin
       @(negedge clk);
       waited++;
+    end
+    if (rst_n === 1'b0) begin
+      abandon(response);
+      return;
     end
     data = rdata;
     response = rresp;

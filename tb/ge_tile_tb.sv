@@ -184,6 +184,15 @@ module ge_tile_tb;
     failures++;
   endtask
 
+  // A tile with nothing to do sends nothing.
+  logic watch_quiet;
+  always @(posedge clk_core) begin
+    if (watch_quiet && (lane_out_valid !== 2'b00 || edge_req_valid !== 1'b0)) begin
+      fail($sformatf("tile sends after reset with nothing to do (lane_out_valid %b edge_req_valid %b)", lane_out_valid,
+                     edge_req_valid));
+    end
+  end
+
   // resets and host access
 
   task automatic reset_tile(input int cycles);
@@ -224,7 +233,7 @@ module ge_tile_tb;
 
   // BIST: every run starts with a clean March test, which also leaves every
   // SRAM word zero, so untouched records read as value 0, not pending, degree 0.
-  task automatic run_bist(input int fail_macro, input int fail_addr, input int fail_bit);
+  task automatic run_bist(input logic [11:0] fail_macros, input int fail_addr, input int fail_bit);
     int waited;
     bist_run <= 1'b1;
     bist_sel <= 4'd0;
@@ -239,7 +248,7 @@ module ge_tile_tb;
     $display("BIST done after %0d cycles, fail flags %03h", waited, bist_fail);
     for (int macro = 0; macro < 12; macro++) begin
       logic expected;
-      expected = macro == fail_macro;
+      expected = fail_macros[macro];
       bist_sel <= 4'(macro);
       repeat (4) @(negedge clk_core);
       if (bist_fail[macro] !== expected) begin
@@ -267,11 +276,27 @@ module ge_tile_tb;
 
   // case set-up, traffic and checks
 
+  // An MBIST run must be followed by a reset before functional use, and the
+  // reset's record clear keeps stat_idle low until it ends.
+  task automatic wait_clear();
+    int waited;
+    waited = 0;
+    while (stat_idle !== 1'b1 && waited < 400) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (stat_idle !== 1'b1) begin
+      fail("stat_idle still low 400 cycles after reset");
+    end
+  endtask
+
   task automatic start_case(input string name);
     logic [63:0] record;
     int pending;
     reset_tile(8);
-    run_bist(-1, 0, 0);
+    run_bist('0, 0, 0);
+    reset_tile(8);
+    wait_clear();
     u_case.load(name);
     u_edges.u_store.load(name, u_case.edge_base, u_case.error_beat_count);
     cfg_mode <= u_case.mode[0];
@@ -442,11 +467,15 @@ module ge_tile_tb;
   // Workload: a strided stream of distinct vertices in ADD mode. Every event is
   // accepted in the cycle it is sent, so events_per_cycle is the send rate
   // between two marked events. No vertex propagates and none repeats within
-  // 2,048 events, so every event ends as exactly one record update. We send
-  // the stream in two parts and wait for idle after each. drains_per_cycle is
-  // the second part's events over the cycles from its first send until the
-  // tile reports idle, so it counts the pipeline tail against the tile and is
-  // a lower bound of the steady rate.
+  // 2,048 events, so every event ends as exactly one record update.
+  //
+  // We send the stream in two parts of 1,024 and 3,072 events, each from an
+  // idle tile, and time each from its first send until the tile reports idle.
+  // The pipeline fill and the tail after the last send cost both parts the
+  // same, so drains_per_cycle is the difference in events over the difference
+  // in cycles, the rate of the 2,048 events in the middle of the longer part.
+  // Evictions update records too, and count here as drains because the ports
+  // show no difference.
   task automatic test_workload();
     int split;
     longint start_cycle;
@@ -463,6 +492,10 @@ module ge_tile_tb;
     end
     part_events[0] = split;
     part_events[1] = u_case.event_count - split;
+    if (part_events[1] <= part_events[0]) begin
+      fail($sformatf("tile_stream parts of %0d and %0d events", part_events[0], part_events[1]));
+      return;
+    end
     for (int part = 0; part < 2; part++) begin
       for (int i = 0; i < part_events[part]; i++) begin
         u_crossbar.push(u_case.events[part * split + i]);
@@ -475,7 +508,7 @@ module ge_tile_tb;
     end
     events_rate = real'(u_crossbar.marker_sent[2] - u_crossbar.marker_sent[1])
                   / real'(u_crossbar.marker_cycle[2] - u_crossbar.marker_cycle[1]);
-    drains_rate = real'(part_events[1]) / real'(part_cycles[1]);
+    drains_rate = real'(part_events[1] - part_events[0]) / real'(part_cycles[1] - part_cycles[0]);
     $display("stream parts of %0d and %0d events took %0d and %0d cycles to idle", part_events[0], part_events[1],
              part_cycles[0], part_cycles[1]);
     $display("FIGURE events_per_cycle %0.3f", events_rate);
@@ -483,7 +516,7 @@ module ge_tile_tb;
     if (events_rate < 0.995) begin
       fail($sformatf("events_per_cycle %0.3f below 1.0", events_rate));
     end
-    if (drains_rate < 0.95) begin
+    if (drains_rate < 0.995) begin
       fail($sformatf("drains_per_cycle %0.3f below 1.0", drains_rate));
     end
     check_records();
@@ -588,18 +621,57 @@ module ge_tile_tb;
     end
   endtask
 
-  // reset in mid-traffic, an access in the first cycle the tile takes one, then a whole run
+  // Reset in mid-traffic with the lanes held, once lane 0 has spent all its
+  // credits and the generator is stalled behind it. After the reset the tile
+  // must send nothing, keep stat_idle low while it clears its records, and
+  // answer an access made in the first cycle with the cleared record. Then a
+  // whole run.
   task automatic test_reset();
     logic [63:0] record;
-    start_case("tile_random_1");
+    int wrong;
+    start_case("tile_hold");
+    hold_lanes <= 1'b1;
     cfg_run <= 1'b1;
     send_events();
-    repeat (150) @(negedge clk_core);
-    $display("reset at cycle %0d with %0d reads outstanding, stat_idle %b", cycle, outstanding, stat_idle);
+    fork
+      begin
+        wait (u_crossbar.lane_buffer[0].size() == 4);
+      end
+      begin
+        repeat (5000) @(negedge clk_core);
+        fail("lane 0 never used all its credits");
+      end
+    join_any
+    disable fork;
+    repeat (20) @(negedge clk_core);
+    $display("reset at cycle %0d with %0d reads outstanding, %0d and %0d events held in the lane buffers", cycle,
+             outstanding, u_crossbar.lane_buffer[0].size(), u_crossbar.lane_buffer[1].size());
     rst_n <= 1'b0;
-    repeat (8) @(negedge clk_core);
+    repeat (3) @(negedge clk_core);
+    watch_quiet = 1'b1;
+    repeat (5) @(negedge clk_core);
+    hold_lanes <= 1'b0;
+    cfg_run <= 1'b0;
     rst_n <= 1'b1;
     repeat (2) @(negedge clk_core);
+    if (stat_idle !== 1'b0) begin
+      fail("stat_idle high while the tile clears its records");
+    end
+    read_record(u_case.records[0][74:64], record);
+    if (record !== 64'd0) begin
+      fail($sformatf("record %0d read %h right after reset, expected the cleared record", u_case.records[0][74:64],
+                     record));
+    end
+    wrong = 0;
+    for (int i = 1; i < u_case.record_count; i++) begin
+      read_record(u_case.records[i][74:64], record);
+      if (record !== 64'd0) begin
+        wrong++;
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("%0d records not cleared by the reset", wrong));
+    end
     write_record(11'd3, 64'h0000_0004_0000_0000);
     read_record(11'd3, record);
     if (record !== 64'h0000_0004_0000_0000) begin
@@ -609,43 +681,48 @@ module ge_tile_tb;
     if (stat_pending !== 12'd0 || stat_idle !== 1'b1) begin
       fail($sformatf("after reset stat_pending %0d stat_idle %b", stat_pending, stat_idle));
     end
-    if (lane_out_valid !== 2'b00 || edge_req_valid !== 1'b0) begin
-      fail("tile sends after reset with nothing to do");
-    end
+    watch_quiet = 1'b0;
     run_case("tile_random_1", 100000);
   endtask
 
-  // MBIST with the macro named by +sram_fault made to fail
+  // MBIST with every macro whose path contains the +sram_fault text made to
+  // fail, as the SRAM models pick them. A bin RAM has 128 words of 64 bits.
+  function automatic logic contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_bist_fail();
     string instance_text;
     int address;
     int bit_number;
-    int macro;
-    macro = -1;
+    logic [11:0] macros;
     if (!$value$plusargs("sram_fault=%s", instance_text)
         || !$value$plusargs("sram_fault_addr=%d", address)
         || !$value$plusargs("sram_fault_bit=%d", bit_number)) begin
       fail("bist_fail needs +sram_fault, +sram_fault_addr and +sram_fault_bit");
       return;
     end
+    macros = '0;
     for (int n = 0; n < 8; n++) begin
-      if (instance_text == $sformatf("u_bin_ram_%0d", n)) begin
-        macro = n;
-      end
+      macros[n] = contains($sformatf("u_coalescer.u_bin_ram_%0d", n), instance_text) && bit_number < 64 && address < 128;
     end
     for (int n = 0; n < 4; n++) begin
-      if (instance_text == $sformatf("u_record_ram_%0d", n)) begin
-        macro = 8 + n;
-      end
+      macros[8 + n] = contains($sformatf("u_vertex_update.u_record_ram_%0d", n), instance_text);
     end
-    if (macro < 0) begin
+    if (macros == '0) begin
       fail($sformatf("no tile macro is named %s", instance_text));
       return;
     end
+    $display("BIST expects macros %03h to fail at address %0d bit %0d", macros, address, bit_number);
     reset_tile(8);
-    run_bist(macro, address, bit_number);
+    run_bist(macros, address, bit_number);
     reset_tile(8);
-    run_bist(macro, address, bit_number);
+    run_bist(macros, address, bit_number);
   endtask
 
   initial begin
@@ -664,6 +741,7 @@ module ge_tile_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     hold_lanes = 1'b0;
+    watch_quiet = 1'b0;
     send_stall_percent = 0;
     lane_stall_percent = 0;
     edge_latency = EDGE_LATENCY;

@@ -28,7 +28,7 @@ def test_bin_members_share_one_bin():
 def test_bursts_cover_ceil_d_over_8_beats(base):
     """R4: a list of degree d takes ceil(d/8) beats, in bursts of at most four
     beats that never cross 4 KB, for every degree from 1 to 1023."""
-    for start in (0, 1, 3, 125, 127):
+    for start in (0, 1, 3, 125, 126, 127):
         for degree in range(1, 1024):
             bursts = gm.bursts(base, start, degree)
             assert sum(length for _, length in bursts) == (degree + 7) // 8
