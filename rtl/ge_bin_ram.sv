@@ -1,6 +1,7 @@
-// Bin store way: 128x64 two-port register file with the BIST multiplexers at its pins
+// Bin store way: 128x64 two-port register file with its BIST multiplexers and comparator
 module ge_bin_ram (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        read_enable,
   input  logic [6:0]  read_addr,
@@ -14,7 +15,15 @@ module ge_bin_ram (
   input  logic [6:0]  bist_read_addr,
   input  logic        bist_write_enable,
   input  logic [6:0]  bist_write_addr,
-  input  logic [63:0] bist_write_data
+  input  logic [63:0] bist_write_data,
+
+  input  logic        bist_clear,
+  input  logic        bist_check,
+  input  logic        bist_expected,
+  input  logic [6:0]  bist_check_addr,
+  output logic        bist_fail,
+  output logic [6:0]  bist_fail_addr,
+  output logic [5:0]  bist_fail_bit
 );
 
   logic        ren;
@@ -40,5 +49,47 @@ module ge_bin_ram (
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}})
   );
+
+  // BIST compare
+  // The read data is compared straight off the macro outputs, so the functional
+  // path sees one gate input per bit and no multiplexer. The lowest differing bit
+  // is found per byte and then across bytes.
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [2:0] position;
+    position = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        position = 3'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  logic [63:0] difference;
+  logic [7:0]  byte_fail;
+  logic [2:0]  byte_bit [8];
+  logic [2:0]  first_byte;
+
+  always_comb begin
+    difference = read_data ^ {64{bist_expected}};
+    for (int b = 0; b < 8; b++) begin
+      byte_fail[b] = |difference[8*b +: 8];
+      byte_bit[b] = lowest_of_eight(difference[8*b +: 8]);
+    end
+    first_byte = lowest_of_eight(byte_fail);
+  end
+
+  // First failure
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      bist_fail <= 1'b0;
+      bist_fail_addr <= 7'd0;
+      bist_fail_bit <= 6'd0;
+    end else if (bist_check && (|byte_fail) && !bist_fail) begin
+      bist_fail <= 1'b1;
+      bist_fail_addr <= bist_check_addr;
+      bist_fail_bit <= {first_byte, byte_bit[first_byte]};
+    end
+  end
 
 endmodule

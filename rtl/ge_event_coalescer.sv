@@ -36,7 +36,13 @@ module ge_event_coalescer
   input  logic                bist_bin_write_enable,
   input  logic [6:0]          bist_bin_write_addr,
   input  logic [63:0]         bist_bin_write_data,
-  output logic [511:0]        bin_read_data
+  input  logic                bist_clear,
+  input  logic                bist_bin_check,
+  input  logic                bist_expected,
+  input  logic [6:0]          bist_check_addr,
+  output logic [7:0]          bist_bin_fail,
+  output logic [55:0]         bist_bin_fail_addr,
+  output logic [47:0]         bist_bin_fail_bit
 );
 
   localparam int WAYS = 4;
@@ -114,6 +120,7 @@ module ge_event_coalescer
   logic [6:0]          ram_read_addr [2];
   logic [7:0]          ram_write_enable;
   logic [63:0]         ram_write_data;
+  logic [511:0]        bin_read_data;
 
   // Only a pending eviction stops the pipeline, and then every stage holds.
   assign stall = merge_valid & merge_evict & ~evict_ready;
@@ -379,6 +386,7 @@ module ge_event_coalescer
 
   ge_bin_ram u_bin_ram_0 (
     .clk               (clk),
+    .rst_n             (rst_n),
     .read_enable       (ram_read_enable[0]),
     .read_addr         (ram_read_addr[0]),
     .read_data         (bin_read_data[0 +: 64]),
@@ -390,11 +398,19 @@ module ge_event_coalescer
     .bist_read_addr    (bist_bin_read_addr),
     .bist_write_enable (bist_bin_write_enable),
     .bist_write_addr   (bist_bin_write_addr),
-    .bist_write_data   (bist_bin_write_data)
+    .bist_write_data   (bist_bin_write_data),
+    .bist_clear        (bist_clear),
+    .bist_check        (bist_bin_check),
+    .bist_expected     (bist_expected),
+    .bist_check_addr   (bist_check_addr),
+    .bist_fail         (bist_bin_fail[0]),
+    .bist_fail_addr    (bist_bin_fail_addr[0 +: 7]),
+    .bist_fail_bit     (bist_bin_fail_bit[0 +: 6])
   );
 
   ge_bin_ram u_bin_ram_1 (
     .clk               (clk),
+    .rst_n             (rst_n),
     .read_enable       (ram_read_enable[1]),
     .read_addr         (ram_read_addr[0]),
     .read_data         (bin_read_data[64 +: 64]),
@@ -406,11 +422,19 @@ module ge_event_coalescer
     .bist_read_addr    (bist_bin_read_addr),
     .bist_write_enable (bist_bin_write_enable),
     .bist_write_addr   (bist_bin_write_addr),
-    .bist_write_data   (bist_bin_write_data)
+    .bist_write_data   (bist_bin_write_data),
+    .bist_clear        (bist_clear),
+    .bist_check        (bist_bin_check),
+    .bist_expected     (bist_expected),
+    .bist_check_addr   (bist_check_addr),
+    .bist_fail         (bist_bin_fail[1]),
+    .bist_fail_addr    (bist_bin_fail_addr[7 +: 7]),
+    .bist_fail_bit     (bist_bin_fail_bit[6 +: 6])
   );
 
   ge_bin_ram u_bin_ram_2 (
     .clk               (clk),
+    .rst_n             (rst_n),
     .read_enable       (ram_read_enable[2]),
     .read_addr         (ram_read_addr[0]),
     .read_data         (bin_read_data[128 +: 64]),
@@ -422,11 +446,19 @@ module ge_event_coalescer
     .bist_read_addr    (bist_bin_read_addr),
     .bist_write_enable (bist_bin_write_enable),
     .bist_write_addr   (bist_bin_write_addr),
-    .bist_write_data   (bist_bin_write_data)
+    .bist_write_data   (bist_bin_write_data),
+    .bist_clear        (bist_clear),
+    .bist_check        (bist_bin_check),
+    .bist_expected     (bist_expected),
+    .bist_check_addr   (bist_check_addr),
+    .bist_fail         (bist_bin_fail[2]),
+    .bist_fail_addr    (bist_bin_fail_addr[14 +: 7]),
+    .bist_fail_bit     (bist_bin_fail_bit[12 +: 6])
   );
 
   ge_bin_ram u_bin_ram_3 (
     .clk               (clk),
+    .rst_n             (rst_n),
     .read_enable       (ram_read_enable[3]),
     .read_addr         (ram_read_addr[0]),
     .read_data         (bin_read_data[192 +: 64]),
@@ -438,11 +470,19 @@ module ge_event_coalescer
     .bist_read_addr    (bist_bin_read_addr),
     .bist_write_enable (bist_bin_write_enable),
     .bist_write_addr   (bist_bin_write_addr),
-    .bist_write_data   (bist_bin_write_data)
+    .bist_write_data   (bist_bin_write_data),
+    .bist_clear        (bist_clear),
+    .bist_check        (bist_bin_check),
+    .bist_expected     (bist_expected),
+    .bist_check_addr   (bist_check_addr),
+    .bist_fail         (bist_bin_fail[3]),
+    .bist_fail_addr    (bist_bin_fail_addr[21 +: 7]),
+    .bist_fail_bit     (bist_bin_fail_bit[18 +: 6])
   );
 
   ge_bin_ram u_bin_ram_4 (
     .clk               (clk),
+    .rst_n             (rst_n),
     .read_enable       (ram_read_enable[4]),
     .read_addr         (ram_read_addr[1]),
     .read_data         (bin_read_data[256 +: 64]),
@@ -454,11 +494,19 @@ module ge_event_coalescer
     .bist_read_addr    (bist_bin_read_addr),
     .bist_write_enable (bist_bin_write_enable),
     .bist_write_addr   (bist_bin_write_addr),
-    .bist_write_data   (bist_bin_write_data)
+    .bist_write_data   (bist_bin_write_data),
+    .bist_clear        (bist_clear),
+    .bist_check        (bist_bin_check),
+    .bist_expected     (bist_expected),
+    .bist_check_addr   (bist_check_addr),
+    .bist_fail         (bist_bin_fail[4]),
+    .bist_fail_addr    (bist_bin_fail_addr[28 +: 7]),
+    .bist_fail_bit     (bist_bin_fail_bit[24 +: 6])
   );
 
   ge_bin_ram u_bin_ram_5 (
     .clk               (clk),
+    .rst_n             (rst_n),
     .read_enable       (ram_read_enable[5]),
     .read_addr         (ram_read_addr[1]),
     .read_data         (bin_read_data[320 +: 64]),
@@ -470,11 +518,19 @@ module ge_event_coalescer
     .bist_read_addr    (bist_bin_read_addr),
     .bist_write_enable (bist_bin_write_enable),
     .bist_write_addr   (bist_bin_write_addr),
-    .bist_write_data   (bist_bin_write_data)
+    .bist_write_data   (bist_bin_write_data),
+    .bist_clear        (bist_clear),
+    .bist_check        (bist_bin_check),
+    .bist_expected     (bist_expected),
+    .bist_check_addr   (bist_check_addr),
+    .bist_fail         (bist_bin_fail[5]),
+    .bist_fail_addr    (bist_bin_fail_addr[35 +: 7]),
+    .bist_fail_bit     (bist_bin_fail_bit[30 +: 6])
   );
 
   ge_bin_ram u_bin_ram_6 (
     .clk               (clk),
+    .rst_n             (rst_n),
     .read_enable       (ram_read_enable[6]),
     .read_addr         (ram_read_addr[1]),
     .read_data         (bin_read_data[384 +: 64]),
@@ -486,11 +542,19 @@ module ge_event_coalescer
     .bist_read_addr    (bist_bin_read_addr),
     .bist_write_enable (bist_bin_write_enable),
     .bist_write_addr   (bist_bin_write_addr),
-    .bist_write_data   (bist_bin_write_data)
+    .bist_write_data   (bist_bin_write_data),
+    .bist_clear        (bist_clear),
+    .bist_check        (bist_bin_check),
+    .bist_expected     (bist_expected),
+    .bist_check_addr   (bist_check_addr),
+    .bist_fail         (bist_bin_fail[6]),
+    .bist_fail_addr    (bist_bin_fail_addr[42 +: 7]),
+    .bist_fail_bit     (bist_bin_fail_bit[36 +: 6])
   );
 
   ge_bin_ram u_bin_ram_7 (
     .clk               (clk),
+    .rst_n             (rst_n),
     .read_enable       (ram_read_enable[7]),
     .read_addr         (ram_read_addr[1]),
     .read_data         (bin_read_data[448 +: 64]),
@@ -502,7 +566,14 @@ module ge_event_coalescer
     .bist_read_addr    (bist_bin_read_addr),
     .bist_write_enable (bist_bin_write_enable),
     .bist_write_addr   (bist_bin_write_addr),
-    .bist_write_data   (bist_bin_write_data)
+    .bist_write_data   (bist_bin_write_data),
+    .bist_clear        (bist_clear),
+    .bist_check        (bist_bin_check),
+    .bist_expected     (bist_expected),
+    .bist_check_addr   (bist_check_addr),
+    .bist_fail         (bist_bin_fail[7]),
+    .bist_fail_addr    (bist_bin_fail_addr[49 +: 7]),
+    .bist_fail_bit     (bist_bin_fail_bit[42 +: 6])
   );
 
   // checks

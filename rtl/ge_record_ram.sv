@@ -1,6 +1,7 @@
-// Vertex record bank: 256x128 single-port RAM with the BIST multiplexers at its pins
+// Vertex record bank: 256x128 single-port RAM with its BIST multiplexers and comparator
 module ge_record_ram (
   input  logic         clk,
+  input  logic         rst_n,
 
   input  logic         enable,
   input  logic         write,
@@ -12,7 +13,15 @@ module ge_record_ram (
   input  logic         bist_enable,
   input  logic         bist_write,
   input  logic [7:0]   bist_addr,
-  input  logic [127:0] bist_write_data
+  input  logic [127:0] bist_write_data,
+
+  input  logic         bist_clear,
+  input  logic         bist_check,
+  input  logic         bist_expected,
+  input  logic [7:0]   bist_check_addr,
+  output logic         bist_fail,
+  output logic [7:0]   bist_fail_addr,
+  output logic [6:0]   bist_fail_bit
 );
 
   logic         ce;
@@ -33,5 +42,49 @@ module ge_record_ram (
     .wd_in   (wdata),
     .rd_out  (read_data)
   );
+
+  // BIST compare
+  // The read data is compared straight off the macro outputs, so the functional
+  // path sees one gate input per bit and no multiplexer. The lowest differing bit
+  // is found per byte, then per half word, then across the halves.
+  function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);
+    logic [2:0] position;
+    position = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        position = 3'(i);
+      end
+    end
+    return position;
+  endfunction
+
+  logic [127:0] difference;
+  logic [15:0]  byte_fail;
+  logic [2:0]   byte_bit [16];
+  logic         low_half_fail;
+  logic [3:0]   first_byte;
+
+  always_comb begin
+    difference = read_data ^ {128{bist_expected}};
+    for (int b = 0; b < 16; b++) begin
+      byte_fail[b] = |difference[8*b +: 8];
+      byte_bit[b] = lowest_of_eight(difference[8*b +: 8]);
+    end
+    low_half_fail = |byte_fail[7:0];
+    first_byte = low_half_fail ? {1'b0, lowest_of_eight(byte_fail[7:0])} : {1'b1, lowest_of_eight(byte_fail[15:8])};
+  end
+
+  // First failure
+  always_ff @(posedge clk) begin
+    if (!rst_n || bist_clear) begin
+      bist_fail <= 1'b0;
+      bist_fail_addr <= 8'd0;
+      bist_fail_bit <= 7'd0;
+    end else if (bist_check && (|byte_fail) && !bist_fail) begin
+      bist_fail <= 1'b1;
+      bist_fail_addr <= bist_check_addr;
+      bist_fail_bit <= {first_byte, byte_bit[first_byte]};
+    end
+  end
 
 endmodule

@@ -173,12 +173,21 @@ module ge_tile
   logic                bist_bin_write_enable;
   logic [6:0]          bist_bin_write_addr;
   logic [63:0]         bist_bin_write_data;
-  logic [511:0]        bin_read_data;
   logic                bist_rec_enable;
   logic                bist_rec_write;
   logic [7:0]          bist_rec_addr;
   logic [127:0]        bist_rec_write_data;
-  logic [511:0]        rec_read_data;
+  logic                bist_clear;
+  logic                bist_bin_check;
+  logic                bist_rec_check;
+  logic                bist_expected;
+  logic [7:0]          bist_check_addr;
+  logic [7:0]          bin_fail;
+  logic [55:0]         bin_fail_addr;
+  logic [47:0]         bin_fail_bit;
+  logic [3:0]          rec_fail;
+  logic [31:0]         rec_fail_addr;
+  logic [27:0]         rec_fail_bit;
 
   ge_event_coalescer u_coalescer (
     .clk                   (clk_core),
@@ -205,7 +214,13 @@ module ge_tile
     .bist_bin_write_enable (bist_bin_write_enable),
     .bist_bin_write_addr   (bist_bin_write_addr),
     .bist_bin_write_data   (bist_bin_write_data),
-    .bin_read_data         (bin_read_data)
+    .bist_clear            (bist_clear),
+    .bist_bin_check        (bist_bin_check),
+    .bist_expected         (bist_expected),
+    .bist_check_addr       (bist_check_addr[6:0]),
+    .bist_bin_fail         (bin_fail),
+    .bist_bin_fail_addr    (bin_fail_addr),
+    .bist_bin_fail_bit     (bin_fail_bit)
   );
 
   // Vertex update
@@ -251,7 +266,13 @@ module ge_tile
     .bist_rec_write      (bist_rec_write),
     .bist_rec_addr       (bist_rec_addr),
     .bist_rec_write_data (bist_rec_write_data),
-    .rec_read_data       (rec_read_data)
+    .bist_clear          (bist_clear),
+    .bist_rec_check      (bist_rec_check),
+    .bist_expected       (bist_expected),
+    .bist_check_addr     (bist_check_addr),
+    .bist_rec_fail       (rec_fail),
+    .bist_rec_fail_addr  (rec_fail_addr),
+    .bist_rec_fail_bit   (rec_fail_bit)
   );
 
   // Neighbor generator
@@ -309,8 +330,17 @@ module ge_tile
     .bist_rec_write        (bist_rec_write),
     .bist_rec_addr         (bist_rec_addr),
     .bist_rec_write_data   (bist_rec_write_data),
-    .bin_read_data         (bin_read_data),
-    .rec_read_data         (rec_read_data),
+    .bist_clear            (bist_clear),
+    .bist_bin_check        (bist_bin_check),
+    .bist_rec_check        (bist_rec_check),
+    .bist_expected         (bist_expected),
+    .bist_check_addr       (bist_check_addr),
+    .bin_fail              (bin_fail),
+    .bin_fail_addr         (bin_fail_addr),
+    .bin_fail_bit          (bin_fail_bit),
+    .rec_fail              (rec_fail),
+    .rec_fail_addr         (rec_fail_addr),
+    .rec_fail_bit          (rec_fail_bit),
     .bist_done             (engine_done),
     .bist_fail             (engine_fail),
     .bist_fail_addr        (engine_fail_addr),

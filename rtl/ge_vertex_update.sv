@@ -46,7 +46,13 @@ module ge_vertex_update
   input  logic                    bist_rec_write,
   input  logic [7:0]              bist_rec_addr,
   input  logic [127:0]            bist_rec_write_data,
-  output logic [511:0]            rec_read_data
+  input  logic                    bist_clear,
+  input  logic                    bist_rec_check,
+  input  logic                    bist_expected,
+  input  logic [7:0]              bist_check_addr,
+  output logic [3:0]              bist_rec_fail,
+  output logic [31:0]             bist_rec_fail_addr,
+  output logic [27:0]             bist_rec_fail_bit
 );
 
   localparam int BANKS = RECORD_RAMS;
@@ -416,6 +422,7 @@ module ge_vertex_update
   // record RAMs
   ge_record_ram u_record_ram_0 (
     .clk             (clk),
+    .rst_n           (rst_n),
     .enable          (ram_enable[0]),
     .write           (ram_write[0]),
     .addr            (ram_addr[0]),
@@ -425,11 +432,19 @@ module ge_vertex_update
     .bist_enable     (bist_rec_enable),
     .bist_write      (bist_rec_write),
     .bist_addr       (bist_rec_addr),
-    .bist_write_data (bist_rec_write_data)
+    .bist_write_data (bist_rec_write_data),
+    .bist_clear      (bist_clear),
+    .bist_check      (bist_rec_check),
+    .bist_expected   (bist_expected),
+    .bist_check_addr (bist_check_addr),
+    .bist_fail       (bist_rec_fail[0]),
+    .bist_fail_addr  (bist_rec_fail_addr[0 +: 8]),
+    .bist_fail_bit   (bist_rec_fail_bit[0 +: 7])
   );
 
   ge_record_ram u_record_ram_1 (
     .clk             (clk),
+    .rst_n           (rst_n),
     .enable          (ram_enable[1]),
     .write           (ram_write[1]),
     .addr            (ram_addr[1]),
@@ -439,11 +454,19 @@ module ge_vertex_update
     .bist_enable     (bist_rec_enable),
     .bist_write      (bist_rec_write),
     .bist_addr       (bist_rec_addr),
-    .bist_write_data (bist_rec_write_data)
+    .bist_write_data (bist_rec_write_data),
+    .bist_clear      (bist_clear),
+    .bist_check      (bist_rec_check),
+    .bist_expected   (bist_expected),
+    .bist_check_addr (bist_check_addr),
+    .bist_fail       (bist_rec_fail[1]),
+    .bist_fail_addr  (bist_rec_fail_addr[8 +: 8]),
+    .bist_fail_bit   (bist_rec_fail_bit[7 +: 7])
   );
 
   ge_record_ram u_record_ram_2 (
     .clk             (clk),
+    .rst_n           (rst_n),
     .enable          (ram_enable[2]),
     .write           (ram_write[2]),
     .addr            (ram_addr[2]),
@@ -453,11 +476,19 @@ module ge_vertex_update
     .bist_enable     (bist_rec_enable),
     .bist_write      (bist_rec_write),
     .bist_addr       (bist_rec_addr),
-    .bist_write_data (bist_rec_write_data)
+    .bist_write_data (bist_rec_write_data),
+    .bist_clear      (bist_clear),
+    .bist_check      (bist_rec_check),
+    .bist_expected   (bist_expected),
+    .bist_check_addr (bist_check_addr),
+    .bist_fail       (bist_rec_fail[2]),
+    .bist_fail_addr  (bist_rec_fail_addr[16 +: 8]),
+    .bist_fail_bit   (bist_rec_fail_bit[14 +: 7])
   );
 
   ge_record_ram u_record_ram_3 (
     .clk             (clk),
+    .rst_n           (rst_n),
     .enable          (ram_enable[3]),
     .write           (ram_write[3]),
     .addr            (ram_addr[3]),
@@ -467,10 +498,15 @@ module ge_vertex_update
     .bist_enable     (bist_rec_enable),
     .bist_write      (bist_rec_write),
     .bist_addr       (bist_rec_addr),
-    .bist_write_data (bist_rec_write_data)
+    .bist_write_data (bist_rec_write_data),
+    .bist_clear      (bist_clear),
+    .bist_check      (bist_rec_check),
+    .bist_expected   (bist_expected),
+    .bist_check_addr (bist_check_addr),
+    .bist_fail       (bist_rec_fail[3]),
+    .bist_fail_addr  (bist_rec_fail_addr[24 +: 8]),
+    .bist_fail_bit   (bist_rec_fail_bit[21 +: 7])
   );
-
-  assign rec_read_data = {ram_read_data[3], ram_read_data[2], ram_read_data[1], ram_read_data[0]};
 
   // invariants
   property pending_in_range;
