@@ -171,11 +171,14 @@ equiv-tile-place: tile-place
 signoff_run = signoff run -j $(THREADS) signoff/$(1).toml
 
 .PHONY: check-tile check-cluster early-tile early-cluster signoff signoff-tile signoff-cluster
+# Mutants repeat every bench run many times, so they get more threads than a layout stage.
+MUTANT_THREADS := 8
+
 check-tile:
-	$(call signoff_run,ge_tile) --only lock,design,bench --out $(SIGNOFF_DIR)/ge_tile.function
+	signoff run -j $(MUTANT_THREADS) signoff/ge_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ge_tile.function
 
 check-cluster:
-	$(call signoff_run,ge_cluster) --only lock,design,bench --out $(SIGNOFF_DIR)/ge_cluster.function
+	signoff run -j $(MUTANT_THREADS) signoff/ge_cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ge_cluster.function
 
 early-tile: tile-place
 	$(call signoff_run,ge_tile) --early $(TILE_PLACED_DEF) --out $(SIGNOFF_DIR)/ge_tile.early
