@@ -43,13 +43,18 @@ and pass through five units.
      - edge list reads in bursts, a 10-beat edge buffer, ``LANES`` lanes of one edge a cycle
    * - BIST engine
      - ``u_bist``
-     - March C- over the 12 SRAMs with per-macro results
+     - March C- over the 12 SRAMs, gathering the per-macro results
 
 The bins sit in eight 128x64 two-port SRAMs (bank *b*, way *w* is
 ``u_bin_ram_{4b+w}``), the records in four 256x128 single-port SRAMs. Every
 SRAM sits behind a wrapper that holds its BIST multiplexers, so the
 multiplexers are behind the functional address and data registers and off
-the tag compare.
+the tag compare. The wrapper also compares the SRAM's read data with the
+expected March value and keeps that macro's first failing address and bit,
+so only the results travel to the BIST engine. A first version captured all
+twelve macros' read data in one register in the engine, and its 1,024
+read-data nets across the tile took about a fifth of the tile's wire and
+half the overflow at the SRAM channels (runs/tile_groute.rst).
 
 Coalescer pipeline
 ~~~~~~~~~~~~~~~~~~

@@ -48,6 +48,16 @@ vertex.
      - 7.57
      - 6.36
      - 6.59
+   * - sweep in free bank cycles (committed)
+     - 7.66
+     - 7.68
+     - 6.39
+     - 6.57
+   * - and the wavefront match
+     - 7.947
+     - 7.946
+     - 6.92
+     - 6.57
 
 The first row here was measured against the bench as it stood when the
 changes were made, which differs slightly from the first run above. With the
@@ -56,3 +66,16 @@ every cycle but receives an event in only about 96% of them, because the
 single-pass allocator loses matches when several destinations offer to one
 source. Six lane credits instead of four gave 7.43, so the buffer depth is
 not the limit.
+
+The last single-pass loss was removed by matching with a 9 x 9 wrapped
+wavefront arbiter, which finds a maximal match in one cycle. Its grant
+settles too late to drive the lane credit to the tile-edge register in the
+same cycle, so the credit now returns at read-out, one cycle later, which a
+cycle model put at 0.05 events a cycle. The workload now passes the bench's
+own 7.9 check at 7.947 but stays below the specification's 8.0, which eight
+tile inputs of one event a cycle make the ceiling. Random destinations give
+6.92 and an 80-cycle round trip 6.57; both are recorded only.
+
+Unchecked here: the rates come from the RTL in the two-state simulator; the
+placed design's timing of the new allocator path (903 ps register to
+register without wires) is judged at the cluster's placement.
