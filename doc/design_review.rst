@@ -117,3 +117,67 @@ Second reading
      - medium
      - ``STATUS.IDLE`` needs 16 consecutive quiet cycles and clears at once on any accept or deliver.
      - ge_cluster_tb ``+test=link`` with a path of single live events through every tile
+
+Review of later changes
+-----------------------
+
+The crossbar match, the sweep policy, the record clear after reset and the
+idle rule changed after the first reviews, and were reviewed again from the
+requirements, the plan and the interface specification alone. The reviewers'
+throughput figures come from their own small models; the bench figures are
+the cluster workload's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or status
+     - test or run
+   * - C1
+     - A tile's two lanes are one row of the wavefront, so a tile sends at most one event a cycle, exactly its average need, and a pair left unmatched in one cycle cannot catch up. A model put the cluster at 6.7 events a cycle.
+     - high
+     - Open. The bench measures 7.947 events a cycle, below the 8.0 target. A row per lane (17 rows) is the fix to try next.
+     - ge_cluster_tb ``+test=workload``
+   * - C2
+     - With a five-cycle credit loop, about 2.5 of a lane's 4 credits are in flight, so the buffer holds few entries to choose from when issuing out of order.
+     - high
+     - Open, measured with C1. Six credits gave 7.43 against 7.66 with four in an earlier version, so depth alone did not help.
+     - ge_cluster_tb ``+test=workload``
+   * - C3
+     - A sweep read holds one of its bank's two write-buffer entries for about four cycles, so a sweep that reads a record every cycle halves each bank's update capacity and the drain falls from about 0.86 to 0.75 a cycle with random banks.
+     - high
+     - Open. A unit bench saw 1.000 falling to 0.865 drains a cycle during a sweep. Keeping the pending bits in flops, so that the sweep reads only pending records, is the fix to try next.
+     - not yet in the tile bench, whose workload runs with the sweep off
+   * - C4
+     - An update or host write to a record that the sweep has read but not yet written back has no stated order against the sweep's write.
+     - medium
+     - Open. The vertex update unit serializes operations on one record through its bank pipeline, but the outcome is not yet stated in the specification or checked by a directed test.
+     - none yet
+   * - C5
+     - A swept pending record can find the generator full when its read returns.
+     - medium
+     - Already handled. The sweep only reads when the output can take a vertex, and on a record it cannot send it rewinds to that index and reads it again.
+     - vertex update unit bench (not in tb/)
+   * - C6
+     - The link input reopens four cycles after the core reset, 253 cycles before the record clear ends, so words of the ended run are accepted.
+     - high
+     - Stated. Updates wait for the clear, and the words are applied to cleared records in MIN mode, where a value can never fall below zero, so they have no effect.
+     - ge_cluster_tb ``+test=reset_core``
+   * - C7
+     - A core reset while BIST_CTRL.RUN is still set runs the record clear while the SRAMs are on their BIST paths, and loses the fail log.
+     - medium
+     - Stated. The MBIST sequence is to read BIST_STATUS, clear RUN, wait for BUSY to fall and only then reset the core. The clear restarts once the BIST select falls.
+     - ge_cluster_tb ``+test=bist_fail``
+   * - C8
+     - After STOP with records still pending, IDLE never sets.
+     - low
+     - Stated as intended. Pending records are work left in the tile. The host starts the sweep again with START or resets the core.
+     - none
+   * - C9
+     - In ADD mode the outputs sit at index 0, so each step begins with about 1,024 cycles of sweep reads that find nothing.
+     - low
+     - Open, about 11% of a step of 8,192 generator cycles. C3's pending flops would remove it.
+     - ge_cluster_tb ``+test=workload`` (outside its steady window)

@@ -664,8 +664,14 @@ A core reset alone ends the run. After its release each tile writes zero to
 every record, which takes 257 cycles. During that time ``stat_idle`` is low
 and record accesses wait, so the host can start writing records at once and
 its accesses complete after the clear. Pending counts restart at zero, in
-step with the cleared records. An MBIST run leaves the SRAMs with test
-patterns, so a core reset must follow it before functional use. A record access that is outstanding
+step with the cleared records. Events that arrive during the clear wait
+for it, and are then applied in MIN mode to cleared records, whose value of
+zero no event can lower, so words of an ended run have no effect. An MBIST
+run leaves the SRAMs with test patterns, so a core reset must follow it
+before functional use, after RUN has been cleared and BUSY has fallen.
+
+After STOP, records that are still pending keep ``IDLE`` low, because they
+are work left in the tiles. START runs the sweep again. A record access that is outstanding
 when ``ctrl_rst_n`` is asserted completes in the core and its response is
 discarded, with ``BUSY`` reading 1 until then. A record access outstanding at
 a core reset is abandoned, ``BUSY`` falls and the data registers keep their
