@@ -80,7 +80,8 @@ C- test of all 96 SRAMs, read BIST_STATUS until DONE, then write SEL to read
 each failing macro's first failing address and bit. Macro *m* is in tile
 *m* / 12 at position *m* mod 12 (positions 0 to 7 are the bin ways, bank *b*
 way *w* at 4b+w, and 8 to 11 the record banks). An MBIST run leaves test
-patterns in the SRAMs, so a core reset must follow it before functional use.
+patterns in the SRAMs, so after reading the results, clear RUN, wait for BUSY
+to fall and then reset the core before functional use.
 
 The IDCODE is 0x0C1E0001 with a manufacturer field of zero, which chip
 integration replaces with the assigned code.
