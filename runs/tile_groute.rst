@@ -159,10 +159,9 @@ Fix and open points
 
 The global route is a stage of the flow with the platform's adjustment of
 0.25 (``routing_adjustment``), which alone took the overflow from 48,212 to
-33,893 tracks. The SRAM columns are a setting (``macro_columns``), so the
-order can follow the capture bits once the RTL no longer couples them.
-Neither fix brings the overflow near zero, and the setting stays at the
-stock order, which was best on the present netlist.
+33,893 tracks. The SRAM columns are a setting (``macro_columns``), which
+stays at the stock order, the best on the present netlist. Neither fix
+brings the overflow near zero.
 
 The binding item is the BIST capture in the RTL. Capturing and comparing
 each SRAM's read data beside it, with the per-macro fail flag and first
@@ -174,3 +173,6 @@ back.
 Not checked: detailed routing, the clock tree (the clock is routed as one
 signal net of 3,692 pins), and the cluster placement with a new tile
 outline, since the committed outline is unchanged (150.98 x 128.52 um core).
+
+The RTL has since moved the BIST compare beside each SRAM. The channel widths
+and density that followed are in tile_groute_2.rst.

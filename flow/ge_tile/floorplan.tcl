@@ -37,12 +37,12 @@ set record_width 16.72
 set record_height 84.0
 set bin_width 8.36
 set bin_height 33.6
-set core_width [expr {-$macro_gap}]
+set core_width [expr {-$back_to_back_gap}]
 foreach {kind index} $macro_columns {
   if {$kind eq "records"} {
-    set core_width [expr {$core_width + 2 * $record_width + $record_channel + $macro_gap}]
+    set core_width [expr {$core_width + 2 * $record_width + $record_channel + $back_to_back_gap}]
   } else {
-    set core_width [expr {$core_width + 2 * $bin_width + $bin_channel + $macro_gap}]
+    set core_width [expr {$core_width + 2 * $bin_width + $bin_channel + $back_to_back_gap}]
   }
 }
 set core_width [expr {ceil($core_width / 0.216 + 4) * 0.216}]
@@ -74,23 +74,27 @@ proc on_site_grid {x} {
 # 4b and 4b+2 in its mirrored column and 4b+1 and 4b+3 facing them.
 set record_y [expr {$core_top - $record_height}]
 set upper_y [expr {$core_top - $bin_height}]
-set lower_y [expr {$upper_y - $bin_height - $macro_gap}]
+set lower_y [expr {$upper_y - $bin_height - $bin_row_gap}]
 set x $core_margin
+set channels {}
 foreach {kind index} $macro_columns {
   if {$kind eq "records"} {
     lassign [lrange $records [expr {2 * $index}] [expr {2 * $index + 1}]] west east
     place_macro -macro_name $west -location [list $x $record_y] -orientation MY -exact
+    set channel_west [expr {$x + $record_width}]
     set x [on_site_grid [expr {$x + $record_width + $record_channel}]]
+    lappend channels [list $channel_west $record_y $x $core_top]
     place_macro -macro_name $east -location [list $x $record_y] -orientation R0 -exact
-    set x [on_site_grid [expr {$x + $record_width + $macro_gap}]]
+    set x [on_site_grid [expr {$x + $record_width + $back_to_back_gap}]]
   } else {
     set ways [lrange $bins [expr {4 * $index}] [expr {4 * $index + 3}]]
     set east_x [on_site_grid [expr {$x + $bin_width + $bin_channel}]]
+    lappend channels [list [expr {$x + $bin_width}] $lower_y $east_x $core_top]
     place_macro -macro_name [lindex $ways 0] -location [list $x $upper_y] -orientation MY -exact
     place_macro -macro_name [lindex $ways 2] -location [list $x $lower_y] -orientation MY -exact
     place_macro -macro_name [lindex $ways 1] -location [list $east_x $upper_y] -orientation R0 -exact
     place_macro -macro_name [lindex $ways 3] -location [list $east_x $lower_y] -orientation R0 -exact
-    set x [on_site_grid [expr {$east_x + $bin_width + $macro_gap}]]
+    set x [on_site_grid [expr {$east_x + $bin_width + $back_to_back_gap}]]
   }
 }
 foreach inst [$block getInsts] {
@@ -99,6 +103,15 @@ foreach inst [$block getInsts] {
   }
 }
 check_macros
+
+# Every pin net of a pair leaves its channel at the south mouth, so the
+# channels get a density cap to keep the placer from packing the RAMs' logic
+# into them.
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setMaxDensity $channel_density
+}
 
 # pins on the spine-facing (south) edge, groups in order
 source flow/lib/pins.tcl

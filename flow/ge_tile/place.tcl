@@ -9,6 +9,16 @@ check_constraints $build_dir/place/constraints.rpt
 
 source flow/lib/placement.tcl
 global_placement -timing_driven -density [placement_density $density_margin]
+
+# The channel caps steer global placement only. The legalizer would count the
+# taps under them as misplaced, so they become soft blockages here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    $blockage setMaxDensity 0
+    $blockage setSoft
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.02

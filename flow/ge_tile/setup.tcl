@@ -15,9 +15,16 @@ set record_master fakeram_256x128
 set bin_master fakeregfile_128x64
 set macro_halo 1.08
 set macro_columns {records 0 records 1 bins 0 bins 1}
-set record_channel 10.8
-set bin_channel 10.8
-set macro_gap 2.16
+
+# A record channel carries the 533 pin nets of its pair out of its south mouth,
+# which takes 16.2 um at about 33 free tracks per um on M3 and M5. A bin
+# channel carries 331 nets of its bank and its 256 tie cells. Neighbouring
+# columns stand back to back, since no pins face those edges.
+set record_channel 16.2
+set bin_channel 13.5
+set back_to_back_gap 0
+set bin_row_gap 2.16
+set channel_density 40
 set minimum_spine_band 8.64
 set core_margin 1.08
 

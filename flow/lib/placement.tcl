@@ -1,7 +1,8 @@
 # Placement density from the rows that the floorplan left
 
-# Free row area is the core less macros, halos, short row pieces and taps, so
-# the density is set from the cells' share of it plus a margin for repair.
+# Free row area is the core less macros, halos, short row pieces, taps and the
+# share that density caps hold back, so the density is set from the cells'
+# share of it plus a margin for repair.
 proc placement_density {margin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -24,7 +25,14 @@ proc placement_density {margin} {
       set movable_area [expr {$movable_area + $area}]
     }
   }
-  set density [expr {min(0.95, $movable_area / ($row_area - $fixed_area) + $margin)}]
+  set capped_area 0.0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+      set box [[$blockage getBBox] getBox]
+      set capped_area [expr {$capped_area + (1.0 - [$blockage getMaxDensity] / 100.0) * [$box dx] * [$box dy] / $dbu / $dbu}]
+    }
+  }
+  set density [expr {min(0.95, $movable_area / ($row_area - $fixed_area - $capped_area) + $margin)}]
   puts [format "placement density %.3f" $density]
   return $density
 }
