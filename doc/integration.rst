@@ -55,7 +55,7 @@ beats of one ID must come back in order.
 Pins and floorplan
 ------------------
 
-The cluster is a rectangle of 649.3 x 345.6 um at the first placement. The
+The cluster is a rectangle of 688.2 x 319.7 um at the present placement. The
 pass-through enters on the west edge on M4 and M6 and leaves on the east
 edge, the AXI4 read port is on the south edge, and the AXI4-Lite port,
 ``irq``, the event link, the TAP, the scan ports, the clocks and the resets

@@ -316,18 +316,23 @@ Floorplan
 ---------
 
 The tile's outline is set for 53% utilization of standard-cell area (taps
-included, fill excluded) over the core less the macros. At the first
-placement (runs/trial_placement.rst) that gave a die of 153.1 x 132.8 um, wider
-than the first estimate because the four upright bin-RAM pairs stand beside
-the four record RAMs, with 10.8 um channels between facing pin edges. The
-record RAMs sit along the edge away from the spine as two facing pairs, the
-left one of each pair mirrored, and the bin RAMs beside them as facing pairs
-by bank. All tile pins are on the spine-facing edge, grouped in the order of
-the units behind them.
+included, fill excluded) over the core less the macros. The record RAMs sit
+along the edge away from the spine as two facing pairs, the left one of each
+pair mirrored, and the bin RAMs beside them as facing pairs by bank. A RAM
+has all its pins on one edge (a record RAM 266 pins on 84 um), so a facing
+pair puts 533 nets into its channel, and they all leave by the channel's
+mouth toward the spine. After the routing adjustment and the M5 straps a
+channel offers about 33 vertical tracks per um, so the record channels are
+16.2 um wide and the bin channels 13.5 um, and columns that stand back to
+back abut. The placer would otherwise fill the channels with logic at the
+block's average density, so each channel is capped at 40% density during
+global placement. All tile pins are on the spine-facing edge, grouped in the
+order of the units behind them. The tile's core is 160.7 x 117.7 um
+(runs/tile_groute_2.rst).
 
 The cluster places the tiles in two rows of four, the north row in R0 and the
 south row in MX, with 10.8 um channels and the 75.6 um spine between the rows.
-The outline is 649.3 x 345.6 um, an aspect ratio of 1.88. The spine's height
+The outline is 688.2 x 319.7 um, an aspect ratio of 2.15. The spine's height
 is set by routing, because the pass-through bus, the tile ports and the R
 fan-out all run along it, and its cells fill only about 16% of its rows.
 

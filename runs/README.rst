@@ -108,6 +108,75 @@ hold repair. Each run's record is the file named in the first column.
      -
      - 183.4 x 104.8 core
 
+   * - `tile_groute.rst`_ platform adjustment 0.25
+     - d9b2d01
+     - tile
+     - global route
+     - -323
+     - -4,857
+     -
+     - 27,276
+     - not run
+     -
+     - 151.0 x 128.5 core
+   * - `tile_groute_2.rst`_ local BIST compare, stock floorplan
+     - 6cb7fd4
+     - tile
+     - global route
+     - -307
+     - -6,037
+     -
+     - 15,882
+     - not run
+     - 35,053
+     - 151.0 x 124.2 core
+   * - CI run of the local BIST compare
+     - 44c744f
+     - tile
+     - placement
+     - 0
+     - 0
+     -
+     - not routed
+     - not run
+     - 35,053
+     - 151.0 x 124.2 core
+   * - CI run of the local BIST compare
+     - 44c744f
+     - top
+     - placement
+     - +36.4
+     - 0
+     - -6.2
+     - not routed
+     - not run
+     - 33,446
+     - 649.3 x 332.6 die
+   * - `tile_groute_2.rst`_ wide channels, density cap
+     - 047e2dd
+     - tile
+     - global route
+     - -303
+     - -15,229
+     -
+     - 4,266
+     - not run
+     - 35,053
+     - 160.7 x 117.7 core
+   * - `tile_groute_2.rst`_ wide channels, density cap
+     - 047e2dd
+     - top
+     - placement
+     - +9.5
+     - 0
+     - -6.0
+     - not routed
+     - not run
+     - 33,446
+     - 688.2 x 319.7 die
+
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
 .. _tile_global_route_trial.rst: tile_global_route_trial.rst
+.. _tile_groute.rst: tile_groute.rst
+.. _tile_groute_2.rst: tile_groute_2.rst
