@@ -83,3 +83,10 @@ tile-floorplan-check: $(TILE_PLACE_STAMP)
 tile-pictures: $(TILE_PLACE_STAMP) flow/lib/picture.tcl
 	DEF=$(TILE)/place/4_place.def IMAGE=$(TILE)/place/tile.png LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
 	  > $(TILE)/place/picture.log 2>&1 || (tail -20 $(TILE)/place/picture.log; exit 1)
+
+# small picture of the placed tile for the README, committed with this rule as its generator
+.PHONY: doc-pictures
+doc-pictures: $(TILE_PLACE_STAMP) flow/lib/picture.tcl
+	mkdir -p doc/images
+	DEF=$(TILE)/place/4_place.def IMAGE=doc/images/tile_placed.png WIDTH=600 LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
+	  > $(TILE)/place/doc_picture.log 2>&1 || (tail -20 $(TILE)/place/doc_picture.log; exit 1)

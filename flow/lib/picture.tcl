@@ -13,5 +13,7 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# cells and macros without the supply straps, 5,000 pixels wide, since the viewer leaves out cells of under a pixel
-save_image -width 5000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+# Cells and macros without the supply straps, 5,000 pixels wide unless asked
+# otherwise, since the viewer leaves out cells of under a pixel.
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 5000}]
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
