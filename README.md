@@ -57,12 +57,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the lock and both designs, runs both testbenches in the two-state
-and four-state simulators with mutants, synthesizes both levels, places the
-tile and the cluster, proves the placed tile netlist equal to the RTL, runs
-the early sign-off of both levels and holds the placed designs to the
-floorplan and scan targets. `make help` lists the other targets. `make
-signoff` rebuilds every level and runs the full sign-off outside CI.
+It runs the sign-off command's lock, design, bench and mutant checks on both
+levels, synthesizes both levels, places the tile and the cluster, proves the
+placed tile netlist equal to the RTL, runs the early sign-off of both levels
+and holds the placed designs to the floorplan and scan targets. It took 29
+minutes on this machine, most of it the cluster's mutants. `make bench-tile`
+and `make bench-cluster` run the testbenches in the two-state and four-state
+simulators, `make tile-groute` routes the tile globally, and `make help`
+lists the other targets. `make signoff` is meant to rebuild every level and
+run the full sign-off outside CI; its layout stages after placement are not
+written yet.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with their
