@@ -58,6 +58,7 @@
       "+test=reset",
       "+test=bist_fail +sram_fault=u_bin_ram_5 +sram_fault_addr=37 +sram_fault_bit=21",
       "+test=bist_fail +sram_fault=_ram_ +sram_fault_addr=90 +sram_fault_bit=54 +sram_fault_stuck=1",
+      "+test=bist_fail +sram_fault=u_bin_ram_6 +sram_fault_addr=101 +sram_fault_bit=37",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

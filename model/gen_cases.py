@@ -454,6 +454,20 @@ def cluster_min():
         cluster = CLUSTER if n % 2 else rng.randrange(16)
         slice_number = SLICE if n % 5 else (SLICE + 3) % 256
         case.send(None, gm.link_word(slice_number, gm.vertex_id(cluster, tile, index), rng.randrange(100000)), gap=rng.choice([0, 0, 2, 9]))
+
+    # Back-to-back words for six vertices of one bin in each tile keep the bin
+    # from draining, so it fills and evicts while other ways have events in flight.
+    taken = set(nodes)
+    for tile in range(8):
+        while True:
+            members = gm.bin_members(rng.randrange(256))[:6]
+            if not any((tile, member) in taken for member in members):
+                break
+        for member in members:
+            case.write(tile, member, gm.Record(INFINITY, 0, 0, 0))
+        for _ in range(3):
+            for member in members:
+                case.send(None, gm.link_word(SLICE, cluster_vid(tile, member), rng.randrange(1 << 30)))
     return case
 
 

@@ -916,6 +916,10 @@ module ge_cluster_tb;
       if (record !== 64'h0000_0ABC_0000_0005) begin
         fail($sformatf("record written right after a core reset reads %h", record));
       end
+      read_record(7 - 5 * phase, index_of(11'h7FF - 11'(2 * phase)), record);
+      if (record !== 64'd0) begin
+        fail($sformatf("other record of the word written after a core reset reads %h", record));
+      end
       // the core reset cleared the engine's slice copy, so the word is dropped
       wait_end(400);
       for (int i = 0; i < 6; i++) begin
@@ -1039,6 +1043,24 @@ module ge_cluster_tb;
       u_tap.idle(1);
       check_idcode();
     end
+
+    // Test mode takes the reset pins past the synchronizers.
+    reg_write(REG_IRQ_ENABLE, 32'h1);
+    test_mode = 1'b1;
+    repeat (4) @(negedge clk_core);
+    reg_read(REG_ID, data);
+    if (data !== 32'h47450001) begin
+      fail($sformatf("ID in test mode reads %h", data));
+    end
+    ctrl_rst_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    ctrl_rst_n = 1'b1;
+    reg_read(REG_IRQ_ENABLE, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("IRQ_ENABLE reads %h after a ctrl reset in test mode", data));
+    end
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk_core);
     run_case("cluster_link", 1'b1);
   endtask
 

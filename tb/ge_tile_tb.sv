@@ -237,7 +237,15 @@ module ge_tile_tb;
     int waited;
     bist_run <= 1'b1;
     bist_sel <= 4'd0;
-    waited = 0;
+
+    // The first March element only writes, so a flag seen during it is left
+    // over from an earlier run.
+    repeat (16) @(negedge clk_core);
+    if (bist_fail !== 12'd0 || bist_done !== 1'b0) begin
+      fail($sformatf("BIST flags %03h done %b at the start of a run", bist_fail, bist_done));
+    end
+
+    waited = 16;
     do begin
       @(negedge clk_core);
       waited++;
@@ -721,7 +729,18 @@ module ge_tile_tb;
     $display("BIST expects macros %03h to fail at address %0d bit %0d", macros, address, bit_number);
     reset_tile(8);
     run_bist(macros, address, bit_number);
+    run_bist(macros, address, bit_number);
+
+    // a reset clears the results
     reset_tile(8);
+    for (int macro = 0; macro < 12; macro++) begin
+      bist_sel <= 4'(macro);
+      repeat (4) @(negedge clk_core);
+      if (bist_fail !== 12'd0 || bist_fail_addr !== 8'd0 || bist_fail_bit !== 7'd0) begin
+        fail($sformatf("after reset BIST flags %03h, macro %0d address %0d bit %0d", bist_fail, macro, bist_fail_addr,
+                       bist_fail_bit));
+      end
+    end
     run_bist(macros, address, bit_number);
   endtask
 
