@@ -121,11 +121,13 @@ event queue and port registers about 1,000. In the top, the crossbar's 17
 four-entry buffers and its allocator take 22,600 cells, and the pass-through
 alone is 1,731 flops. Every ASAP7 scan flop has only an inverted output, and
 synthesis keeps each register's polarity, so about one cell in four of the
-register-heavy units is an inverter. We therefore plan the tile at 39,000
-cells and the top at 37,000, about 350,000 placed in the cluster, within the
-tile's ceiling of 44,000. The top is above its 32,000 ceiling and stays open
-until clock-gate inference removes the enable multiplexers of its register
-banks. No function was cut or added to move these numbers.
+register-heavy units is an inverter. Clock gates inferred on register banks
+of eight bits or more then removed the enable multiplexers, and comparing
+BIST data beside each SRAM removed a 512-bit capture register, which brought
+the tile to 35,053 cells and the top to 32,274 (runs/README.rst). We
+therefore plan the tile at 35,000 cells and the top at 32,300, about 313,000
+in the cluster. The tile is within its ceiling of 44,000, and the top is 274
+cells over its ceiling of 32,000, which stays open. No function was cut or added to move these numbers.
 
 ``LANES`` stays at 2. With one lane a tile would have to send an event on
 every cycle, with no slack for the gap between one vertex's last edge and the

@@ -175,6 +175,29 @@ hold repair. Each run's record is the file named in the first column.
      - 33,446
      - 688.2 x 319.7 die
 
+   * - CI run before the final commit
+     - 241d887
+     - tile
+     - placement
+     - 0
+     - 0
+     -
+     - not routed
+     - not run
+     - 35,053
+     - 160.7 x 117.7 core
+   * - CI run before the final commit
+     - 241d887
+     - top
+     - placement
+     - +9.5
+     - 0
+     - -6.0
+     - not routed
+     - not run
+     - 32,274
+     - 688.2 x 319.7 die
+
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
 .. _tile_global_route_trial.rst: tile_global_route_trial.rst

@@ -21,14 +21,13 @@ spine.
 The design is **not signed off**. Both levels are synthesized and placed at
 full size on their designed floorplans; clock trees, routing, GDS and the
 full sign-off run are still to come, and the open items stand in
-`signoff/pending` and `tb/pending`.
+`signoff/pending`.
 
 ## Targets and results
 
-Figures are from the CI run of commit 44c744f (`make ci` on a clean
-checkout) and, for the floorplan, from the layout run of commit 047e2dd
-(`runs/tile_groute_2.rst`), unless the row names another run in `runs/`. Placement figures
-use estimated wires and ideal clocks; nothing has been routed.
+Figures are from the CI run of commit 241d887 (`make ci` on a clean
+checkout), unless the row names a record in `runs/`. Placement figures use
+estimated wires and ideal clocks, and nothing has been routed in detail.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -36,7 +35,7 @@ use estimated wires and ideal clocks; nothing has been routed.
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
 | cluster throughput | 8 events and 8 edges a cycle | 7.947 events, 7.961 edges (cluster bench workload) | open |
 | tile cells | estimate 22,000, ceiling 44,000 | 35,053 after synthesis | within ceiling |
-| top cells | estimate 16,000, ceiling 32,000 | 33,446 after synthesis | open |
+| top cells | estimate 16,000, ceiling 32,000 | 32,274 after synthesis | open |
 | partition utilization | 53% | 55.3% after placement (53% at the floorplan) | met within the check's tolerance |
 | channels between tiles | at most 12 um | 10.8 um | met |
 | outline | about 2:1 | 688.2 x 319.7 um (2.15:1) | met |
@@ -48,7 +47,7 @@ use estimated wires and ideal clocks; nothing has been routed.
 | hold buffers | under 10% of cell area in every mode | no hold repair yet | not run |
 | static IR drop | 3% per rail at 1.25 times the heavier load | grid built, no analysis yet | not run |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes on the RTL with failing models in both benches | netlist not run |
-| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 20 of 30 | cluster open |
+| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 18 of 20; cluster 23 of 30 and 19 of 20 | cluster open |
 | global route of the tile | no overflow before detailed routing | 4,266 tracks over, 9.4% of the die ([runs](runs/tile_groute_2.rst)) | open |
 
 ## Using the repository
@@ -60,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench and mutant checks on both
 levels, synthesizes both levels, places the tile and the cluster, proves the
 placed tile netlist equal to the RTL, runs the early sign-off of both levels
-and holds the placed designs to the floorplan and scan targets. It took 29
+and holds the placed designs to the floorplan and scan targets. It took 24
 minutes on this machine, most of it the cluster's mutants. `make bench-tile`
 and `make bench-cluster` run the testbenches in the two-state and four-state
 simulators, `make tile-groute` routes the tile globally, and `make help`
