@@ -165,24 +165,22 @@ module ge_bist_engine
   assign bist_rec_addr = issue_address;
   assign bist_rec_write_data = {128{issue_write_value}};
 
-  // Compare broadcast while the SRAMs answer
-  always_ff @(posedge clk) begin
-    if (!rst_n || !bist_run) begin
-      bist_bin_check <= 1'b0;
-      bist_rec_check <= 1'b0;
-    end else begin
-      bist_bin_check <= issue_check && !issue_record;
-      bist_rec_check <= issue_check && issue_record;
-    end
-  end
+  // Compare broadcast
+  // Check, expected value and address leave together with the read. Each wrapper
+  // registers them next to its macro, so this broadcast to twelve wrappers gets a
+  // whole cycle and the compare starts from local flops.
+  logic compare_pending;
+
+  assign bist_bin_check = issue_check && !issue_record;
+  assign bist_rec_check = issue_check && issue_record;
+  assign bist_expected = issue_expected;
+  assign bist_check_addr = issue_address;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bist_expected <= 1'b0;
-      bist_check_addr <= 8'd0;
-    end else if (issue_check) begin
-      bist_expected <= issue_expected;
-      bist_check_addr <= issue_address;
+    if (!rst_n || !bist_run) begin
+      compare_pending <= 1'b0;
+    end else begin
+      compare_pending <= issue_check;
     end
   end
 
@@ -199,7 +197,7 @@ module ge_bist_engine
   // Completion
   logic comparing;
 
-  assign comparing = bist_bin_check || bist_rec_check;
+  assign comparing = compare_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !bist_run) begin

@@ -43,6 +43,24 @@ module ge_record_ram (
     .rd_out  (read_data)
   );
 
+  // Compare inputs, one cycle behind the engine's broadcast
+  logic       check_q;
+  logic       expected_q;
+  logic [7:0] check_addr_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_q <= 1'b0;
+    end else begin
+      check_q <= bist_check;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expected_q <= bist_expected;
+    check_addr_q <= bist_check_addr;
+  end
+
   // BIST compare
   // The read data is compared straight off the macro outputs, so the functional
   // path sees one gate input per bit and no multiplexer. The lowest differing bit
@@ -65,7 +83,7 @@ module ge_record_ram (
   logic [3:0]   first_byte;
 
   always_comb begin
-    difference = read_data ^ {128{bist_expected}};
+    difference = read_data ^ {128{expected_q}};
     for (int b = 0; b < 16; b++) begin
       byte_fail[b] = |difference[8*b +: 8];
       byte_bit[b] = lowest_of_eight(difference[8*b +: 8]);
@@ -80,9 +98,9 @@ module ge_record_ram (
       bist_fail <= 1'b0;
       bist_fail_addr <= 8'd0;
       bist_fail_bit <= 7'd0;
-    end else if (bist_check && (|byte_fail) && !bist_fail) begin
+    end else if (check_q && (|byte_fail) && !bist_fail) begin
       bist_fail <= 1'b1;
-      bist_fail_addr <= bist_check_addr;
+      bist_fail_addr <= check_addr_q;
       bist_fail_bit <= {first_byte, byte_bit[first_byte]};
     end
   end
