@@ -1,0 +1,215 @@
+Test hand-off views
+===================
+
+Two tab-separated files go with the cluster's layout to production test. The
+chain order ties every bit of the 36 scan chains to a cell and a place on the
+die, and the BIST macro map does the same for the 96 SRAMs that the MBIST
+sequencer numbers. Both are written by ``make test-views`` into
+``build/handoff/`` as ``ge_cluster.chain_order.tsv`` and
+``ge_cluster.bist_map.tsv``, from the final layout of the tile and the top.
+Each file starts with a few comment lines (``#``) that name its generator and
+inputs, followed by a header row.
+
+Coordinates are in microns in the cluster's own frame, with the origin at the
+lower-left corner of its die area. A tile cell is moved into that frame by its
+tile instance's origin and orientation. The north row of tiles is placed
+unrotated (DEF ``N``) and the south row mirrored about the x axis (``FS``),
+so a cell near a south tile's pin edge lands near the spine. Chip integration
+adds the cluster's own placement, and the wafer map, to compare these
+locations with in-line defect maps, as *Design/Process Learning from
+Production Test* describes in section "Logic Diagnostics and Bitmapping".
+
+Chain order
+-----------
+
+Chains 0 to 31 belong to the tiles. Tile *t* carries chains 4t to 4t+3 on its
+own scan ports 0 to 3, and the top only buffers ``scan_in[4t+b]`` to the
+tile and the tile's output to ``scan_out[4t+b]``. Chains 32 to 35 are the
+top's own. A chain that passes from one clock tree to another does so through
+a lockup latch on the first tree's clock. The latch is open while that clock
+is low, so the bit reaches the second tree half a cycle late and the skew
+between the trees cannot break hold. At present only chain 35 has one, where
+it passes from ``clk_core`` to ``clk_ctrl``.
+
+``scripts/write_chain_order.py`` takes the order from the chain files that the
+scan stitching writes at each level and follows every link through the DEF of
+that level, across the buffers and inverters that placement and routing add,
+so a lockup latch or an inverter in the path shows up in the view. Cell
+locations come from the DEF, because the chain files are written after a first
+global placement and cells move afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``chain``
+     - index of the chain's ``scan_in`` and ``scan_out`` pins, 0 to 35
+   * - ``position``
+     - place in the chain counted from ``scan_in``, from 0, lockup latches included
+   * - ``instance``
+     - instance name as the DEF writes it, tile cells prefixed with their tile (``u_tile_3/...``)
+   * - ``cell``
+     - library cell
+   * - ``x_um``, ``y_um``
+     - centre of the cell
+   * - ``inverted``
+     - 1 where the cell's output (QN of a scan flop, Q of a latch) is the complement of the bit driven on ``scan_in``
+   * - ``clock``
+     - clock pin of the cluster behind the cell's clock (a lockup latch takes the clock of the flop before it)
+   * - ``unload_cycle``
+     - shift clocks after capture until the flop's captured bit is on ``scan_out`` (``-`` for a latch)
+   * - ``unload_inverted``
+     - 1 where that bit arrives complemented at ``scan_out`` (``-`` for a latch)
+
+ASAP7's scan flop has only an inverted output, so the inversion alternates
+along a chain. A flop holds the complement of its output, so a bit *v*
+shifted in is held as *v* where the flop's ``inverted`` is 1 and as its
+complement where it is 0. On unload the tester sees the captured bit,
+complemented where ``unload_inverted`` is 1. Pattern generation needs both to
+set the load values and the expected values. Here are three rows of chain 35, from the placed
+layout, around its lockup latch (names shortened):
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - instance
+     - x_um, y_um
+     - inverted
+     - clock
+     - unload_cycle
+     - unload_inverted
+   * - 2166
+     - ``u_pass.u_stage_east.data_out\[145\]...``
+     - 675.891, 125.145
+     - 1
+     - ``clk_core``
+     - 224
+     - 1
+   * - 2167
+     - ``scan_lockup_u_pass.u_stage_east.data_out\[145\]...``
+     - 460.107, 143.775
+     - 1
+     - ``clk_core``
+     - ``-``
+     - ``-``
+   * - 2168
+     - ``u_regs.cluster\[0\]...``
+     - 458.163, 168.885
+     - 0
+     - ``clk_ctrl``
+     - 223
+     - 0
+
+Scan diagnosis
+~~~~~~~~~~~~~~
+
+The tester logs a failing pattern as a pin and a cycle. With the pin taken as
+the chain and the shift cycle after capture as ``unload_cycle``, one row
+names the scan cell that captured the wrong value and gives its location. In
+the example, a miscompare on ``scan_out[35]`` at shift cycle 223 points at
+``u_regs.cluster[0]`` near (458, 169). That cell is where the diagnosis tool
+starts its back-trace through the netlist, and the defect may lie anywhere in
+the logic that feeds it. *Design/Process Learning from Production Test*,
+section "Logic Diagnostics and Bitmapping", explains why the fail log must
+identify failing scan cells and why the tester's cycle and pin must map onto
+them. The chain order is that map.
+
+A chain that fails its shift test is broken somewhere along its length
+rather than failing in captured logic. Its rows in position order, with their
+locations, are then the path along which the break is looked for.
+
+BIST macro map
+--------------
+
+BIST_CTRL's SEL field numbers the SRAMs from 0 to 95. Macro *m* is in tile *m*
+/ 12 and has the number *m* mod 12 inside it. Numbers 0 to 7 are the bin RAMs,
+way *w* of hash bank *b* at 4b + w, and 8 to 11 are the record RAMs of banks 0
+to 3. ``scripts/write_bist_map.py`` reads this numbering from the RTL (the
+sequencer's decode of SEL, the order of the tiles' fail flags and the wiring
+of each SRAM wrapper's fail flag, bank and way), so the map follows the RTL
+and fails where it cannot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - contents
+   * - ``macro``
+     - SEL number, 0 to 95
+   * - ``tile``
+     - tile index, 0 to 7
+   * - ``instance``
+     - SRAM instance, prefixed with its tile (``u_tile_5/u_vertex_update.u_record_ram_1.u_macro``)
+   * - ``holds``
+     - ``bin`` or ``record``
+   * - ``bank``, ``way``
+     - hash bank and way of a bin RAM, record bank of a record RAM (way ``-``)
+   * - ``words``, ``bits``
+     - words and bits of the macro
+   * - ``master``
+     - SRAM master
+   * - ``x_um``, ``y_um``
+     - lower-left corner of the macro
+   * - ``width_um``, ``height_um``
+     - size of the macro as placed
+   * - ``orientation``
+     - DEF orientation in the cluster, the tile's orientation applied to the macro's orientation in the tile
+
+For example, SEL 69 is tile 5, number 9, which is record bank 1 in
+``u_tile_5``. In the placed layout that macro is a 256 x 128 ``fakeram_256x128``
+at (209.952, 3.240), 16.72 um wide and 84 um high, in orientation ``FS``.
+
+Memory fail logs
+~~~~~~~~~~~~~~~~
+
+For the selected macro, BIST_STATUS gives the first failing word address
+(bits 18 to 11) and the lowest failing data bit of that read (bits 25 to 19).
+Both are the macro's own address and data pin numbers, because every wrapper
+compares its macro's read data directly. The map turns SEL into the macro's
+place, size and orientation, so the fail becomes a word and a bit of one
+physical array. Turning that word and bit into a row and a column of cells
+also needs the SRAM's own bitmap, that is, its address and bit scrambling.
+*Design/Process Learning from Production Test*, section "Memory Diagnostics
+and Bitmapping", explains this step and why the log must carry the address
+and the bit. The kit's SRAMs are abstract models without such a bitmap. For
+them only the macro, the word and the data pin are known. The orientation
+column is needed to carry any position in the macro's own frame, such as a
+data pin, into the cluster.
+
+The engine logs only the first failure of each macro per run. One die
+therefore gives one failing bit per macro, and patterns such as a failing row
+or column appear only across many dies.
+
+Yield learning
+~~~~~~~~~~~~~~
+
+Fails of many dies are grouped by macro location, holds, bank, address and
+bit, and scan fails by cell and location. *Deformations of IC Structure in
+Test and Yield Learning*, section 3.3.2 "Bit Map Statistics", shows how the
+pattern of failing bits tells the size and kind of a deformation, and section
+6.2 "Indirect Observability" names embedded memory test results as the
+practical way to learn defect characteristics from the product itself.
+*Defect Modeling in Integrated Circuits*, section "Defect Size Distribution
+Model", describes a defect by its size, density and location, which is why
+both views give coordinates and not only names. *Design/Process Learning from
+Production Test*, section "Statistical Approaches", sorts diagnosed fails by
+cell type and instance location to find yield-sensitive areas of a chip.
+
+Checks
+------
+
+Each script stops with an error and writes nothing when its inputs disagree.
+The chain order is refused for a chain count other than 36, a missing or
+repeated position, a scan flop on no chain, a path that does not run from
+``scan_in`` through every cell in order to ``scan_out``, a change of clock
+without a lockup latch, a missing tile instance, an unknown orientation, or a
+tile DEF whose die differs from the tile LEF given with it.
+The BIST map is refused for a missing macro, a number used twice, an SRAM
+without a number, a count other than 96, or RTL wiring that it cannot follow.
+
+``make test-views VIEWS_STAGE=place`` writes both views from the placed
+databases, which is all that exists so far. The views have not yet been
+written from a routed layout, and the unload columns have not been checked
+against a scan shift simulation.
