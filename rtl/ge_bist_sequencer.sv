@@ -36,11 +36,11 @@ module ge_bist_sequencer
   logic [6:0]  request_sel;
   logic        acknowledge_tck;
 
-  // No reset here because TRST is asynchronous to tck. A stale value after TRST
-  // only delays the first request by two tck cycles.
-  ge_sync u_acknowledge_sync (
+  // TRST clears the synchronizer together with the request, so the first
+  // compare after TRST never sees an unknown acknowledge, also with tck stopped.
+  ge_sync_async_reset u_acknowledge_sync (
     .clk      (tck),
-    .rst_n    (1'b1),
+    .rst_n    (trst_n),
     .data_in  (acknowledge),
     .data_out (acknowledge_tck)
   );

@@ -17,6 +17,7 @@ rtl/ge_neighbor_gen.sv
 rtl/ge_bist_engine.sv
 rtl/ge_tile.sv
 rtl/ge_sync.sv
+rtl/ge_sync_async_reset.sv
 rtl/ge_reset_sync.sv
 rtl/ge_xbar_arbiter.sv
 rtl/ge_xbar_source.sv
