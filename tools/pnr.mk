@@ -6,5 +6,5 @@
 # timing report and its target judge, so it is let through.
 TOOL_COMMANDS += laypnr
 PNR_VERSION := $(shell laypnr -version 2>&1)
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 PNR = run_pnr() { laypnr -threads $(PNR_THREADS) -no_splash -exit --no-guess "$$1"; status=$$?; test $$status -le 1; }; run_pnr
