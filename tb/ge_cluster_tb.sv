@@ -822,6 +822,7 @@ module ge_cluster_tb;
     logic [31:0] data;
     logic [1:0] response;
     run_case("cluster_min", 1'b1);
+    check_saturation();
     u_host.write(REG_CLUSTER, 32'h3, 4'b0111, response);
     reg_read(REG_CLUSTER, data);
     if (response !== OKAY || data[3:0] !== 4'(CLUSTER)) begin
@@ -848,6 +849,77 @@ module ge_cluster_tb;
     if (data[1] !== 1'b0) begin
       fail("STATUS.RUNNING still set after STOP");
     end
+
+    // read-back of the address registers, with their unused bits
+    reg_read(REG_EDGE_BASE_LO, data);
+    if (data !== {u_case.edge_base[31:5], 5'd0}) begin
+      fail($sformatf("EDGE_BASE_LO reads %h, written %h", data, u_case.edge_base[31:0]));
+    end
+    reg_read(REG_EDGE_BASE_HI, data);
+    if (data !== 32'(u_case.edge_base[39:32])) begin
+      fail($sformatf("EDGE_BASE_HI reads %h, written %h", data, u_case.edge_base[39:32]));
+    end
+    reg_write(REG_EDGE_BASE_LO, 32'hFFFF_FFFF);
+    reg_write(REG_EDGE_BASE_HI, 32'hFFFF_FFFF);
+    reg_write(REG_VACC_INDEX, 32'hFFFF_FFFF);
+    reg_read(REG_EDGE_BASE_LO, data);
+    if (data !== 32'hFFFF_FFE0) begin
+      fail($sformatf("EDGE_BASE_LO reads %h after writing all ones", data));
+    end
+    reg_read(REG_EDGE_BASE_HI, data);
+    if (data !== 32'h0000_00FF) begin
+      fail($sformatf("EDGE_BASE_HI reads %h after writing all ones", data));
+    end
+    reg_read(REG_VACC_INDEX, data);
+    if (data !== 32'h0000_3FFF) begin
+      fail($sformatf("VACC_INDEX reads %h after writing all ones", data));
+    end
+  endtask
+
+  // A pending record swept in MIN mode sends sat(r + w) on each edge, here to
+  // two vertices of another cluster through link_out. Its edge list is placed
+  // in an unused beat of the edge image, with one edge that saturates and one
+  // that just does not.
+  localparam int SATURATION_BEAT = 4000;
+  localparam int SATURATION_TILE = 1;
+  localparam int SATURATION_INDEX = 1500;
+  localparam logic [29:0] SATURATION_VALUE = 30'h3FFF_FFF0;
+
+  task automatic check_saturation();
+    logic [63:0] record;
+    logic [63:0] expected [2];
+    logic [17:0] destination [2];
+    logic [13:0] weight [2];
+    logic [1:0] seen;
+    destination = '{{4'(CLUSTER + 1), 3'd4, 11'd77}, {4'(CLUSTER + 7), 3'd0, 11'd5}};
+    weight = '{14'd14, 14'd9000};
+    expected = '{{SLICE, 8'd0, destination[0], SATURATION_VALUE + 30'(weight[0])},
+                 {SLICE, 8'd0, destination[1], 30'h3FFF_FFFF}};
+    u_memory.u_store.memory[SATURATION_BEAT] = {192'd0, weight[1], destination[1], weight[0], destination[0]};
+    u_link.received.delete();
+    write_record(SATURATION_TILE, SATURATION_INDEX, {SATURATION_VALUE, 1'b1, 1'b0, 22'(SATURATION_BEAT), 10'd2});
+    wait_end(400);
+    seen = '0;
+    foreach (u_link.received[i]) begin
+      if (u_link.received[i] === expected[0] && !seen[0]) begin
+        seen[0] = 1'b1;
+      end else if (u_link.received[i] === expected[1] && !seen[1]) begin
+        seen[1] = 1'b1;
+      end else begin
+        fail($sformatf("saturation: unexpected link_out word %h", u_link.received[i]));
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (!seen[k]) begin
+        fail($sformatf("saturation: no link_out word %h", expected[k]));
+      end
+    end
+    read_record(SATURATION_TILE, SATURATION_INDEX, record);
+    if (record !== {SATURATION_VALUE, 1'b0, 1'b0, 22'(SATURATION_BEAT), 10'd2}) begin
+      fail($sformatf("saturation: swept record reads %h", record));
+    end
+    $display("saturation: %0d link_out words, values %h and %h", u_link.received.size(), expected[0][29:0],
+             expected[1][29:0]);
   endtask
 
   // vertex index placed at hash position H, from the specification's hash
@@ -929,7 +1001,52 @@ module ge_cluster_tb;
         end
       end
     end
+    check_clear_wait();
     run_case("cluster_min", 1'b1);
+  endtask
+
+  // A run started in ADD mode right after a core reset, while the tiles still
+  // clear their records. Its link words go to the eight vertices of one bin of
+  // tile 2, so that the evictions back up behind the clear and the tile input
+  // queue fills. After the clear every word is added to its cleared record.
+  localparam int CLEAR_CYCLES = 257;
+  localparam logic [7:0] CLEAR_BIN = 8'hA5;
+  localparam int CLEAR_TILE = 2;
+  localparam int CLEAR_WORDS = 32;
+
+  task automatic check_clear_wait();
+    logic [31:0] data;
+    logic [63:0] record;
+    longint release_cycle;
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_ports();
+    reg_write(REG_CTRL, 32'h5);
+    for (int i = 0; i < CLEAR_WORDS; i++) begin
+      u_link.push({16'd0, SLICE, 8'd0, 4'(CLUSTER), 3'(CLEAR_TILE), index_of({3'(i % 8), CLEAR_BIN}), 30'(1000 + i)});
+    end
+    $display("run started %0d cycles after the core reset", cycle - release_cycle);
+    if (cycle - release_cycle > CLEAR_CYCLES / 2) begin
+      fail("the run started too late to meet the record clear");
+    end
+    wait_end(400);
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_COUNTERS + 16'(4 * i), data);
+      if (data !== ((i < 2 || i == 3) ? 32'(CLEAR_WORDS) : 32'd0)) begin
+        fail($sformatf("counter %0d reads %0d after %0d link words sent during the clear", i, data, CLEAR_WORDS));
+      end
+    end
+    // vertex k gets the words k, k + 8, k + 16 and k + 24, each of value 1000 + i
+    for (int vertex = 0; vertex < 8; vertex++) begin
+      read_record(CLEAR_TILE, index_of({3'(vertex), CLEAR_BIN}), record);
+      if (record !== {30'(4048 + 4 * vertex), 34'd0}) begin
+        fail($sformatf("record %0d/%0d reads %h after words sent during the clear, expected value %0d", CLEAR_TILE,
+                       index_of({3'(vertex), CLEAR_BIN}), record, 4048 + 4 * vertex));
+      end
+    end
   endtask
 
   // R7: ctrl reset in mid-run leaves the run intact, and an outstanding record
@@ -1064,11 +1181,17 @@ module ge_cluster_tb;
     run_case("cluster_link", 1'b1);
   endtask
 
-  // TAP: BYPASS, and trst_n with tck stopped in the middle of a BIST run
+  // TAP: BYPASS, trst_n with tck stopped in the middle of a BIST run, paused
+  // and empty scans, the TMS reset, and a BIST run that starts during the
+  // record clear
+  localparam int BIST_RESET_DELAY = 600;
+
   task automatic test_tap();
     logic [63:0] out;
     logic [3:0] captured;
     logic [31:0] status;
+    longint release_cycle;
+    int polls;
     reset_all(1);
     wait_ports();
     u_tap.idle(1);
@@ -1085,6 +1208,59 @@ module ge_cluster_tb;
     if (status[0] !== 1'b0 || status[1] !== 1'b0) begin
       fail($sformatf("BIST still running after trst_n, BIST_STATUS %h", status));
     end
+
+    // scans paused in the middle and at the end shift as if unpaused
+    u_tap.scan_paused(1'b1, 4, 2, 64'(IR_BYPASS), out);
+    if (out[3:0] !== 4'b0001) begin
+      fail($sformatf("paused IR scan captured %b, expected 0001", out[3:0]));
+    end
+    u_tap.scan_paused(1'b0, 16, 7, 64'hA5C3, out);
+    if (out[15:0] !== 16'h4B86) begin
+      fail($sformatf("paused BYPASS scan shifted %h out for A5C3 in", out[15:0]));
+    end
+
+    // five TMS cycles reach Test-Logic-Reset, which selects IDCODE
+    u_tap.reset_by_tms();
+    u_tap.scan_paused(1'b0, 32, 13, 64'd0, out);
+    if (out[31:0] !== IDCODE) begin
+      fail($sformatf("paused IDCODE scan after the TMS reset reads %h", out[31:0]));
+    end
+
+    // An IR scan with no shift updates the captured 0001, which is IDCODE.
+    u_tap.shift_ir(IR_BYPASS, captured);
+    u_tap.scan_empty(1'b1);
+    check_idcode();
+    u_tap.scan_empty(1'b0);
+    check_idcode();
+
+    // RUN reaches the core while the tiles still clear their records after a
+    // core reset, and the March test must still find every SRAM good. The
+    // BIST_CTRL scan takes about 700 core cycles and RUN is updated half a tck
+    // cycle before it ends, so the reset is placed to end about 130 cycles
+    // before the scan does.
+    fork
+      tap_write_ctrl(1'b1, 0);
+      begin
+        repeat (BIST_RESET_DELAY) @(negedge clk_core);
+        core_rst_n = 1'b0;
+        repeat (8) @(negedge clk_core);
+        core_rst_n = 1'b1;
+        release_cycle = cycle;
+      end
+    join
+    $display("BIST_CTRL scan ended %0d cycles after the core reset", cycle - release_cycle);
+    if (cycle - release_cycle < 32 || cycle - release_cycle > CLEAR_CYCLES - 16) begin
+      fail("the BIST_CTRL update no longer falls inside the record clear");
+    end
+    polls = 0;
+    do begin
+      tap_read_status(status);
+      polls++;
+    end while (status[1] !== 1'b1 && polls < 40);
+    if (status[1] !== 1'b1 || status[2] !== 1'b0 || status[9:3] !== 7'd0) begin
+      fail($sformatf("BIST started during the record clear ends with BIST_STATUS %h", status));
+    end
+    tap_write_ctrl(1'b0, 0);
     run_case("cluster_link", 1'b0);
   endtask
 

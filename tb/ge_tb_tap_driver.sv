@@ -71,6 +71,47 @@ module ge_tb_tap_driver (
     clock(1'b0, 1'b0, bit_out);
   endtask
 
+  // As scan, but through Pause after bit pause_after - 1 and again after the
+  // last bit, leaving each Pause through Exit2. Pausing shifts nothing.
+  task automatic scan_paused(input logic instruction, input int length, input int pause_after,
+                             input logic [63:0] data_in, output logic [63:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    clock(1'b1, 1'b0, bit_out);
+    if (instruction) begin
+      clock(1'b1, 1'b0, bit_out);
+    end
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      clock(i == length - 1 || i == pause_after - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      if (i == pause_after - 1 && i != length - 1) begin
+        clock(1'b0, 1'b0, bit_out);
+        clock(1'b0, 1'b0, bit_out);
+        clock(1'b1, 1'b0, bit_out);
+        clock(1'b0, 1'b0, bit_out);
+      end
+    end
+    clock(1'b0, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b1, 1'b0, bit_out);
+    clock(1'b0, 1'b0, bit_out);
+  endtask
+
+  // Capture, then straight to Exit1 and Update with nothing shifted
+  task automatic scan_empty(input logic instruction);
+    logic unused;
+    clock(1'b1, 1'b0, unused);
+    if (instruction) begin
+      clock(1'b1, 1'b0, unused);
+    end
+    clock(1'b0, 1'b0, unused);
+    clock(1'b1, 1'b0, unused);
+    clock(1'b1, 1'b0, unused);
+    clock(1'b0, 1'b0, unused);
+  endtask
+
   task automatic shift_ir(input logic [3:0] instruction, output logic [3:0] captured);
     logic [63:0] out;
     scan(1'b1, 4, 64'(instruction), out);

@@ -627,16 +627,86 @@ module ge_tile_tb;
         fail($sformatf("record %0d read %h, written %h", index, record, written[index]));
       end
     end
+    check_saturation();
   endtask
+
+  // A pending record swept in MIN mode sends sat(r + w) on each edge. Its edge
+  // list is placed in an unused beat of the edge image, with one edge that
+  // saturates and one that just does not.
+  localparam int SATURATION_BEAT = 4000;
+  localparam logic [10:0] SATURATION_INDEX = 11'd1500;
+  localparam logic [29:0] SATURATION_VALUE = 30'h3FFF_FFF0;
+
+  task automatic check_saturation();
+    logic [63:0] record;
+    logic [47:0] expected [2];
+    logic [17:0] destination [2];
+    logic [13:0] weight [2];
+    logic [1:0] seen;
+    destination = '{{4'(CLUSTER), 3'(TILE - 3), 11'd77}, {4'(CLUSTER + 6), 3'd0, 11'd5}};
+    weight = '{14'd14, 14'd9000};
+    expected = '{{destination[0], SATURATION_VALUE + 30'(weight[0])}, {destination[1], 30'h3FFF_FFFF}};
+    u_edges.u_store.memory[SATURATION_BEAT] = {192'd0, weight[1], destination[1], weight[0], destination[0]};
+    u_crossbar.remote.delete();
+    cfg_mode <= 1'b0;
+    cfg_run <= 1'b1;
+    write_record(SATURATION_INDEX, {SATURATION_VALUE, 1'b1, 1'b0, 22'(SATURATION_BEAT), 10'd2});
+    wait_quiet(5000);
+    seen = '0;
+    foreach (u_crossbar.remote[i]) begin
+      if (u_crossbar.remote[i] === expected[0] && !seen[0]) begin
+        seen[0] = 1'b1;
+      end else if (u_crossbar.remote[i] === expected[1] && !seen[1]) begin
+        seen[1] = 1'b1;
+      end else begin
+        fail($sformatf("saturation: unexpected event to %05h value %h", u_crossbar.remote[i][47:30],
+                       u_crossbar.remote[i][29:0]));
+      end
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (!seen[k]) begin
+        fail($sformatf("saturation: no event to %05h value %h", expected[k][47:30], expected[k][29:0]));
+      end
+    end
+    read_record(SATURATION_INDEX, record);
+    if (record !== {SATURATION_VALUE, 1'b0, 1'b0, 22'(SATURATION_BEAT), 10'd2}) begin
+      fail($sformatf("saturation: swept record reads %h", record));
+    end
+    $display("saturation: %0d remote events, values %h and %h", u_crossbar.remote.size(), expected[0][29:0],
+             expected[1][29:0]);
+  endtask
+
+  // vertex index placed at hash position H, from the specification's hash
+  function automatic logic [10:0] index_of(input logic [10:0] position);
+    logic [10:0] hash;
+    for (int x = 0; x < 2048; x++) begin
+      logic [10:0] index;
+      index = 11'(x);
+      hash[10:8] = index[10:8];
+      hash[7:2] = index[7:2] ^ {3'b000, index[10:8]};
+      hash[1:0] = index[1:0] ^ index[3:2] ^ index[5:4] ^ index[7:6] ^ index[9:8] ^ {1'b0, index[10]};
+      if (hash == position) begin
+        return index;
+      end
+    end
+    return '0;
+  endfunction
 
   // Reset in mid-traffic with the lanes held, once lane 0 has spent all its
   // credits and the generator is stalled behind it. After the reset the tile
   // must send nothing, keep stat_idle low while it clears its records, and
-  // answer an access made in the first cycle with the cleared record. Then a
-  // whole run.
+  // answer an access made in the first cycle with the cleared record. Events
+  // sent during the clear wait for it and are then added to the cleared
+  // records in ADD mode. They go to the eight vertices of one bin, so that the
+  // evictions back up and the input queue fills. Then a whole run.
+  localparam logic [7:0] CLEAR_BIN = 8'h5A;
+  localparam int CLEAR_EVENTS = 32;
+
   task automatic test_reset();
     logic [63:0] record;
     int wrong;
+    int sent_before;
+    int waited;
     start_case("tile_hold");
     hold_lanes <= 1'b1;
     cfg_run <= 1'b1;
@@ -665,6 +735,11 @@ module ge_tile_tb;
     if (stat_idle !== 1'b0) begin
       fail("stat_idle high while the tile clears its records");
     end
+    cfg_mode <= 1'b1;
+    sent_before = u_crossbar.sent;
+    for (int i = 0; i < CLEAR_EVENTS; i++) begin
+      u_crossbar.push({32'd0, 4'(CLUSTER), 3'(TILE), index_of({3'(i % 8), CLEAR_BIN}), 30'(1000 + i)});
+    end
     read_record(u_case.records[0][74:64], record);
     if (record !== 64'd0) begin
       fail($sformatf("record %0d read %h right after reset, expected the cleared record", u_case.records[0][74:64],
@@ -679,6 +754,24 @@ module ge_tile_tb;
     end
     if (wrong > 0) begin
       fail($sformatf("%0d records not cleared by the reset", wrong));
+    end
+    waited = 0;
+    while (u_crossbar.sent != sent_before + CLEAR_EVENTS && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (u_crossbar.sent != sent_before + CLEAR_EVENTS) begin
+      fail($sformatf("only %0d of %0d events sent during the clear were taken", u_crossbar.sent - sent_before, CLEAR_EVENTS));
+    end
+    $display("%0d events sent during the clear, the last taken at cycle %0d", CLEAR_EVENTS, u_crossbar.last_send_cycle);
+    wait_quiet(2000);
+    // vertex k gets the events k, k + 8, k + 16 and k + 24, each of value 1000 + i
+    for (int vertex = 0; vertex < 8; vertex++) begin
+      read_record(index_of({3'(vertex), CLEAR_BIN}), record);
+      if (record !== {30'(4048 + 4 * vertex), 34'd0}) begin
+        fail($sformatf("record %0d reads %h after events sent during the clear, expected value %0d",
+                       index_of({3'(vertex), CLEAR_BIN}), record, 4048 + 4 * vertex));
+      end
     end
     write_record(11'd3, 64'h0000_0004_0000_0000);
     read_record(11'd3, record);
