@@ -158,6 +158,7 @@ def placed_side(side, orient):
 def parse_settings(path):
     text = read_text(path, "flow settings")
     settings = dict(re.findall(r"^set (\w+) (\S+)\s*$", text, re.M))
+    settings.update(re.findall(r"^set (\w+) (\{[^{}\n]*\})\s*$", text, re.M))
     groups = re.search(r"^set pin_groups \{(.*?)^\}", text, re.S | re.M)
     if groups:
         settings["pin_groups"] = [(name, patterns.split()) for name, patterns in re.findall(r"^\s*(\w+)\s+\{([^}]*)\}", groups.group(1), re.M)]

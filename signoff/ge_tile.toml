@@ -59,3 +59,20 @@ built = "build/ge_tile/grid/power_sources.toml"
 what = "unread_input"
 names = ["test_mode"]
 reason = "test mode acts only at the top, on the reset synchronizers"
+
+# Edge lists start on 32-byte beats, so the low five bits of the edge base are not read and those of a request are zero.
+[[allow]]
+what = "unread_input"
+names = ["cfg_edge_base[0]", "cfg_edge_base[1]", "cfg_edge_base[2]", "cfg_edge_base[3]", "cfg_edge_base[4]"]
+reason = "edge lists are aligned to 32-byte beats, so the base's byte offset is always zero"
+
+[[allow]]
+what = "constant_output"
+names = ["edge_req_addr[0]", "edge_req_addr[1]", "edge_req_addr[2]", "edge_req_addr[3]", "edge_req_addr[4]"]
+reason = "every edge request starts on a 32-byte beat, so its byte offset is tied low"
+
+# The crossbar delivers only this tile's events, and the requester counts the beats of its own bursts.
+[[allow]]
+what = "unread_input"
+names = ["evt_in_data[41]", "evt_in_data[42]", "evt_in_data[43]", "evt_in_data[44]", "evt_in_data[45]", "evt_in_data[46]", "evt_in_data[47]", "edge_rsp_last"]
+reason = "the cluster and tile fields of an event's vertex id name this tile once the crossbar has routed it, and the requester knows each burst's length"

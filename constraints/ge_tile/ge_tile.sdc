@@ -39,3 +39,11 @@ set_input_delay {*}$outside -max $port_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Synthesis and layout leave scan_en free so that the shift paths through the scan inputs are timed and get hold repair.
+# Every mode file holds scan_en constant, so no mode times a path from the pin itself. The layout drops its hold checks
+# rather than pad every scan enable for a full-speed change that the tester never makes, and keeps its setup checks so
+# that the pin still gets a buffer tree.
+if {$mode eq "flow"} {
+  set_false_path -hold -from [get_ports scan_en]
+}

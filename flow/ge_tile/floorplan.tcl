@@ -40,18 +40,18 @@ set bin_height 33.6
 set core_width [expr {-$back_to_back_gap}]
 foreach {kind index} $macro_columns {
   if {$kind eq "records"} {
-    set core_width [expr {$core_width + 2 * $record_width + $record_channel + $back_to_back_gap}]
+    set core_width [expr {$core_width + 2 * $record_width + [lindex $record_channels $index] + $back_to_back_gap}]
   } else {
     set core_width [expr {$core_width + 2 * $bin_width + $bin_channel + $back_to_back_gap}]
   }
 }
 set core_width [expr {ceil($core_width / 0.216 + 4) * 0.216}]
 
-# Height follows the target utilization, but never cuts into the band of
-# port registers under the record RAMs.
+# Height follows the target utilization of the routed tile, but never cuts
+# into the band of port registers under the record RAMs.
 set macro_area [expr {4 * $record_width * $record_height + 8 * $bin_width * $bin_height}]
 set tap_share 0.012
-set core_area [expr {$cell_area * (1.0 + $tap_share) / $target_utilization + $macro_area}]
+set core_area [expr {$cell_area * (1.0 + $tap_share) * $layout_growth / $target_utilization + $macro_area}]
 set core_height [expr {max($core_area / $core_width, $record_height + $macro_halo + $minimum_spine_band)}]
 set core_top [expr {ceil(($core_margin + $core_height) / 2.16) * 2.16}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -82,7 +82,7 @@ foreach {kind index} $macro_columns {
     lassign [lrange $records [expr {2 * $index}] [expr {2 * $index + 1}]] west east
     place_macro -macro_name $west -location [list $x $record_y] -orientation MY -exact
     set channel_west [expr {$x + $record_width}]
-    set x [on_site_grid [expr {$x + $record_width + $record_channel}]]
+    set x [on_site_grid [expr {$x + $record_width + [lindex $record_channels $index]}]]
     lappend channels [list $channel_west $record_y $x $core_top]
     place_macro -macro_name $east -location [list $x $record_y] -orientation R0 -exact
     set x [on_site_grid [expr {$x + $record_width + $back_to_back_gap}]]

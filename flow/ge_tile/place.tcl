@@ -19,6 +19,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Every port gets a buffer of its own, so that the pin sees one known load and
+# the logic behind it one known driver.
+buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.02

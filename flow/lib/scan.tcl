@@ -237,7 +237,9 @@ proc scan_output_net {inst} {
   return $net
 }
 
-# Latch that holds the previous flop's data through the low clock phase
+# Latch on the previous flop's clock, open while that clock is low, so the
+# captured bit moves on half a cycle after the launch edge and is held through
+# the next high phase
 proc insert_lockup {previous_inst data_net lockup_master} {
   set block [ord::get_db_block]
   set name "scan_lockup_[$previous_inst getName]"
