@@ -1,10 +1,22 @@
-# Cluster layout stages through placement, with the tiles as placed views
+# Cluster layout stages, from placement to GDS and the hand-off views, with the tiles as hardened views
 
 CLUSTER := $(BUILD_DIR)/ge_cluster
 CLUSTER_FLOW := flow/ge_cluster/setup.tcl $(FLOW_LIB) tools/pnr.mk
 
-# Every stage reads the tile's LEF and slow timing view, so the chain starts from both synthesis and those views.
-CLUSTER_FLOORPLAN_HASH := $(call content_hash,flow/ge_cluster/floorplan.tcl $(CLUSTER_FLOW),$(CLUSTER_SYNTH_HASH) $(TILE_VIEWS_SS_HASH) $(LAYOUT_SETTINGS))
+# Tile views that the cluster reads. These are the placed views until the tile's final stage is in flow.mk, which then
+# sets the same variables to the final views, their hash and their stamps before this file is read.
+CLUSTER_TILE_LEF ?= $(TILE_LEF)
+CLUSTER_TILE_LIBERTY_SS ?= $(TILE_SS_LIBERTY)
+CLUSTER_TILE_LIBERTY_FF ?= $(TILE)/abstract/ge_tile_ff.lib
+CLUSTER_TILE_LIBERTY_TT ?=
+CLUSTER_TILE_GDS ?= $(TILE)/final/ge_tile.gds
+CLUSTER_TILE_VIEWS_HASH ?= $(TILE_VIEWS_SS_HASH) $(TILE_VIEWS_FF_HASH)
+CLUSTER_TILE_VIEWS_STAMPS ?= $(TILE_VIEWS_SS_STAMP) $(TILE_VIEWS_FF_STAMP)
+cluster_views_env = export TILE_LEF=$(CLUSTER_TILE_LEF) TILE_LIBERTY_SS=$(CLUSTER_TILE_LIBERTY_SS) \
+  TILE_LIBERTY_FF=$(CLUSTER_TILE_LIBERTY_FF) TILE_LIBERTY_TT=$(CLUSTER_TILE_LIBERTY_TT)
+
+# Every stage reads the tile's views, so the chain starts from both synthesis and those views.
+CLUSTER_FLOORPLAN_HASH := $(call content_hash,flow/ge_cluster/floorplan.tcl $(CLUSTER_FLOW),$(CLUSTER_SYNTH_HASH) $(CLUSTER_TILE_VIEWS_HASH) $(LAYOUT_SETTINGS))
 CLUSTER_FLOORPLAN_STAMP := $(CLUSTER)/floorplan/done.floorplan.$(CLUSTER_FLOORPLAN_HASH)
 CLUSTER_GRID_HASH := $(call content_hash,flow/ge_cluster/grid.tcl,$(CLUSTER_FLOORPLAN_HASH))
 CLUSTER_GRID_STAMP := $(CLUSTER)/floorplan/done.grid.$(CLUSTER_GRID_HASH)
@@ -12,30 +24,120 @@ CLUSTER_SCAN_HASH := $(call content_hash,flow/ge_cluster/scan.tcl,$(CLUSTER_GRID
 CLUSTER_SCAN_STAMP := $(CLUSTER)/place/done.scan.$(CLUSTER_SCAN_HASH)
 CLUSTER_PLACE_HASH := $(call content_hash,flow/ge_cluster/place.tcl,$(CLUSTER_SCAN_HASH))
 CLUSTER_PLACE_STAMP := $(CLUSTER)/place/done.place.$(CLUSTER_PLACE_HASH)
+CLUSTER_CTS_HASH := $(call content_hash,flow/ge_cluster/cts.tcl,$(CLUSTER_PLACE_HASH))
+CLUSTER_CTS_STAMP := $(CLUSTER)/cts/done.cts.$(CLUSTER_CTS_HASH)
+CLUSTER_ROUTE_HASH := $(call content_hash,flow/ge_cluster/route.tcl,$(CLUSTER_CTS_HASH))
+CLUSTER_ROUTE_STAMP := $(CLUSTER)/route/done.route.$(CLUSTER_ROUTE_HASH)
+CLUSTER_FINAL_HASH := $(call content_hash,flow/ge_cluster/final.tcl,$(CLUSTER_ROUTE_HASH))
+CLUSTER_FINAL_STAMP := $(CLUSTER)/final/done.final.$(CLUSTER_FINAL_HASH)
 
-$(CLUSTER_FLOORPLAN_STAMP): | $(CLUSTER_SYNTH_STAMP) $(TILE_VIEWS_SS_STAMP)
-	$(call layout_stage,flow/ge_cluster/floorplan.tcl,$(CLUSTER)/floorplan/floorplan.log,$@)
+$(CLUSTER_FLOORPLAN_STAMP): | $(CLUSTER_SYNTH_STAMP) $(CLUSTER_TILE_VIEWS_STAMPS)
+	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/floorplan.tcl,$(CLUSTER)/floorplan/floorplan.log,$@)
 
 $(CLUSTER_GRID_STAMP): | $(CLUSTER_FLOORPLAN_STAMP)
-	$(call layout_stage,flow/ge_cluster/grid.tcl,$(CLUSTER)/floorplan/grid.log,$@)
+	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/grid.tcl,$(CLUSTER)/floorplan/grid.log,$@)
 
 $(CLUSTER_SCAN_STAMP): | $(CLUSTER_GRID_STAMP)
-	$(call layout_stage,flow/ge_cluster/scan.tcl,$(CLUSTER)/place/scan.log,$@)
+	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/scan.tcl,$(CLUSTER)/place/scan.log,$@)
 
 $(CLUSTER_PLACE_STAMP): | $(CLUSTER_SCAN_STAMP)
-	$(call layout_stage,flow/ge_cluster/place.tcl,$(CLUSTER)/place/place.log,$@)
+	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/place.tcl,$(CLUSTER)/place/place.log,$@)
 
+# clock trees, then routing, each with its timing at both corners and the hold buffers' share of the cell area
+$(CLUSTER_CTS_STAMP): | $(CLUSTER_PLACE_STAMP)
+	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/cts.tcl,$(CLUSTER)/cts/cts.log,$@)
+	cat $(CLUSTER)/cts/corners.rpt $(CLUSTER)/cts/hold_buffers.rpt
+
+$(CLUSTER_ROUTE_STAMP): | $(CLUSTER_CTS_STAMP)
+	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/route.tcl,$(CLUSTER)/route/route.log,$@)
+	grep -E 'GRT-9011|GRT-0018|router violations' $(CLUSTER)/route/route.log; cat $(CLUSTER)/route/hold_buffers.rpt
+
+$(CLUSTER_FINAL_STAMP): | $(CLUSTER_ROUTE_STAMP)
+	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/final.tcl,$(CLUSTER)/final/final.log,$@)
+	cp $(CLUSTER)/place/scan_chains.tsv $(CLUSTER)/final/scan_chains.tsv
+	cat $(CLUSTER)/final/corners.rpt $(CLUSTER)/final/hold_buffers.rpt
+
+# GDS of the routed cluster with the eight tiles. The SRAMs inside the tiles are stubs without a layout.
+CLUSTER_GDS := $(CLUSTER)/final/ge_cluster.gds
+CLUSTER_GDS_HASH := $(call content_hash,flow/lib/merge_gds.py $(CLUSTER_TILE_GDS),$(CLUSTER_FINAL_HASH))
+CLUSTER_GDS_STAMP := $(CLUSTER)/final/done.gds.$(CLUSTER_GDS_HASH)
+PLATFORM_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SRAM_LEF := $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+
+# V1 to V7 carry the signal routes and V8 the supply mesh, so a merge that lost its vias fails. Both routers took the
+# tile's pin shapes for metal, so they are drawn as metal in the tile's cell too, wherever its own wire ends.
+$(CLUSTER_GDS_STAMP): | $(CLUSTER_FINAL_STAMP)
+	rm -f $(CLUSTER)/final/done.gds.*
+	python3 flow/lib/merge_gds.py --def $(CLUSTER)/final/ge_cluster.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CLUSTER_TILE_LEF) --gds $(PLATFORM_GDS) $(CLUSTER_TILE_GDS) \
+	  --allow-empty 'fake*' --pins-as-metal ge_tile --require-layers 21/0 25/0 35/0 45/0 55/0 65/0 75/0 85/0 \
+	  --output $(CLUSTER_GDS) > $(CLUSTER)/final/gds.log 2>&1 || { tail -20 $(CLUSTER)/final/gds.log; exit 1; }
+	tail -3 $(CLUSTER)/final/gds.log
+	touch $@
+
+# Cluster views for chip integration, one session a corner. The slow session also writes the LEF.
+CLUSTER_VIEWS_SS_HASH := $(call content_hash,flow/ge_cluster/views.tcl,$(CLUSTER_FINAL_HASH) SS)
+CLUSTER_VIEWS_SS_STAMP := $(CLUSTER)/final/done.views_ss.$(CLUSTER_VIEWS_SS_HASH)
+CLUSTER_VIEWS_TT_HASH := $(call content_hash,flow/ge_cluster/views.tcl,$(CLUSTER_FINAL_HASH) TT)
+CLUSTER_VIEWS_TT_STAMP := $(CLUSTER)/final/done.views_tt.$(CLUSTER_VIEWS_TT_HASH)
+CLUSTER_VIEWS_FF_HASH := $(call content_hash,flow/ge_cluster/views.tcl,$(CLUSTER_FINAL_HASH) FF)
+CLUSTER_VIEWS_FF_STAMP := $(CLUSTER)/final/done.views_ff.$(CLUSTER_VIEWS_FF_HASH)
+
+$(CLUSTER_VIEWS_SS_STAMP): | $(CLUSTER_FINAL_STAMP)
+	$(cluster_views_env) CORNER=SS; $(call layout_stage,flow/ge_cluster/views.tcl,$(CLUSTER)/final/views_ss.log,$@)
+
+# The placed tile has no typical view, so this corner waits for the tile's final views.
+$(CLUSTER_VIEWS_TT_STAMP): | $(CLUSTER_FINAL_STAMP)
+	test -n '$(CLUSTER_TILE_LIBERTY_TT)' || { echo "no typical view of the tile"; exit 1; }
+	$(cluster_views_env) CORNER=TT; $(call layout_stage,flow/ge_cluster/views.tcl,$(CLUSTER)/final/views_tt.log,$@)
+
+$(CLUSTER_VIEWS_FF_STAMP): | $(CLUSTER_FINAL_STAMP)
+	$(cluster_views_env) CORNER=FF; $(call layout_stage,flow/ge_cluster/views.tcl,$(CLUSTER)/final/views_ff.log,$@)
+
+# Files of a stage, for the steps that read them by name
 $(CLUSTER)/place/4_place.def $(CLUSTER)/place/scan_chains.tsv: | $(CLUSTER_PLACE_STAMP)
 	test -f $@
 
-.PHONY: cluster-place cluster-pictures cluster-floorplan-check
+$(CLUSTER)/final/ge_cluster.def $(CLUSTER)/final/scan_chains.tsv: | $(CLUSTER_FINAL_STAMP)
+	test -f $@
+
+.PHONY: cluster-place cluster-cts cluster-route cluster-final cluster-views cluster-pictures cluster-floorplan-check
 cluster-place: $(CLUSTER_PLACE_STAMP)
+cluster-cts: $(CLUSTER_CTS_STAMP)
+cluster-route: $(CLUSTER_ROUTE_STAMP)
+cluster-final: $(CLUSTER_FINAL_STAMP) $(CLUSTER_GDS_STAMP) $(CLUSTER)/final/cluster.png
+cluster-views: $(CLUSTER_VIEWS_SS_STAMP) $(CLUSTER_VIEWS_TT_STAMP) $(CLUSTER_VIEWS_FF_STAMP)
 
 # The 36 chains are judged together, so the check also reads the tile's chain order.
-cluster-floorplan-check: $(CLUSTER_PLACE_STAMP) $(TILE_PLACE_STAMP) $(TILE_VIEWS_SS_STAMP)
+cluster-floorplan-check: $(CLUSTER_PLACE_STAMP) $(TILE_PLACE_STAMP) $(CLUSTER_TILE_VIEWS_STAMPS)
 	python3 scripts/check_floorplan.py --design ge_cluster --def $(CLUSTER)/place/4_place.def --chains $(CLUSTER)/place/scan_chains.tsv \
-	  --lef $(TILE_LEF) --tile-chains $(TILE)/place/scan_chains.tsv
+	  --lef $(CLUSTER_TILE_LEF) --tile-chains $(TILE)/place/scan_chains.tsv
 
 cluster-pictures: tile-pictures $(CLUSTER_PLACE_STAMP) flow/lib/picture.tcl
-	DEF=$(CLUSTER)/place/4_place.def IMAGE=$(CLUSTER)/place/cluster.png LEFS='$(TILE_LEF)' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
+	DEF=$(CLUSTER)/place/4_place.def IMAGE=$(CLUSTER)/place/cluster.png LEFS='$(CLUSTER_TILE_LEF)' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
 	  > $(CLUSTER)/place/picture.log 2>&1 || (tail -20 $(CLUSTER)/place/picture.log; exit 1)
+
+# picture of the routed cluster
+$(CLUSTER)/final/cluster.png: $(CLUSTER_FINAL_STAMP) flow/lib/picture.tcl
+	DEF=$(CLUSTER)/final/ge_cluster.def IMAGE=$@ LEFS='$(CLUSTER_TILE_LEF)' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
+	  > $(CLUSTER)/final/picture.log 2>&1 || (tail -20 $(CLUSTER)/final/picture.log; exit 1)
+
+# Hand-off set of both levels. The tile's final files come from its own stages, named by TILE_HANDOFF_STAMPS in
+# flow.mk; a missing file stops the copy. The mode files source the level's SDC by its path from the project's root,
+# so the constraints keep that path under the hand-off folder.
+HANDOFF := $(BUILD_DIR)/handoff
+TILE_HANDOFF_STAMPS ?=
+handoff_files = $(addprefix $(BUILD_DIR)/$(1)/final/,$(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
+  $(1)_slow.spef $(1)_fast.spef scan_chains.tsv)
+
+.PHONY: handoff
+handoff: $(TILE_HANDOFF_STAMPS) cluster-final cluster-views test-views
+	rm -rf $(HANDOFF)/ge_tile $(HANDOFF)/ge_cluster $(HANDOFF)/constraints
+	for design in ge_tile ge_cluster; do \
+	  mkdir -p $(HANDOFF)/$$design $(HANDOFF)/constraints/$$design; \
+	  cp constraints/$$design/*.sdc $(HANDOFF)/constraints/$$design/; \
+	done
+	cp $(call handoff_files,ge_tile) $(HANDOFF)/ge_tile/
+	cp $(call handoff_files,ge_cluster) $(HANDOFF)/ge_cluster/
+	cd $(HANDOFF) && find ge_tile ge_cluster constraints *.tsv -type f | sort | xargs sha256sum > MANIFEST.sha256
+	wc -l < $(HANDOFF)/MANIFEST.sha256

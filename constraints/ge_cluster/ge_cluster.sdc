@@ -104,12 +104,13 @@ set_port_budget $ctrl [expr {$scan_shift ? $shift_budget : 1125}] \
 # TAP, north
 set_port_budget $tap 16000 {tdi tms} {tdo}
 
-# Asynchronous resets, north, on the clock of the logic that each one clears. The bounds above stay in force. A delay of
-# zero lets them count from the pin, and in shift the tester strobes the resets like every other port.
+# Asynchronous resets, north, on the clock of the logic that each one clears. The bounds above stay in force. They count
+# from the pin, so the input delay names the clock alone: with the tree's reference pin, its latency would count on the
+# launch side of a bound that ignores latency. In shift the tester strobes the resets like every other port.
 set reset_budget [expr {$scan_shift ? $shift_budget : 0}]
-set_port_budget $core $reset_budget core_rst_n {}
-set_port_budget $ctrl $reset_budget ctrl_rst_n {}
-set_port_budget $tap $reset_budget trst_n {}
+set_port_budget [list -clock clk_core] $reset_budget core_rst_n {}
+set_port_budget [list -clock clk_ctrl] $reset_budget ctrl_rst_n {}
+set_port_budget [list -clock tck] $reset_budget trst_n {}
 
 # Scan pins outside shift get a quarter of the period, because scan_in reaches the tile chains without a top register and the
 # tile takes half the period behind its pin.
@@ -120,6 +121,9 @@ set_port_budget $core [expr {$scan_shift ? $shift_budget : 0.25 * $core_period}]
 # Synthesis and layout hold test_mode low, since it only bypasses the reset synchronizers, and leave scan_en free so that
 # the shift paths get hold repair. test_mode is a constant in every mode file, so no mode times a path from it, and in
 # shift and capture the raw reset pins that the bypass selects keep the reset bounds above.
+# Every mode file holds scan_en constant too, so layout drops its hold checks rather than pad every scan enable for a
+# full-speed change that the tester never makes, and keeps its setup checks so that the pin still gets a buffer tree.
 if {$mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
+  set_false_path -hold -from [get_ports scan_en]
 }

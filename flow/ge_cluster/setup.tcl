@@ -2,7 +2,6 @@
 
 set design ge_cluster
 set build_dir $::env(BUILD_DIR)/ge_cluster
-set abstract_dir $::env(BUILD_DIR)/ge_tile/abstract
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/ge_cluster.v"}]
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$build_dir/synth/ge_cluster.sdc"}]
 
@@ -10,12 +9,17 @@ source flow/lib/platform.tcl
 source flow/lib/grid_plan.tcl
 source flow/lib/checks.tcl
 
-# placed tile views, at the corner of the session
-# The tile ties the byte offset of its edge requests low, so those outputs have
-# no arcs in its view and the reader's complaint about them is let through.
-lappend lef_files $abstract_dir/ge_tile.lef
+# Tile views at the corner of the session, from the make include: the placed
+# views until the tile is routed, its final views after. The tile ties the byte
+# offset of its edge requests low, so those outputs have no arcs in its view
+# and the reader's complaint about them is let through.
+set tile_lef $::env(TILE_LEF)
+lappend lef_files $tile_lef
 check_run -allow {STA-9716:edge_req_addr}
-read_liberty $abstract_dir/ge_tile_[string tolower $corner].lib
+foreach timing_corner $timing_corners {
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $timing_corner] : {}}]
+  read_liberty {*}$corner_option $::env(TILE_LIBERTY_$timing_corner)
+}
 
 # floorplan
 set tile_master ge_tile
@@ -33,7 +37,7 @@ set spine_units {
   pass_middle {u_pass.u_stage_middle.*}      {{centre -5.4 5.4 full}}
   pass_east   {u_pass.u_stage_east.*}        {{east -10.8 0 full}}
   crossbar    {u_crossbar.*}                 {{centre -64.8 -5.4 full} {centre 5.4 64.8 full}}
-  axi         {u_axi.*}                      {{centre -129.6 -64.8 south}}
+  axi         {u_axi.*}                      {{centre -194.4 -64.8 south}}
   link        {u_link.*}                     {{centre -129.6 -64.8 north}}
   regs        {u_regs.*}                     {{centre 64.8 129.6 north}}
   tap         {u_tap.* u_bist_seq.*}         {{centre 129.6 162.0 north}}
@@ -48,7 +52,7 @@ set spine_units {
 set pin_stretches {
   pass_in    {pass_in_*}                                          {left spine -36.0 36.0}
   pass_out   {pass_out_*}                                         {right spine -36.0 36.0}
-  axi        {m_axi_*}                                            {bottom centre -129.6 -64.8}
+  axi        {m_axi_*}                                            {bottom centre -194.4 -64.8}
   scan_west  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[16] scan_in[17] scan_in[18] scan_in[19]
               scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
                                                                   {top column0 -21.6 21.6}
@@ -94,3 +98,33 @@ set scan_not_last {*_sync.*}
 # not spread over the whole spine.
 set placement_density 0.55
 set kept_regions {pass_west pass_middle pass_east}
+
+# clock tree
+# The top's own skew is held to 40 ps, which leaves the rest of the 100 ps
+# budget to the tile's tree and to the spread of its insertion delay.
+set clock_wire_layer M5
+set clock_max_skew 40
+set clock_ndr none
+set clock_root_buffer BUFx4_ASAP7_75t_R
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set clock_balance_tolerance 15
+set clock_delay_limit 40
+set cts_setup_margin 20
+set hold_margin 10
+
+# routing
+set groute_iterations 200
+set route_setup_margin 10
+set route_report_step 4
+set route_time_limit 1500
+
+# Fill comes in every threshold flavor, since a gap between two cells of one
+# flavor takes a filler of the same. The spine's rows are mostly empty, and
+# fillers alone took 1.5 million instances there, so decap cells, the widest
+# first, take most of the room.
+set filler_masters {}
+foreach vt $vt_flavors {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${size}_ASAP7_75t_$vt
+  }
+}

@@ -1,0 +1,38 @@
+# Cluster final outputs: database, DEF, netlist, parasitics and the extracted timing at SS and FF
+
+set timing_corners {SS FF}
+source flow/ge_cluster/setup.tcl
+source flow/lib/timing_reports.tcl
+read_db $build_dir/route/6_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set final_dir $build_dir/final
+file mkdir $final_dir
+
+# Layout files go out before extraction, which drops the router's patches.
+write_db $final_dir/ge_cluster.odb
+write_def $final_dir/ge_cluster.def
+write_verilog -remove_cells $filler_masters $final_dir/ge_cluster.v
+
+# The kit has one set of extraction rules, so the slow and the fast corner
+# share the same parasitics.
+# Markers that the router left include shorts, which the extraction names and
+# keeps.
+check_run -allow {RCX-0572}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+write_spef $final_dir/ge_cluster_slow.spef
+file copy -force $final_dir/ge_cluster_slow.spef $final_dir/ge_cluster_fast.spef
+read_spef $final_dir/ge_cluster_slow.spef
+
+# extracted timing with the flow's constraints
+report_corners $timing_corners $final_dir/corners.rpt
+report_hold_buffers $final_dir/hold_buffers.rpt
+report_clock_corners $timing_corners $final_dir
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $final_dir/timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $final_dir/hold.rpt
+report_design_area > $final_dir/area.rpt
+puts [exec cat $final_dir/corners.rpt]

@@ -1,0 +1,36 @@
+# Cluster hand-off views from the routed cluster: timing at one corner a session, and the LEF from the slow session
+
+source flow/ge_cluster/setup.tcl
+read_db $build_dir/final/ge_cluster.odb
+set final_dir $build_dir/final
+
+# The views are written without the boundary driver, because the timing model
+# would count the driving cell into every arc.
+set stream [open $sdc_file]
+set lines [split [read $stream] "\n"]
+close $stream
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+if {[llength $kept] == [llength $lines]} {
+  error "$sdc_file has no set_driving_cell line, so the views SDC is not the one expected"
+}
+set views_sdc $final_dir/ge_cluster_views_[string tolower $corner].sdc
+set stream [open $views_sdc w]
+puts $stream [join $kept "\n"]
+close $stream
+set ::clock_tree_built 1
+read_sdc $views_sdc
+set_propagated_clock [all_clocks]
+read_spef $final_dir/ge_cluster_slow.spef
+
+# One corner a session, because with several loaded the fast view would get
+# the slow clock-to-output. The model leaves out the bounds between tck and
+# clk_core, which end at inner registers and have no arc at the boundary, and
+# the writer's complaint about them is let through.
+check_run -allow {LPN-0006}
+set corner_names {SS slow TT typical FF fast}
+set corner_name [dict get $corner_names $corner]
+write_timing_model -library_name ge_cluster_$corner_name -cell_name ge_cluster $final_dir/ge_cluster_$corner_name.lib
+
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $final_dir/ge_cluster.lef
+}
