@@ -57,8 +57,15 @@ help:
 	@echo "make early-tile early-cluster      constraints and taps before routing"
 	@echo "make tile-place cluster-place      layout of each level through global placement"
 	@echo "make tile-floorplan-check cluster-floorplan-check   placed layout against the floorplan and scan targets"
+	@echo "make tile-cts tile-groute tile-route tile-final tile-views   tile layout after placement, GDS and views"
+	@echo "make cluster-cts cluster-route cluster-final cluster-views    cluster layout after placement, GDS and views"
+	@echo "make handoff                       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make test-views                    chain order and BIST macro map"
+	@echo "make layout-checks flat-timing     own checks of the layout targets and of timing across the hierarchy"
+	@echo "make scan-shift-sim four-state-sim mbist-sim   simulations of the final netlists"
+	@echo "make own-checks                    all of the project's own checks"
 	@echo "make ci                            what CI runs"
-	@echo "make signoff                       every level from RTL to GDS, then sign-off"
+	@echo "make signoff                       every level from RTL to GDS, then sign-off and the own checks"
 
 # synthesis
 TILE_SYNTH_DIR := $(BUILD_DIR)/ge_tile/synth
@@ -110,6 +117,10 @@ $(CLUSTER_SYNTH_STAMP): | $(TILE_VIEWS_SS_STAMP)
 
 # cluster layout
 include flow/cluster.mk
+include flow/test_views.mk
+include flow/layout_checks.mk
+include flow/flat_timing.mk
+include sim/netlist.mk
 
 # testbench
 # Each run takes one line of the design's plusargs and must end in BENCH PASS, built and judged as in the sign-off bench
@@ -168,17 +179,17 @@ equiv-tile-place: tile-place
 
 # sign-off
 # Every run empties its own folder, so each gets one of its own.
-signoff_run = signoff run -j $(THREADS) signoff/$(1).toml
+signoff_run = signoff run -j $(THREADS) signoff/$(1).toml $(SIGNOFF_ARGS)
 
 .PHONY: check-tile check-cluster early-tile early-cluster signoff signoff-tile signoff-cluster
 # Mutants repeat every bench run many times, so they get more threads than a layout stage.
 MUTANT_THREADS := 8
 
 check-tile:
-	signoff run -j $(MUTANT_THREADS) signoff/ge_tile.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ge_tile.function
+	signoff run -j $(MUTANT_THREADS) signoff/ge_tile.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ge_tile.function
 
 check-cluster:
-	signoff run -j $(MUTANT_THREADS) signoff/ge_cluster.toml --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/ge_cluster.function
+	signoff run -j $(MUTANT_THREADS) signoff/ge_cluster.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ge_cluster.function
 
 early-tile: tile-place
 	$(call signoff_run,ge_tile) --early $(TILE_PLACED_DEF) --out $(SIGNOFF_DIR)/ge_tile.early
@@ -186,25 +197,50 @@ early-tile: tile-place
 early-cluster: $(CLUSTER_SYNTH_STAMP)
 	$(call signoff_run,ge_cluster) --early $(CLUSTER_NETLIST) --out $(SIGNOFF_DIR)/ge_cluster.early
 
-signoff-tile: final-tile
+signoff-tile: tile-final tile-views
 	$(call signoff_run,ge_tile)
 
-signoff-cluster: final-cluster signoff-tile
+signoff-cluster: cluster-final cluster-views
 	$(call signoff_run,ge_cluster)
 
-signoff: signoff-tile signoff-cluster
+# The project's own checks of what the sign-off command doesn't measure, on the final files of both levels
+OWN_CHECKS := layout-checks flat-timing scan-shift-sim four-state-sim mbist-sim test-views
+
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step NETSIM_STAGE=final; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Both levels from the checkout to GDS, sign-off of the tile and then of the cluster, and the own checks. Every step runs
+# even after a failure, and the last line counts them.
+SIGNOFF_STEPS := signoff-tile signoff-cluster handoff own-checks
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # CI
 # Every step runs even after a failure, and the last line counts them.
 CI_STEPS := check-tools check-tile check-cluster synth-tile tile-place equiv-tile-place early-tile tile-floorplan-check \
   synth-cluster early-cluster cluster-place cluster-floorplan-check
 
+# CI places the cluster with the placed tile views, which have the final outline and pins, so that it needn't route the tile.
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	  if $(MAKE) --no-print-directory $$step TILE_VIEWS=place; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+"""Static IR drop of the tile and the top at 1.25 times the heavier of full-load functional and scan-shift power."""
+
+import argparse
+import concurrent.futures
+import glob
+import json
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import CheckError, parse_settings  # noqa: E402
+
+# typical corner, at which power is taken
+SUPPLY = 0.70
+LOAD_FACTOR = 1.25
+TOTAL_LIMIT_PCT = 3.0
+
+# Activity per period of the fastest clock of the mode. Functional full load
+# toggles every data net at 0.2 a core cycle. Scan shift toggles every net at
+# 0.5 a shift cycle, since every scan flop shifts random data and the logic
+# behind the flops follows it.
+ACTIVITIES = {"func": 0.2, "shift": 0.5}
+
+SRAM_CLOCK_PINS = ["clk", "rclk", "wclk"]
+TIMEOUT = 3600
+
+
+def read_toml(path, what):
+    if not path or not os.path.isfile(path):
+        raise CheckError(f"{what} not found: {path}")
+    with open(path, "rb") as stream:
+        return tomllib.load(stream)
+
+
+def share_limit(limits_file):
+    limits = read_toml(limits_file, "limits file").get("limits", {})
+    if "ir_drop_pct" not in limits:
+        raise CheckError(f"{limits_file} has no ir_drop_pct")
+    return float(limits["ir_drop_pct"])
+
+
+def write_sources(sources_file, folder):
+    sources = read_toml(sources_file, "feed points").get("power", {}).get("sources", {})
+    paths = {}
+    for net, voltage in (("VDD", SUPPLY), ("VSS", 0.0)):
+        points = sources.get(net)
+        if not points:
+            raise CheckError(f"{sources_file} has no feed points for {net}")
+        paths[net] = os.path.join(folder, f"{net}.sources.csv")
+        with open(paths[net], "w") as stream:
+            for _, x, y in points:
+                stream.write(f"{x:.3f}, {y:.3f}, 0.3, {voltage}\n")
+    return paths
+
+
+def parse_run(folder, log_path):
+    """Power of the level and worst drop of each rail, from the session's reports."""
+    power_report = os.path.join(folder, "power.rpt")
+    if not os.path.isfile(power_report):
+        raise CheckError(f"no power report, see {log_path}")
+    with open(power_report) as stream:
+        total = re.search(r"^Total\s+\S+\s+\S+\s+\S+\s+(\S+)", stream.read(), re.M)
+    with open(log_path) as stream:
+        log = stream.read()
+    added = re.search(r"^macro power (\S+) mW on (\d+) instances", log, re.M)
+    drops = {net: float(drop) for net, drop in re.findall(r"^Net\s+:\s+(\S+)\n(?:.*\n)*?Worstcase IR drop:\s+(\S+) V", log, re.M)}
+    if not total or not added or set(drops) != {"VDD", "VSS"}:
+        raise CheckError(f"the run did not report power and both rails, see {log_path}")
+    return {"power_mw": float(total.group(1)) * 1e3 + float(added.group(1)), "macros": int(added.group(2)), "drops_v": drops}
+
+
+def run_mode(level, mode, folder, inputs, macro_power):
+    os.makedirs(folder, exist_ok=True)
+    for name in ("def", "spef"):
+        if inputs.get(name) and not os.path.isfile(inputs[name]):
+            raise CheckError(f"{level} {name.upper()} not found: {inputs[name]}")
+    sources = write_sources(inputs["sources"], folder)
+    environment = dict(os.environ,
+                       IR_LEFS=" ".join(inputs["lefs"]),
+                       IR_LIBERTY=" ".join(inputs["liberty"]),
+                       IR_DEF=inputs["def"],
+                       IR_SDC=os.path.join("constraints", level, f"{mode}.sdc"),
+                       IR_SPEF=inputs.get("spef") or "",
+                       IR_LAYER_RESISTANCE=" ".join(f"{layer} {value}" for layer, value in inputs["layer_resistance"].items()),
+                       IR_ACTIVITY=str(ACTIVITIES[mode]),
+                       IR_MACRO_POWER_MW=" ".join(f"{name} {value}" for name, value in macro_power.items()),
+                       IR_MACRO_CLOCK_PINS=" ".join(SRAM_CLOCK_PINS),
+                       IR_NETS=f"VDD {SUPPLY} {sources['VDD']} VSS 0.0 {sources['VSS']}",
+                       IR_OUT=folder)
+    log_path = os.path.join(folder, "static_ir.log")
+    command = ["openroad", "-threads", "1", "-no_splash", "-exit", "flow/lib/static_ir.tcl"]
+    with open(log_path, "w") as log:
+        try:
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, env=environment, timeout=TIMEOUT).returncode
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{level} {mode} run timed out after {TIMEOUT} s, see {log_path}")
+    if status != 0:
+        raise CheckError(f"{level} {mode} run ended with status {status}, see {log_path}")
+    result = parse_run(folder, log_path)
+    expected = inputs["macro_count"]
+    if result["macros"] != expected:
+        raise CheckError(f"{level} {mode}: macro power set on {result['macros']} instances, expected {expected}")
+    return result
+
+
+def run_level(level, folder, inputs, macro_power, workers):
+    """Both activity settings of one level, and the heavier of the two for each rail."""
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        futures = {mode: pool.submit(run_mode, level, mode, os.path.join(folder, level, mode), inputs, macro_power.get(mode, {}))
+                   for mode in ACTIVITIES}
+        runs = {mode: future.result() for mode, future in futures.items()}
+    worst = {}
+    for net in ("VDD", "VSS"):
+        mode = max(runs, key=lambda name: runs[name]["drops_v"][net])
+        worst[net] = {"mode": mode, "drop_pct": 100.0 * LOAD_FACTOR * runs[mode]["drops_v"][net] / SUPPLY}
+    return runs, worst
+
+
+def signoff_power(name):
+    """Power of the sign-off workload, where that run exists."""
+    path = os.path.join(os.environ.get("BUILD_DIR", "build"), "signoff", name, "report.json")
+    if not os.path.isfile(path):
+        return None
+    with open(path) as stream:
+        return json.load(stream).get("figures", {}).get("power_mw")
+
+
+def platform_lefs(platform):
+    lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+    lefs += sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeregfile_128x64", "fakeram_256x128")]
+    missing = [lef for lef in lefs if not os.path.isfile(lef)]
+    if missing or len(lefs) < 6:
+        raise CheckError(f"kit LEF views not found under {platform}: {missing}")
+    return lefs
+
+
+def count_masters(def_file, masters):
+    if not os.path.isfile(def_file):
+        raise CheckError(f"DEF not found: {def_file}")
+    pattern = re.compile(r"^\s*- \S+ (" + "|".join(re.escape(name) for name in masters) + r") ")
+    with open(def_file) as stream:
+        return sum(1 for line in stream if pattern.match(line))
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tile-def", required=True)
+    parser.add_argument("--tile-spef", help="default: parasitics estimated from placement")
+    parser.add_argument("--tile-sources", required=True, help="feed points of the tile, TOML as the grid stage writes them")
+    parser.add_argument("--cluster-def", required=True)
+    parser.add_argument("--cluster-spef")
+    parser.add_argument("--cluster-sources", required=True, help="bump feed points of the top")
+    parser.add_argument("--tile-lef", required=True)
+    parser.add_argument("--tile-liberty", required=True, help="the tile's timing view at the typical corner")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--workers", type=int, default=2)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
+    args = parser.parse_args(argv)
+
+    rows = []
+    try:
+        lefs = platform_lefs(args.platform)
+        tile_limits = read_toml("signoff/ge_tile.limits.toml", "tile limits")
+        sram_power = tile_limits.get("power", {}).get("macro_mw", {})
+        if set(sram_power) != {"fakeregfile_128x64", "fakeram_256x128"}:
+            raise CheckError(f"SRAM power for IR analysis not found in the tile limits: {sram_power}")
+        shares = {"ge_tile": share_limit("signoff/ge_tile.limits.toml"), "ge_cluster": share_limit("signoff/ge_cluster.limits.toml")}
+        top_settings = parse_settings("flow/ge_cluster/setup.tcl")
+        layer_resistance = {"M8": top_settings["m8_resistance"], "M9": top_settings["m9_resistance"]}
+
+        tile_inputs = {"def": args.tile_def, "spef": args.tile_spef, "sources": args.tile_sources, "lefs": lefs, "liberty": [],
+                       "layer_resistance": {}, "macro_count": count_masters(args.tile_def, sram_power)}
+        tile_runs, tile_worst = run_level("ge_tile", args.out, tile_inputs, {mode: sram_power for mode in ACTIVITIES}, args.workers)
+
+        # Every tile draws its own run's power at the top, mode by mode.
+        for name in (args.tile_lef, args.tile_liberty):
+            if not os.path.isfile(name):
+                raise CheckError(f"tile view not found: {name}")
+        tile_power = {mode: {"ge_tile": run["power_mw"]} for mode, run in tile_runs.items()}
+        cluster_inputs = {"def": args.cluster_def, "spef": args.cluster_spef, "sources": args.cluster_sources, "lefs": lefs + [args.tile_lef],
+                          "liberty": [args.tile_liberty], "layer_resistance": layer_resistance, "macro_count": count_masters(args.cluster_def, ["ge_tile"])}
+        cluster_runs, cluster_worst = run_level("ge_cluster", args.out, cluster_inputs, tile_power, args.workers)
+    except (CheckError, KeyError, ValueError) as error:
+        rows.append({"check": "static IR", "level": "-", "figure": "-", "limit": "-", "verdict": "FAIL", "detail": str(error)})
+        write_results(args.results, rows)
+        print(f"FAIL  static IR: {error}")
+        return 1
+
+    # The limits files hold each level's share at the workload's power, which
+    # the plan derives as 3% / 1.25 split between the levels. At 1.25 times
+    # the load the shares scale with it.
+    for level, runs, worst in (("ge_tile", tile_runs, tile_worst), ("ge_cluster", cluster_runs, cluster_worst)):
+        limit = shares[level] * LOAD_FACTOR
+        reference = signoff_power(level)
+        powers = ", ".join(f"{mode} {run['power_mw']:.1f} mW" for mode, run in runs.items())
+        if reference is not None:
+            powers += f", sign-off workload {reference:.1f} mW"
+        for net in ("VDD", "VSS"):
+            figure = worst[net]["drop_pct"]
+            rows.append({"check": f"static IR {net}", "level": level, "figure": f"{figure:.3f}%", "limit": f"{limit:.3f}%",
+                         "verdict": "PASS" if figure <= limit else "FAIL",
+                         "detail": f"{worst[net]['mode']} heavier ({powers}), drop {runs[worst[net]['mode']]['drops_v'][net] * 1e3:.2f} mV at 1.0x"})
+        if reference is not None and reference > max(run["power_mw"] for run in runs.values()):
+            rows.append({"check": "static IR load", "level": level, "figure": f"{reference:.1f} mW", "limit": f"{max(run['power_mw'] for run in runs.values()):.1f} mW",
+                         "verdict": "FAIL", "detail": "the sign-off workload draws more than the full-load setting used here"})
+    for net in ("VDD", "VSS"):
+        total = tile_worst[net]["drop_pct"] + cluster_worst[net]["drop_pct"]
+        rows.append({"check": f"static IR {net}", "level": "tile + top", "figure": f"{total:.3f}%", "limit": f"{TOTAL_LIMIT_PCT:.3f}%",
+                     "verdict": "PASS" if total <= TOTAL_LIMIT_PCT else "FAIL", "detail": "worst tile point added to the worst top point"})
+    write_results(args.results, rows)
+    for row in rows:
+        print(f"{row['verdict']:4s}  {row['check']:16s} {row['level']:11s} {row['figure']:>9s} against {row['limit']:>9s}  {row['detail']}")
+    return 0 if all(row["verdict"] == "PASS" for row in rows) else 1
+
+
+def write_results(path, rows):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as stream:
+        json.dump(rows, stream, indent=1)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,99 @@
+# Gate-level simulation of the tile and cluster netlists
+
+NETSIM_STAGE ?= place
+NETSIM_DIR := $(BUILD_DIR)/netsim/$(NETSIM_STAGE)
+
+# netlists and chain order of the stage
+ifeq ($(NETSIM_STAGE),final)
+NETSIM_TILE_NETLIST ?= $(BUILD_DIR)/ge_tile/final/ge_tile.v
+NETSIM_CLUSTER_NETLIST ?= $(BUILD_DIR)/ge_cluster/final/ge_cluster.v
+else ifeq ($(NETSIM_STAGE),place)
+NETSIM_TILE_NETLIST ?= $(BUILD_DIR)/ge_tile/place/4_place.v
+NETSIM_CLUSTER_NETLIST ?= $(BUILD_DIR)/ge_cluster/place/4_place.v
+else
+$(error NETSIM_STAGE is place or final, not $(NETSIM_STAGE))
+endif
+NETSIM_TILE_CHAINS ?= $(BUILD_DIR)/ge_tile/$(NETSIM_STAGE)/scan_chains.tsv
+NETSIM_CLUSTER_CHAINS ?= $(BUILD_DIR)/ge_cluster/$(NETSIM_STAGE)/scan_chains.tsv
+
+# cell models
+# The kit has models of its RVT cells only, so the LVT and SLVT models are made from them by name.
+# The clock tree has no delay in simulation, so data launched on an edge can reach a register whose clock passes more
+# buffers in the same time step. In a chain that register is skipped and the chain fails one cell short. Should that
+# show on a netlist with a clock tree, set NETSIM_CLOCK_TO_Q (ns) to delay every register and latch output, which makes
+# the scan shift about three times slower.
+NETSIM_CLOCK_TO_Q ?=
+NETSIM_KIT_MODELS := $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) \
+  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+NETSIM_CELL_DIR := $(BUILD_DIR)/netsim/cells$(if $(NETSIM_CLOCK_TO_Q),_q$(NETSIM_CLOCK_TO_Q))
+NETSIM_CELLS := $(NETSIM_CELL_DIR)/cells.f
+netsim_delay_script = s/^\(\s*\)buf (\(QN\?\), /\1buf \#($(NETSIM_CLOCK_TO_Q)) (\2, /
+netsim_output_delay = $(if $(NETSIM_CLOCK_TO_Q),$(netsim_delay_script))
+
+$(NETSIM_CELLS): $(NETSIM_KIT_MODELS) sim/netlist.mk
+	test -n "$(filter %_SEQ_RVT_TT_220101.v,$(NETSIM_KIT_MODELS))"
+	rm -rf $(NETSIM_CELL_DIR)
+	mkdir -p $(NETSIM_CELL_DIR)
+	@for flavor in R L SL; do \
+	  mkdir -p $(NETSIM_CELL_DIR)/$$flavor; \
+	  for model in $(NETSIM_KIT_MODELS); do \
+	    copy=$(NETSIM_CELL_DIR)/$$flavor/$$(basename $$model); \
+	    strip=; if [ $$flavor != R ]; then strip='/^primitive/,/^endprimitive/d'; fi; \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" -e '$(netsim_output_delay)' -e "$$strip" $$model > $$copy; \
+	    echo $$copy >> $@.tmp; \
+	  done; \
+	done
+	mv $@.tmp $@
+
+# scan chain lengths and inversions for the scan shift bench
+$(NETSIM_DIR)/scan_chains.svh: $(NETSIM_TILE_CHAINS) $(NETSIM_CLUSTER_CHAINS) scripts/scan_shift_setup.py
+	mkdir -p $(NETSIM_DIR)
+	python3 scripts/scan_shift_setup.py --tile-chains $(NETSIM_TILE_CHAINS) --cluster-chains $(NETSIM_CLUSTER_CHAINS) \
+	  --output $@ > $(NETSIM_DIR)/scan_chains.txt
+
+NETSIM_TILE_FILES := -f $(NETSIM_CELLS) $(NETSIM_TILE_NETLIST)
+NETSIM_CLUSTER_FILES := -f $(NETSIM_CELLS) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
+
+# A run passes when the simulator exits 0, the log holds the bench's pass line and no line reports an error or a failure.
+# Its time and memory go to NAME.time.
+# $(call netlist_sim,NAME,BENCH_TOP,FILES,PLUSARGS,PASS_LINE[,START_SEED])
+netlist_sim = status=0; \
+  /usr/bin/time -f '%e s, %M KB' -o $(NETSIM_DIR)/$(1).time $(call netlist_sim_run,$(2),$(3),$(4),$(NETSIM_DIR)/$(1).log,$(6)) \
+    || status=$$?; \
+  if [ $$status -eq 0 ] && grep -q '^$(5)$$' $(NETSIM_DIR)/$(1).log && ! grep -q -E 'ERROR|FAIL' $(NETSIM_DIR)/$(1).log; then \
+    echo "pass  $(1) ($$(tail -1 $(NETSIM_DIR)/$(1).time))"; \
+  else \
+    echo "FAIL  $(1) (exit $$status, $(NETSIM_DIR)/$(1).log)"; grep -i -E 'error|fail' $(NETSIM_DIR)/$(1).log | head -20 || true; failed=1; \
+  fi
+
+.PHONY: scan-shift-sim four-state-sim mbist-sim netlist-sims
+netlist-sims: scan-shift-sim four-state-sim mbist-sim
+
+scan-shift-sim: $(NETSIM_CELLS) $(NETSIM_DIR)/scan_chains.svh $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
+	@failed=0; \
+	$(call netlist_sim,scan_shift,ge_scan_shift_tb,$(NETSIM_CLUSTER_FILES) -f tb/ge_scan_shift_tb.f +incdir+$(NETSIM_DIR),,SCAN SHIFT PASS); \
+	exit $$failed
+
+four-state-sim: $(NETSIM_CELLS) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
+	@mkdir -p $(NETSIM_DIR); failed=0; \
+	$(call netlist_sim,four_state_cluster,ge_netlist_tb_reset,$(NETSIM_CLUSTER_FILES) -f tb/ge_netlist_tb_reset.f,,FOUR-STATE PASS); \
+	$(call netlist_sim,four_state_tile,ge_netlist_tb_tile_reset,$(NETSIM_TILE_FILES) -f tb/ge_netlist_tb_tile_reset.f,,FOUR-STATE PASS); \
+	exit $$failed
+
+# One macro is made to fail at a chosen word and bit. The bench reads the same settings and expects that macro alone to
+# fail there. Registers start at random values, as in silicon, because the acknowledge synchronizer of the BIST handshake
+# on tck has no reset and would keep every BIST run unknown in four-state simulation (four-state-sim reports that).
+MBIST_START_SEED ?= 1
+MBIST_FAULT_MACRO ?= u_tile_6.u_vertex_update.u_record_ram_2
+MBIST_FAULT_ADDR ?= 200
+MBIST_FAULT_BIT ?= 77
+MBIST_FAULT_STUCK ?= 0
+MBIST_FAULT := +sram_fault=$(MBIST_FAULT_MACRO) +sram_fault_addr=$(MBIST_FAULT_ADDR) +sram_fault_bit=$(MBIST_FAULT_BIT) \
+  +sram_fault_stuck=$(MBIST_FAULT_STUCK)
+
+mbist-sim: $(NETSIM_CELLS) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
+	@mkdir -p $(NETSIM_DIR); failed=0; \
+	$(call netlist_sim,mbist_clean,ge_netlist_tb_mbist,$(NETSIM_CLUSTER_FILES) -f tb/ge_netlist_tb_mbist.f,,MBIST PASS,$(MBIST_START_SEED)); \
+	$(call netlist_sim,mbist_fault,ge_netlist_tb_mbist,$(NETSIM_CLUSTER_FILES) -f tb/ge_netlist_tb_mbist.f,$(MBIST_FAULT),MBIST PASS,$(MBIST_START_SEED)); \
+	grep -E '^(sram model|BIST)' $(NETSIM_DIR)/mbist_fault.log || true; \
+	exit $$failed
