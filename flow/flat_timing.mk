@@ -1,8 +1,8 @@
 # Flat timing of the cluster with every tile's netlist and parasitics, in every mode at both corners
 
-# Sessions run in sta by default, one thread each. FLAT_TIMING_RUNNER = $(PNR) runs them in the router's timer instead.
+# Sessions run in sta, one thread and about 7.5 GB each, four at a time.
 FLAT_TIMING_RUNNER ?= sta -threads 1 -no_splash -exit
-FLAT_TIMING_JOBS ?= 1
+FLAT_TIMING_JOBS ?= 4
 FLAT_TIMING_DIR := $(BUILD_DIR)/flat_timing
 
 # Skew across the hierarchy, from the specification's targets

@@ -33,7 +33,7 @@ layout-checks-placed: CHECK_CLUSTER_SPEF :=
 layout-checks layout-checks-placed:
 	rm -rf $(LAYOUT_CHECKS_DIR)
 	mkdir -p $(LAYOUT_CHECKS_DIR)
-	-python3 scripts/check_floorplan.py --design ge_tile --def $(CHECK_TILE_DEF) --chains $(CHECK_TILE_CHAINS) \
+	-python3 scripts/check_floorplan.py --design ge_tile --stage $(if $(filter final,$(LAYOUT_STAGE)),final,placement) --def $(CHECK_TILE_DEF) --chains $(CHECK_TILE_CHAINS) \
 	  > $(LAYOUT_CHECKS_DIR)/floorplan_tile.txt
 	-python3 scripts/check_floorplan.py --design ge_cluster --def $(CHECK_CLUSTER_DEF) --chains $(CHECK_CLUSTER_CHAINS) \
 	  --lef $(CHECK_TILE_LEF) --tile-chains $(CHECK_TILE_CHAINS) > $(LAYOUT_CHECKS_DIR)/floorplan_cluster.txt

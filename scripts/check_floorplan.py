@@ -202,7 +202,7 @@ def component_box(component, masters):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def run_checks(design_name, design, masters, settings, chains, tile_chains=None):
+def run_checks(design_name, design, masters, settings, chains, tile_chains=None, stage="placement"):
     rules = DESIGN_RULES[design_name]
     results = []
 
@@ -224,9 +224,14 @@ def run_checks(design_name, design, masters, settings, chains, tile_chains=None)
                 continue
             box = component_box(cell, masters)
             cell_area += (box[2] - box[0]) * (box[3] - box[1])
+        # The target holds for the routed layout. A placed one has not yet got
+        # the clock tree and hold buffers, so its lower bound is the target
+        # shrunk by the growth that the floorplan allows for.
         target = float(settings["target_utilization"])
+        lower = target / float(settings.get("layout_growth", 1.0)) if stage == "placement" else target
         utilization = cell_area / (core_area - macro_area)
-        record("utilization", target - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE, f"{utilization:.3f} against {target:.2f} (-{UTILIZATION_BELOW}, +{UTILIZATION_ABOVE})")
+        record("utilization", lower - UTILIZATION_BELOW <= utilization <= target + UTILIZATION_ABOVE,
+               f"{utilization:.3f} at {stage} against {lower:.3f} - {UTILIZATION_BELOW} to {target:.2f} + {UTILIZATION_ABOVE}")
 
     # keep-outs around the macros
     halo = float(settings.get("macro_halo", 0.0))
@@ -394,6 +399,7 @@ def main(argv=None):
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", help="default: flow/DESIGN/setup.tcl")
+    parser.add_argument("--stage", choices=["placement", "final"], default="placement", help="layout stage of the DEF")
     parser.add_argument("--lef", action="append", default=[], help="LEF views besides the kit's cells and SRAMs")
     parser.add_argument("--tile-chains", help="the tile's chain order, needed at the cluster")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
@@ -412,7 +418,7 @@ def main(argv=None):
             if not args.tile_chains:
                 raise CheckError("the tile's chain order is needed (--tile-chains)")
             tile_chains = read_chains(args.tile_chains)
-        results = run_checks(args.design, design, masters, settings, chains, tile_chains)
+        results = run_checks(args.design, design, masters, settings, chains, tile_chains, args.stage)
     except (CheckError, KeyError, ValueError) as error:
         print(f"FAIL  {args.design}: {error}")
         return 1

@@ -81,9 +81,15 @@ def utilization_rows(stage, design, census, settings):
     planned = (census["cell_area"] + census["tap_area"]) / (core - census["macro_area"])
     with_macros = (census["cell_area"] + census["tap_area"] + census["macro_area"]) / core
     target = float(settings["target_utilization"])
-    passed = target - UTILIZATION_BELOW <= planned <= target + UTILIZATION_ABOVE
+    if stage == "placement":
+        lower = target / float(settings.get("layout_growth", 1.0))
+        passed = "INFO"
+        detail = f"cells and taps over the core less the macros, before the clock tree and hold repair; the floorplan expects about {100 * lower:.1f}%"
+    else:
+        passed = target - UTILIZATION_BELOW <= planned <= target + UTILIZATION_ABOVE
+        detail = "cells and taps over the core less the macros, as the floorplan is sized"
     return [row(f"utilization ({stage})", "ge_tile", f"{100 * planned:.1f}%", f"{100 * target:.0f}% -{100 * UTILIZATION_BELOW:.0f}/+{100 * UTILIZATION_ABOVE:.0f}", passed,
-                "cells and taps over the core less the macros, as the floorplan is sized"),
+                detail),
             row(f"utilization with macros ({stage})", "ge_tile", f"{100 * with_macros:.1f}%", "-", "INFO",
                 "cells, taps and macros over the core, the sign-off placement figure")]
 
