@@ -141,3 +141,11 @@ handoff: $(TILE_HANDOFF_STAMPS) cluster-final cluster-views test-views
 	cp $(call handoff_files,ge_cluster) $(HANDOFF)/ge_cluster/
 	cd $(HANDOFF) && find ge_tile ge_cluster constraints *.tsv -type f | sort | xargs sha256sum > MANIFEST.sha256
 	wc -l < $(HANDOFF)/MANIFEST.sha256
+
+# small picture of the routed cluster for the README, committed with this rule as its generator
+.PHONY: doc-pictures-cluster
+doc-pictures-cluster: $(CLUSTER_FINAL_STAMP) flow/lib/picture.tcl
+	mkdir -p doc/images
+	DEF=$(CLUSTER)/final/ge_cluster.def IMAGE=doc/images/cluster_routed.png WIDTH=800 LEFS='$(CLUSTER_TILE_LEF)' QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/picture.tcl > $(CLUSTER)/final/doc_picture.log 2>&1 || (tail -20 $(CLUSTER)/final/doc_picture.log; exit 1)
+

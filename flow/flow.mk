@@ -118,12 +118,12 @@ tile-pictures: $(TILE_PLACE_STAMP) flow/lib/picture.tcl
 	DEF=$(TILE)/place/4_place.def IMAGE=$(TILE)/place/tile.png LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
 	  > $(TILE)/place/picture.log 2>&1 || (tail -20 $(TILE)/place/picture.log; exit 1)
 
-# small picture of the placed tile for the README, committed with this rule as its generator
+# small picture of the routed tile for the README, committed with this rule as its generator
 .PHONY: doc-pictures
-doc-pictures: $(TILE_PLACE_STAMP) flow/lib/picture.tcl
+doc-pictures: $(TILE_FINAL_STAMP) flow/lib/picture.tcl doc-pictures-cluster
 	mkdir -p doc/images
-	DEF=$(TILE)/place/4_place.def IMAGE=doc/images/tile_placed.png WIDTH=600 LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
-	  > $(TILE)/place/doc_picture.log 2>&1 || (tail -20 $(TILE)/place/doc_picture.log; exit 1)
+	DEF=$(TILE)/final/ge_tile.def IMAGE=doc/images/tile_routed.png WIDTH=600 LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
+	  > $(TILE)/final/doc_picture.log 2>&1 || (tail -20 $(TILE)/final/doc_picture.log; exit 1)
 
 # Tile views that the cluster's layout reads: the final ones, or with TILE_VIEWS=place the placed ones, which have the
 # same outline, pins and supply straps and let CI place the cluster without routing the tile.
