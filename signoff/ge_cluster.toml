@@ -92,3 +92,16 @@ reason = "the status word is held until the next request, and tck takes it on an
 scheme = "synchroniser"
 from = ["u_bist_seq.request$*", "u_bist_seq.request_run*", "u_bist_seq.acknowledge$*"]
 reason = "request and acknowledge toggles, and RUN as a level, each through a two-flop synchronizer"
+
+# ports that the protocol fixes or that the design never reads
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]", "m_axi_arburst[1]",
+  "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
+reason = "every edge-list read is an INCR burst of 32-byte beats that starts on a beat, so size, burst type and byte offset are fixed"
+
+[[allow]]
+what = "unread_input"
+names = ["link_in_data[48]", "link_in_data[49]", "link_in_data[50]", "link_in_data[51]", "link_in_data[52]",
+  "link_in_data[53]", "link_in_data[54]", "link_in_data[55]", "m_axi_rresp[0]"]
+reason = "bits 55:48 of a link word are reserved and ignored when received, and a read fails on rresp[1], which SLVERR and DECERR both set"
