@@ -55,7 +55,8 @@ beats of one ID must come back in order.
 Pins and floorplan
 ------------------
 
-The cluster is a rectangle of 688.2 x 319.7 um at the present placement. The
+The cluster is a rectangle whose size the routed layout's LEF gives (see the
+README and ``runs/first_signoff.rst`` for the present figures). The
 pass-through enters on the west edge on M4 and M6 and leaves on the east
 edge, the AXI4 read port is on the south edge, and the AXI4-Lite port,
 ``irq``, the event link, the TAP, the scan ports, the clocks and the resets
@@ -70,9 +71,10 @@ Full scan has 36 chains, each with its own ``scan_in`` and ``scan_out`` pin:
 chains 0 to 31 are the four chains of each tile (tile *t* has chains 4t to
 4t+3) and chains 32 to 35 are the top's. Scan flops have only an inverted
 output, so a chain inverts at each flop whose output feeds the next. The
-chain order, with each flop's position, instance, cell, location, inversion
-and clock, is written by the layout flow to ``scan_chains.tsv`` of each
-level, for diagnosis of failing scan patterns. Clock gates pass the clock
+chain order of all 36 chains, with each cell's position, instance, cell,
+location in cluster coordinates, inversion and clock, and the BIST macro map
+of all 96 SRAMs are hand-off views (``make test-views``), whose use in
+diagnosis is explained in ``doc/test_views.rst``. Clock gates pass the clock
 while ``scan_en`` is high.
 
 MBIST is run from the TAP. Write BIST_CTRL with RUN set to start the March
@@ -86,10 +88,15 @@ to fall and then reset the core before functional use.
 The IDCODE is 0x0C1E0001 with a manufacturer field of zero, which chip
 integration replaces with the assigned code.
 
-Hand-off status
----------------
+Hand-off views
+--------------
 
-Both levels are synthesized and placed. Clock trees, routing, GDS, the
-tile's final LEF and Liberty views, extracted parasitics and the sign-off
-runs are not done yet, so the views that chip integration needs are not
-available from this repository's present state.
+``make handoff`` collects the views of both levels in ``build/handoff``: GDS,
+LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF for the
+slow and fast corners (the kit has one set of extraction rules, so both are
+the same extraction), the constraints of every mode, the chain order, the
+BIST macro map and a SHA-256 manifest. The Liberty views are written one
+corner a session from constraints without a driving cell on the inputs, so a
+fast view carries fast clock-to-output times. The design is not signed off,
+and ``signoff/pending`` lists what is open. Figures that rest on the kit's
+SRAM models, which have a typical view only, are estimates.

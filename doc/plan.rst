@@ -318,19 +318,25 @@ Floorplan
 ---------
 
 The tile's outline is set for 53% utilization of standard-cell area (taps
-included, fill excluded) over the core less the macros. The record RAMs sit
-along the edge away from the spine as two facing pairs, the left one of each
-pair mirrored, and the bin RAMs beside them as facing pairs by bank. A RAM
-has all its pins on one edge (a record RAM 266 pins on 84 um), so a facing
-pair puts 533 nets into its channel, and they all leave by the channel's
-mouth toward the spine. After the routing adjustment and the M5 straps a
-channel offers about 33 vertical tracks per um, so the record channels are
-16.2 um wide and the bin channels 13.5 um, and columns that stand back to
+included, fill excluded) over the core less the macros, counted on the routed
+tile. Placement repair, the clock tree and hold repair add about 16% to the
+cells of the synthesized netlist with its scan flops, so the floorplan sizes
+the core for the synthesized cells times 1.16. The record RAMs sit along the
+edge away from the spine as two facing pairs, the left one of each pair
+mirrored, and the bin RAMs beside them as facing pairs by bank. A RAM has all
+its pins on one edge (a record RAM 266 pins on 84 um), so a facing pair puts
+533 nets into its channel, and they all leave by the channel's mouth toward
+the spine. After the routing adjustment and the M5 straps a channel offers
+about 33 vertical tracks per um, so the west record channel is 16.2 um wide.
+The east one also carries the wires of vertex update banks 2 and 3, which the
+placer pulls toward the coalescer, and is 21.6 um. The bin channels are
+13.5 um, with a 4.32 um gap between the upper and lower bins for the wires
+that cross from one bin channel to the next, and columns that stand back to
 back abut. The placer would otherwise fill the channels with logic at the
 block's average density, so each channel is capped at 40% density during
 global placement. All tile pins are on the spine-facing edge, grouped in the
-order of the units behind them. The tile's core is 160.7 x 117.7 um
-(runs/tile_groute_2.rst).
+order of the units behind them. The tile's core is 166.1 x 124.2 um
+(runs/tile_route.rst).
 
 The cluster places the tiles in two rows of four, the north row in R0 and the
 south row in MX, with 10.8 um channels and the 75.6 um spine between the rows.
@@ -347,3 +353,37 @@ tile rows see the same crossings, and M9 runs in pairs under each bump column
 of the 50 um bump array. Via stacks from M8 down to the tiles' M5 straps sit
 at fixed points, and the tile's IR analysis is fed only at those points, so
 the drop along the M5 straps between stacks is counted in the tile's 0.6%.
+
+Clock trees and routing
+-----------------------
+
+The tile's tree is built from its clock pin with the SRAM clock pins as sinks
+of the same tree as the registers, on M4 and M5 wires, and a skew limit of
+30 ps. Once the tree exists the constraints are read again, because the port
+delays count from the clock's mean arrival at the port registers. Setup is
+repaired at SS after the tree, and hold at FF after global routing, when the
+clock nets have routes, with a 5 ps margin. The tile routes M2 to M5.
+
+The cluster's tree starts at the north clock pins and takes the tile clock
+pins as sinks whose insertion delay comes from the tile's timing view, so the
+top's registers are clocked about as late as the tiles' registers. clk_ctrl's
+root is delayed with buffers until its registers see clk_core's mean arrival,
+since the two are timed as synchronous. The cluster routes M2 to M7, with M8
+and M9 for the supply mesh.
+
+Both levels judge global routing by the router's trial detailed route, which
+counts the markers that a first detailed route would leave. The overflow
+against the adjusted capacity is recorded too, but the SRAM pin edges always
+show some.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it here and in the README.
+The last changes before it came from the first full pass: each SRAM wrapper
+registers its BIST compare inputs, which took the longest route of the tile
+out of the broadcast, and the TAP's acknowledge synchronizer is cleared by
+TRST, which the four-state simulation of the netlist needed. After the freeze
+an RTL change needs a reason from a report, a review or a failing test, and
+its commit message gives that reason.
+
