@@ -197,9 +197,55 @@ hold repair. Each run's record is the file named in the first column.
      - not run
      - 32,274
      - 688.2 x 319.7 die
+   * - `tile_route.rst`_ outline from synthesis
+     - e564328
+     - tile
+     - detailed route, stopped
+     - -251 (global route)
+     -
+     -
+     - 9,406
+     - 69 when stopped
+     - 35,202
+     - 160.7 x 117.7 core
+   * - `tile_route.rst`_ port delays after the tree, hold at global route
+     - e564328
+     - tile
+     - detailed route
+     - -162 (global route)
+     - -1,749
+     - +8.1
+     - 4,855
+     - 0 after the first route
+     - 35,202
+     - 160.7 x 128.5 core
+   * - `first_signoff.rst`_ east record channel 21.6 um, first sign-off
+     - e564328
+     - tile
+     - sign-off
+     - +93
+     - 0
+     - +2.7
+     - 744
+     - 21
+     - 35,173
+     - 166.1 x 124.2 core
+   * - `first_signoff.rst`_ port buffers and slew margin
+     - 899111c
+     - tile
+     - sign-off
+     - 0 (flow)
+     - 0
+     - +8.3 (flow)
+     - 1,004
+     - 12
+     - 35,173
+     - 166.1 x 124.2 core
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
 .. _tile_global_route_trial.rst: tile_global_route_trial.rst
 .. _tile_groute.rst: tile_groute.rst
 .. _tile_groute_2.rst: tile_groute_2.rst
+.. _tile_route.rst: tile_route.rst
+.. _first_signoff.rst: first_signoff.rst
