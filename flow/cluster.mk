@@ -28,7 +28,9 @@ CLUSTER_CTS_HASH := $(call content_hash,flow/ge_cluster/cts.tcl,$(CLUSTER_PLACE_
 CLUSTER_CTS_STAMP := $(CLUSTER)/cts/done.cts.$(CLUSTER_CTS_HASH)
 CLUSTER_ROUTE_HASH := $(call content_hash,flow/ge_cluster/route.tcl,$(CLUSTER_CTS_HASH))
 CLUSTER_ROUTE_STAMP := $(CLUSTER)/route/done.route.$(CLUSTER_ROUTE_HASH)
-CLUSTER_FINAL_HASH := $(call content_hash,flow/ge_cluster/final.tcl,$(CLUSTER_ROUTE_HASH))
+CLUSTER_ECO_HASH := $(call content_hash,flow/ge_cluster/eco.tcl constraints/ge_cluster/func.sdc constraints/ge_cluster/ge_cluster.sdc,$(CLUSTER_ROUTE_HASH))
+CLUSTER_ECO_STAMP := $(CLUSTER)/eco/done.eco.$(CLUSTER_ECO_HASH)
+CLUSTER_FINAL_HASH := $(call content_hash,flow/ge_cluster/final.tcl,$(CLUSTER_ECO_HASH))
 CLUSTER_FINAL_STAMP := $(CLUSTER)/final/done.final.$(CLUSTER_FINAL_HASH)
 
 $(CLUSTER_FLOORPLAN_STAMP): | $(CLUSTER_SYNTH_STAMP) $(CLUSTER_TILE_VIEWS_STAMPS)
@@ -52,7 +54,12 @@ $(CLUSTER_ROUTE_STAMP): | $(CLUSTER_CTS_STAMP)
 	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/route.tcl,$(CLUSTER)/route/route.log,$@)
 	grep -E 'GRT-9011|GRT-0018|router violations' $(CLUSTER)/route/route.log; cat $(CLUSTER)/route/hold_buffers.rpt
 
-$(CLUSTER_FINAL_STAMP): | $(CLUSTER_ROUTE_STAMP)
+# ECO on the routed database: the last setup, hold and slew misses under the functional constraints
+$(CLUSTER_ECO_STAMP): | $(CLUSTER_ROUTE_STAMP)
+	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/eco.tcl,$(CLUSTER)/eco/eco.log,$@)
+	cat $(CLUSTER)/eco/corners.rpt $(CLUSTER)/eco/hold_buffers.rpt
+
+$(CLUSTER_FINAL_STAMP): | $(CLUSTER_ECO_STAMP)
 	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/final.tcl,$(CLUSTER)/final/final.log,$@)
 	cp $(CLUSTER)/place/scan_chains.tsv $(CLUSTER)/final/scan_chains.tsv
 	cat $(CLUSTER)/final/corners.rpt $(CLUSTER)/final/hold_buffers.rpt
@@ -101,10 +108,11 @@ $(CLUSTER)/place/4_place.def $(CLUSTER)/place/scan_chains.tsv: | $(CLUSTER_PLACE
 $(CLUSTER)/final/ge_cluster.def $(CLUSTER)/final/scan_chains.tsv: | $(CLUSTER_FINAL_STAMP)
 	test -f $@
 
-.PHONY: cluster-place cluster-cts cluster-route cluster-final cluster-views cluster-pictures cluster-floorplan-check
+.PHONY: cluster-place cluster-cts cluster-route cluster-eco cluster-final cluster-views cluster-pictures cluster-floorplan-check
 cluster-place: $(CLUSTER_PLACE_STAMP)
 cluster-cts: $(CLUSTER_CTS_STAMP)
 cluster-route: $(CLUSTER_ROUTE_STAMP)
+cluster-eco: $(CLUSTER_ECO_STAMP)
 cluster-final: $(CLUSTER_FINAL_STAMP) $(CLUSTER_GDS_STAMP) $(CLUSTER)/final/cluster.png
 cluster-views: $(CLUSTER_VIEWS_SS_STAMP) $(CLUSTER_VIEWS_TT_STAMP) $(CLUSTER_VIEWS_FF_STAMP)
 

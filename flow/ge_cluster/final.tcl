@@ -3,7 +3,7 @@
 set timing_corners {SS FF}
 source flow/ge_cluster/setup.tcl
 source flow/lib/timing_reports.tcl
-read_db $build_dir/route/6_route.odb
+read_db $build_dir/eco/6_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]

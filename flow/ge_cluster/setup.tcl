@@ -128,3 +128,11 @@ foreach vt $vt_flavors {
     lappend filler_masters ${size}_ASAP7_75t_$vt
   }
 }
+
+# ECO on the routed cluster
+# Sign-off's extraction read setup 30 to 40 ps worse than the flow's on the
+# crossbar's longest paths, and slews up to a fifth over its limit.
+set eco_setup_margin 40
+set eco_hold_margin 5
+set eco_slew_margin 20
+set eco_route_time_limit 900
