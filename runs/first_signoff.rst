@@ -128,3 +128,69 @@ The run recorded its main figures in ``runs/signoff.csv`` (``--record``):
 35,161 cells after synthesis, 6,527 um2 of cells, a die of 168.3 x 126.4 um
 (21,262 um2), 96.5 mW on the tile bench's workload and 388,075 um of wire.
 
+Cluster in make signoff
+-----------------------
+
+The cluster was built by the same ``make signoff`` run on the tile's final
+views (synthesis 32,014 cells, route with no overflow and no router marker
+in 72 s of detailed routing). Its sign-off failed these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - items failing
+     - cause
+     - what follows
+   * - structure
+     - the lockup latch of chain 35, and constant ``m_axi_arid[3]`` and
+       ``m_axi_arlen[7:2]``
+     - the latch is the chain's own, and the ID is the tile number and a
+       burst has at most four beats
+     - written ``[[allow]]`` entries; ``--only structure`` then passed
+   * - crossings
+     - ``reset/core_rst_n`` to ``column_bist_sel``
+     - the reset synchronizer's test-mode bypass passes the raw pin
+       combinationally to the column registers' synchronous reset, which the
+       reset scheme then takes for a synchronizer's first stage
+     - open; naming only func and mbist for the reset scheme did not change
+       it (``--only structure,crossings`` after the run)
+   * - slack
+     - setup -31.6 ps at SS in func, capture and mbist (10 endpoints, the
+       crossbar's ``issue_slot`` logic), hold -2.4 ps at FF in every mode
+       (3 scan inputs of crossbar entries)
+     - the flow repaired timing under its own constraints, which leave
+       ``scan_en`` free and time paths that no mode has, and read these
+       paths 30 to 40 ps better than sign-off's extraction
+     - an ECO stage on the routed database repairs under the functional mode
+       file with a 40 ps setup margin (below)
+   * - electrical
+     - 2 slews at SS (0.376 ns against 0.32 ns) on one slew buffer's nets
+     - not seen by the flow's extraction at its 20% margin
+     - open
+   * - gatesim
+     - every run from every start, on both netlists
+     - the tile assertion ``host_done_expected`` fires at the first clock
+       edge from a random start: the top's registered copy of the tile
+       reset (``column_rst_n``) has no asynchronous assertion, so a tile runs
+       one cycle unreset
+     - open; the fix is an asynchronous assertion of that register, an RTL
+       change after freeze with this failure as its reason
+
+ECO stage
+---------
+
+``flow/ge_cluster/eco.tcl`` runs between routing and the final stage. It
+reads the routed database under ``constraints/ge_cluster/func.sdc``, takes the
+fill out, repairs setup with a 40 ps margin, hold with 5 ps and slews with a
+20% margin on extracted wires, routes the changes and puts the fill back. On
+the routed cluster of the ``make signoff`` run it left no router marker, and
+``signoff run --only slack,electrical`` on its result gave::
+
+  PASS  slack        84 of 84 items passed
+  figures: period_ns=1.25 setup_slack_ns=0.021151 hold_slack_ns=0.007754
+  FAIL  electrical   21 of 25 items passed
+        fail slew/func/SS: 2 pins over; worst load_slew58962/A 0.3746 ns
+
+The whole sign-off of the cluster with the ECO stage is the next run.
+

@@ -64,10 +64,12 @@ from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode selects the raw reset pins, which the tester holds steady around each capture"
 
-# resets, asserted asynchronously and released through a two-flop synchronizer in their own domain
+# resets, asserted asynchronously and released through a two-flop synchronizer in their own domain, in the modes where
+# test mode is off; in shift and capture the bypass above applies
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["func", "mbist"]
 reason = "outside pins, released through u_core_reset_sync and u_ctrl_reset_sync"
 
 # IEEE 1149.1 clears the TAP asynchronously, also with tck stopped
@@ -99,6 +101,17 @@ what = "constant_output"
 names = ["m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]", "m_axi_arburst[1]",
   "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]"]
 reason = "every edge-list read is an INCR burst of 32-byte beats that starts on a beat, so size, burst type and byte offset are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid[3]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
+reason = "ARID is the tile number, 0 to 7, and a burst has at most four beats"
+
+# The lockup latch where the top's chain passes from the clk_core tree to the clk_ctrl tree
+[[allow]]
+what = "latch"
+names = ["scan_lockup_u_pass.u_stage_east.data_out[115]"]
+reason = "lockup latch inserted by the scan stitching where chain 35 passes from one clock tree to another"
 
 [[allow]]
 what = "unread_input"
