@@ -11,44 +11,54 @@ bus, the TAP and the MBIST sequencer for all 96 SRAMs. It is implemented on
 ASAP7 at 800 MHz as two hardened levels, `ge_tile` (placed eight times) and
 `ge_cluster`.
 
-![Placed tile](doc/images/tile_placed.png)
+![Routed cluster](doc/images/cluster_routed.png)
 
-The placed tile at commit 047e2dd, drawn by `make doc-pictures`: the four
-record RAMs and eight bin RAMs as facing pairs along the north edge, logic
-in the channels and below, and all pins on the south edge, which faces the
-spine.
+The routed cluster, drawn by `make doc-pictures`: eight tiles in two rows,
+the north row in R0 and the south row mirrored, with the top's logic and the
+buses in the spine between them. The tile is drawn beside it in
+`doc/images/tile_routed.png`.
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on their designed floorplans; clock trees, routing, GDS and the
-full sign-off run are still to come, and the open items stand in
-`signoff/pending`.
+The design is **not signed off**: the tile gives SIGNOFF PASS, the cluster
+does not. Both levels reach GDS from a clean checkout with `make signoff`, which runs the sign-off command on the tile and then on
+the cluster, in every mode at both corners, and the project's own checks.
+What is still open stands in `signoff/pending` with its figure, and
+`runs/first_signoff.rst` lists every class of violation. The RTL is frozen
+(see below).
 
 ## Targets and results
 
-Figures are from the CI run of commit 241d887 (`make ci` on a clean
-checkout), unless the row names a record in `runs/`. Placement figures use
-estimated wires and ideal clocks, and nothing has been routed in detail.
+Figures are from the first `make signoff` run of the routed layouts
+(`runs/first_signoff.rst`) unless the row names another record in `runs/`.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock | 800 MHz at SS, 0.63 V, 100 C | tile WNS 0 ps, top worst slack +9.5 ps after placement; tile -303 ps after global route | open |
+| clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes (sign-off) | met |
+| clock, cluster | 800 MHz at SS, hold at FF | sign-off in `make signoff`: setup -31.6 ps at SS on 10 crossbar endpoints, hold -2.4 ps at FF on 3 scan inputs; after the routed-database ECO stage, +21.2 ps and +7.8 ps in every mode (`--only slack`) | open |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
 | cluster throughput | 8 events and 8 edges a cycle | 7.947 events, 7.961 edges (cluster bench workload) | open |
-| tile cells | estimate 22,000, ceiling 44,000 | 35,053 after synthesis | within ceiling |
-| top cells | estimate 16,000, ceiling 32,000 | 32,274 after synthesis | open |
-| partition utilization | 53% | 55.3% after placement (53% at the floorplan) | met within the check's tolerance |
-| channels between tiles | at most 12 um | 10.8 um | met |
-| outline | about 2:1 | 688.2 x 319.7 um (2.15:1) | met |
-| SLVT share | at most 35% of cells | tile 0.4%, top 2.0% after placement ([runs](runs/trial_placement.rst)) | met |
-| scan chains | longest at most 5% above the mean | 2,391 against a mean of 2,337.4 (2.3%) | met |
-| uncertainty | 40 ps setup, 8 ps hold, hold also at FF | in the SDC of every mode | not yet timed after routing |
-| port budgets | AXI4-Lite 1,125 ps, AXI4 read 690 ps, link 500 ps, pass-through 560 ps, scan 4 ns, TAP 16 ns | in the SDC; early sign-off passes `sdc`, `constrained`, `exceptions` at both levels | not yet timed after routing |
-| skew | 100 ps across the hierarchy | no clock tree yet | not run |
-| hold buffers | under 10% of cell area in every mode | no hold repair yet | not run |
-| static IR drop | 3% per rail at 1.25 times the heavier load | grid built, no analysis yet | not run |
-| MBIST on the final netlist | passes, logs address and bit of a failing model | passes on the RTL with failing models in both benches | netlist not run |
-| mutants | 26 of 30 and 14 of 20 | tile 27 of 30 and 18 of 20; cluster 23 of 30 and 19 of 20 | cluster open |
-| global route of the tile | no overflow before detailed routing | 4,266 tracks over, 9.4% of the die ([runs](runs/tile_groute_2.rst)) | open |
+| tile cells | estimate 22,000, ceiling 44,000 | 35,173 after synthesis | within ceiling |
+| top cells | estimate 16,000, ceiling 32,000 | 32,014 after synthesis | open |
+| partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
+| channels | plain channels at most 12 um | 4.32 um in the tile, 10.8 um between tiles; record channels 16.2 and 21.6 um and bin channels 13.5 um carry their RAMs' pins | met for plain channels |
+| outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
+| SLVT share | at most 35% of cells | tile 0.17%, top 0.18%, cluster 0.17% | met |
+| scan chains | longest at most 5% above the mean | 2,391 against a mean of 2,360.1 (1.3%) | met |
+| skew | 100 ps across the hierarchy | flat timing of the final netlists (`make flat-timing`) had not finished at this writing | not measured |
+| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 8.11%, cluster 3.64% | met |
+| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.33% (share 0.75%), top 4.07% (share 2.25%) | open |
+| MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at-0 at word 200 bit 77 of macro 82 is reported as macro 82, address 200, bit 77 (`make mbist-sim`) | met |
+| scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
+| control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | met |
+| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 25 of 30 and 19 of 20 | cluster open |
+
+## RTL freeze
+
+The RTL is frozen. The last changes before the freeze came from the first
+full pass: each SRAM wrapper registers its BIST compare inputs, and TRST
+clears the TAP's acknowledge synchronizer. From now on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message. CI runs the coverage check of both levels from the freeze on.
 
 ## Using the repository
 
@@ -56,16 +66,24 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on both
-levels, synthesizes both levels, places the tile and the cluster, proves the
-placed tile netlist equal to the RTL, runs the early sign-off of both levels
-and holds the placed designs to the floorplan and scan targets. It took 24
-minutes on this machine, most of it the cluster's mutants. `make bench-tile`
-and `make bench-cluster` run the testbenches in the two-state and four-state
-simulators, `make tile-groute` routes the tile globally, and `make help`
-lists the other targets. `make signoff` is meant to rebuild every level and
-run the full sign-off outside CI; its layout stages after placement are not
-written yet.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+on both levels, synthesizes both levels, places the tile and the cluster
+(the cluster with the tile's placed views), proves the placed tile netlist
+equal to the RTL, runs the early sign-off of both levels and holds the placed
+designs to the floorplan and scan targets. `make bench-tile` and
+`make bench-cluster` run the testbenches in the two-state and four-state
+simulators, and `make help` lists the other targets. On this machine CI took
+26 minutes on a clean clone of commit 045a070 (12 steps passed), most of it
+the cluster's mutants.
+
+`make signoff` runs outside CI. It builds both levels to GDS, runs
+`signoff run` on the tile and then on the cluster, collects the hand-off views
+of both levels in `build/handoff` (GDS, LEF, Liberty at three corners,
+netlist, SPEF, SDC by mode, chain order and BIST macro map, explained in
+`doc/test_views.rst`), and runs the own checks (`make own-checks`): layout
+targets and static IR, flat timing across the hierarchy, and the scan shift,
+four-state reset and MBIST simulations of the final netlists. Each step runs
+even after another fails, and the last line counts them.
 
 The project needs the installed `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools listed with their
@@ -76,12 +94,13 @@ OpenROAD, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts under
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `sim/macros/` | SRAM models with the kit's pins and an injectable fault |
-| `tb/` | tile and cluster testbenches |
+| `tb/` | tile and cluster testbenches, and the benches of the netlist simulations |
 | `model/`, `tests/` | reference model, case generator, generated cases and script tests |
+| `scripts/` | the own checks and the writers of the test views |
+| `sim/` | SRAM models and the netlist simulations' make file |
 | `constraints/` | SDC of each level for the func, shift, capture and mbist modes |
-| `flow/` | floorplan, grid, scan, placement and global-route scripts |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, GDS and view scripts, and the own checks' make files |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | plan, interface specification, design review |
+| `doc/` | plan, interface specification, design review, integration notes, test views |
 | `runs/` | run table and records |
