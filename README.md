@@ -28,7 +28,8 @@ What is still open stands in `signoff/pending` with its figure, and
 ## Targets and results
 
 Figures are from the first `make signoff` run of the routed layouts
-(`runs/first_signoff.rst`) unless the row names another record in `runs/`.
+(`runs/first_signoff.rst`) and the own checks on the same final files,
+unless the row names another record in `runs/`.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -41,11 +42,11 @@ Figures are from the first `make signoff` run of the routed layouts
 | partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
 | channels | plain channels at most 12 um | 4.32 um in the tile, 10.8 um between tiles; record channels 16.2 and 21.6 um and bin channels 13.5 um carry their RAMs' pins | met for plain channels |
 | outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
-| SLVT share | at most 35% of cells | tile 0.17%, top 0.18%, cluster 0.17% | met |
+| SLVT share | at most 35% of cells | tile 0.17%, top 0.23%, cluster 0.18% | met |
 | scan chains | longest at most 5% above the mean | 2,391 against a mean of 2,360.1 (1.3%) | met |
 | skew | 100 ps across the hierarchy | flat timing of the final netlists (`make flat-timing`) had not finished at this writing | not measured |
-| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 8.11%, cluster 3.64% | met |
-| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.33% (share 0.75%), top 4.07% (share 2.25%) | open |
+| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 6.82%, cluster 3.42% of cell area | met |
+| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.33% (share 0.75%), top 4.07% (share 2.25%), together 4.36% (`make layout-checks`) | open |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at-0 at word 200 bit 77 of macro 82 is reported as macro 82, address 200, bit 77 (`make mbist-sim`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
 | control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
