@@ -44,7 +44,8 @@ unless the row names another record in `runs/`.
 | outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
 | SLVT share | at most 35% of cells | tile 0.17%, top 0.23%, cluster 0.18% | met |
 | scan chains | longest at most 5% above the mean | 2,391 against a mean of 2,360.1 (1.3%) | met |
-| skew | 100 ps across the hierarchy | flat timing of the final netlists (`make flat-timing`) had not finished at this writing | not measured |
+| skew | 100 ps across the hierarchy | clk_core 106.4 ps at SS and 54.9 ps at FF over both levels' registers (`make flat-timing`, before the cluster's ECO stage) | open |
+| flat timing | every mode at both corners | func at SS -55.5 ps on 35 endpoints with the tile netlists under every instance; FF and shift meet | open |
 | hold buffers | under 10% of cell area in every mode | tile 2.75%, top 6.82%, cluster 3.42% of cell area | met |
 | static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.33% (share 0.75%), top 4.07% (share 2.25%), together 4.36% (`make layout-checks`) | open |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at-0 at word 200 bit 77 of macro 82 is reported as macro 82, address 200, bit 77 (`make mbist-sim`) | met |
