@@ -241,6 +241,39 @@ hold repair. Each run's record is the file named in the first column.
      - 12
      - 35,173
      - 166.1 x 124.2 core
+   * - `first_signoff.rst`_ bin pin edges kept clear, make signoff
+     - 781a1f4
+     - tile
+     - sign-off, PASS
+     - +87.2
+     - 0
+     - +8.0
+     - 1,004
+     - 0
+     - 35,161
+     - 166.1 x 124.2 core
+   * - `first_signoff.rst`_ make signoff
+     - 781a1f4
+     - top
+     - sign-off
+     - -31.6
+     - -148
+     - -2.4
+     - 0
+     - 0
+     - 32,014
+     - 709.8 x 332.6 die
+   * - `first_signoff.rst`_ ECO stage, slack only
+     - 462a298
+     - top
+     - sign-off, slack and electrical
+     - +21.2
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 32,014
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
