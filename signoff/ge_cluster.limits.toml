@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000                    # ceiling, twice the 16,000-cell estimate of the top alone
+cells = 32000                    # twice the 16,000-cell estimate of the top alone; synthesis is held to size_ratio times this
 
 [timing]
 
@@ -92,3 +92,8 @@ min = 8.0
 [[goal]]
 figure = "bench_edges_per_cycle"
 min = 8.0
+
+# outline at RTL freeze: eight tiles at 53% partition utilization, the channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 236500.0

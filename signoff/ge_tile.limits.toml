@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000                    # ceiling, twice the 22,000-cell estimate
+cells = 44000                    # twice the 22,000-cell estimate; synthesis is held to size_ratio times this
 
 [timing]
 
@@ -37,3 +37,8 @@ min = 1.0
 [[goal]]
 figure = "bench_drains_per_cycle"
 min = 1.0
+
+# outline at RTL freeze: 53% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 21300.0
