@@ -60,9 +60,12 @@ help:
 	@echo "make tile-cts tile-groute tile-route tile-final tile-views   tile layout after placement, GDS and views"
 	@echo "make cluster-cts cluster-route cluster-final cluster-views    cluster layout after placement, GDS and views"
 	@echo "make handoff                       GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff-sdc                   stand-alone SDC of every mode of both levels, each read back"
 	@echo "make test-views                    chain order and BIST macro map"
+	@echo "make doc-pictures                  pictures of both levels in doc/images"
 	@echo "make layout-checks flat-timing     own checks of the layout targets and of timing across the hierarchy"
-	@echo "make scan-shift-sim four-state-sim mbist-sim   simulations of the final netlists"
+	@echo "make scan-shift-sim scan-capture-sim four-state-sim mbist-sim   simulations of the final netlists"
+	@echo "make fail-locations              MBIST and scan capture fails placed through the test views"
 	@echo "make own-checks                    all of the project's own checks"
 	@echo "make ci                            what CI runs"
 	@echo "make signoff                       every level from RTL to GDS, then sign-off and the own checks"
@@ -204,7 +207,7 @@ signoff-cluster: cluster-final cluster-views
 	$(call signoff_run,ge_cluster)
 
 # The project's own checks of what the sign-off command doesn't measure, on the final files of both levels
-OWN_CHECKS := layout-checks flat-timing scan-shift-sim four-state-sim mbist-sim test-views
+OWN_CHECKS := layout-checks flat-timing scan-shift-sim scan-capture-sim four-state-sim mbist-sim test-views fail-locations
 
 .PHONY: own-checks
 own-checks:

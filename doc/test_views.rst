@@ -67,7 +67,7 @@ along a chain. A flop holds the complement of its output, so a bit *v*
 shifted in is held as *v* where the flop's ``inverted`` is 1 and as its
 complement where it is 0. On unload the tester sees the captured bit,
 complemented where ``unload_inverted`` is 1. Pattern generation needs both to
-set the load values and the expected values. Here are three rows of chain 35, from the placed
+set the load values and the expected values. Here are three rows of chain 35, from the final
 layout, around its lockup latch (names shortened):
 
 .. list-table::
@@ -81,22 +81,22 @@ layout, around its lockup latch (names shortened):
      - unload_cycle
      - unload_inverted
    * - 2166
-     - ``u_pass.u_stage_east.data_out\[145\]...``
-     - 675.891, 125.145
+     - ``u_pass.u_stage_east.data_out\[115\]...``
+     - 697.491, 131.625
      - 1
      - ``clk_core``
      - 224
      - 1
    * - 2167
-     - ``scan_lockup_u_pass.u_stage_east.data_out\[145\]...``
-     - 460.107, 143.775
+     - ``scan_lockup_u_pass.u_stage_east.data_out\[115\]...``
+     - 484.785, 178.335
      - 1
      - ``clk_core``
      - ``-``
      - ``-``
    * - 2168
-     - ``u_regs.cluster\[0\]...``
-     - 458.163, 168.885
+     - ``u_regs.vacc_data\[44\]...``
+     - 471.393, 178.065
      - 0
      - ``clk_ctrl``
      - 223
@@ -107,14 +107,59 @@ Scan diagnosis
 
 The tester logs a failing pattern as a pin and a cycle. With the pin taken as
 the chain and the shift cycle after capture as ``unload_cycle``, one row
-names the scan cell that captured the wrong value and gives its location. In
-the example, a miscompare on ``scan_out[35]`` at shift cycle 223 points at
-``u_regs.cluster[0]`` near (458, 169). That cell is where the diagnosis tool
-starts its back-trace through the netlist, and the defect may lie anywhere in
-the logic that feeds it. *Design/Process Learning from Production Test*,
-section "Logic Diagnostics and Bitmapping", explains why the fail log must
-identify failing scan cells and why the tester's cycle and pin must map onto
-them. The chain order is that map.
+names the scan cell that captured the wrong value and gives its location.
+That cell is where the diagnosis tool starts its back-trace through the
+netlist, and the defect may lie anywhere in the logic that feeds it.
+*Design/Process Learning from Production Test*, section "Logic Diagnostics
+and Bitmapping", explains why the fail log must identify failing scan cells,
+why the tester's cycle and pin must map onto them, and how the call-out is
+then linked to layout shapes. The chain order is that map.
+
+The scan capture simulation (``make scan-capture-sim``) shows the map
+working on the final netlist. It loads all 36 chains with a random pattern
+at 100 MHz, drops ``scan_en`` and gives ``clk_core`` one pulse of the 1.25 ns
+period with ``test_mode`` held high, then unloads and compares. We compare only the
+flops whose captured value follows from the load without simulating the
+logic around them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - expected after the capture
+   * - pass-through stages (``u_pass``), data and valid
+     - 1,731
+     - the west stage holds the ``pass_in`` pins, the middle and east stages hold the stage before
+   * - flops on ``clk_ctrl``
+     - 224
+     - their own load, because only ``clk_core`` is pulsed
+   * - every other scan flop
+     - 83,007
+     - not compared
+
+``scripts/scan_capture_setup.py`` writes the load pattern and the expected
+unload from the chain order, so a wrong ``inverted``, ``unload_cycle`` or
+``unload_inverted`` column fails the simulation. The bench also checks
+``pass_out`` after the load and after the capture. The simulation has no
+delays, so the capture is at speed in its clocking only. The logic of the
+tiles, the crossbar and the registers is left to the tester's ATPG patterns,
+which this project doesn't generate.
+
+Here is a worked example. We tie the ``D`` pin of
+``u_pass.u_stage_middle.data_out[300]`` low in a copy of the final cluster
+netlist (a stuck-at-0 on that pin) and run the same simulation on it. The
+log has one miscompare::
+
+    MISCOMPARE chain 34 unload cycle 2165: scan_out[34] is 0, expected 1
+
+``scripts/locate_fails.py``, which ``make fail-locations`` runs on the
+simulation logs, looks up chain 34 at ``unload_cycle`` 2165 in the chain order
+and finds position 224, ``u_pass.u_stage_middle.data_out[300]``
+(``SDFHx1_ASAP7_75t_R``), centred at (358.587, 149.175) in the spine. The
+planted fault is on that cell's own ``D`` pin, so the back-trace finds it at
+its first step. A real defect may lie further back, on the buffers of that bit
+between the west and middle stages.
 
 A chain that fails its shift test is broken somewhere along its length
 rather than failing in captured logic. Its rows in position order, with their
@@ -168,15 +213,64 @@ For the selected macro, BIST_STATUS gives the first failing word address
 (bits 18 to 11) and the lowest failing data bit of that read (bits 25 to 19).
 Both are the macro's own address and data pin numbers, because every wrapper
 compares its macro's read data directly. The map turns SEL into the macro's
-place, size and orientation, so the fail becomes a word and a bit of one
-physical array. Turning that word and bit into a row and a column of cells
-also needs the SRAM's own bitmap, that is, its address and bit scrambling.
+tile, instance, place, size and orientation, so the fail becomes a word and a
+bit of one physical array.
+
+The MBIST simulation (``make mbist-sim``) runs the March test through the TAP
+on the final cluster netlist, once with healthy SRAM models and once for each
+planted fault below. The faults are planted in the SRAM models by plusarg
+(``+sram_fault`` and its companions in ``sim/macros/sram_fault.vh``), never
+in the design. A coupling fault sets the victim bit when a write changes the
+same bit of the aggressor word to the coupled value. Each aggressor sits above
+its victim, so the disturbing write comes after the victim's visit in every
+ascending element. Only the descending elements (3 and 4 of March C-) visit
+the aggressor first and then read the victim. The model logs that write,
+once, in each coupling run. ``make fail-locations`` places every reported
+fail through the map and checks that the placed instance is the one that the
+SRAM model planted the fault in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - reported (macro, address, bit)
+     - tile, row
+     - instance
+     - lower-left corner (um), orientation
+   * - stuck-at-0, word 200 bit 77
+     - 82, 200, 77
+     - 6, south
+     - ``u_vertex_update.u_record_ram_2``
+     - 411.264, 3.240, ``S``
+   * - stuck-at-1, word 37 bit 50
+     - 17, 37, 50
+     - 1, north
+     - ``u_coalescer.u_bin_ram_5``
+     - 339.984, 295.800, ``N``
+   * - bit 9 of word 21 set to 1 by word 100
+     - 62, 21, 9
+     - 5, south
+     - ``u_coalescer.u_bin_ram_2``
+     - 287.496, 41.160, ``S``
+   * - bit 120 of word 65 set to 0 by word 230
+     - 35, 65, 120
+     - 2, north
+     - ``u_vertex_update.u_record_ram_3``
+     - 449.712, 245.400, ``N``
+
+Turning that word and bit into a bitmap takes two more steps.
 *Design/Process Learning from Production Test*, section "Memory Diagnostics
-and Bitmapping", explains this step and why the log must carry the address
-and the bit. The kit's SRAMs are abstract models without such a bitmap. For
-them only the macro, the word and the data pin are known. The orientation
-column is needed to carry any position in the macro's own frame, such as a
-data pin, into the cluster.
+and Bitmapping", describes them and why the log must carry the address and
+the bit. First the logical word and bit become a physical row and column of
+the array, through the SRAM's own address and bit scrambling. Then the cell's
+place in the macro is carried into the cluster with the macro's corner and
+orientation from the map, and into chip and wafer coordinates by chip
+integration, where it can be laid over in-line defect maps. The kit's SRAMs
+are abstract models without a scrambling table, so for them the bitmap stops
+at the macro, the word and the data pin. As an example, the third fail above
+is word 21, data pin 9 of the 128 x 64 macro whose lower-left corner is at
+(287.496, 41.160). That macro is rotated by 180 degrees (``S``), so a point
+at (x, y) in its own frame lands at (8.360 - x, 33.600 - y) from that corner.
 
 The engine logs only the first failure of each macro per run. One die
 therefore gives one failing bit per macro, and patterns such as a failing row
@@ -209,7 +303,11 @@ tile DEF whose die differs from the tile LEF given with it.
 The BIST map is refused for a missing macro, a number used twice, an SRAM
 without a number, a count other than 96, or RTL wiring that it cannot follow.
 
-``make test-views VIEWS_STAGE=place`` writes both views from the placed
-databases, which is all that exists so far. The views have not yet been
-written from a routed layout, and the unload columns have not been checked
-against a scan shift simulation.
+``scripts/locate_fails.py`` stops with an error for a fail that the views
+cannot place, and for an MBIST log whose reported macro is not the one that
+the SRAM model planted the fault in.
+
+The views are written from the final layout. ``make test-views
+VIEWS_STAGE=place`` writes them from the placed databases instead. The scan
+capture simulation checks the unload columns only where it compares (1,955 of
+84,962 flops), and the row and column scrambling of the SRAMs is unknown.

@@ -130,30 +130,74 @@ $(CLUSTER)/final/cluster.png: $(CLUSTER_FINAL_STAMP) flow/lib/picture.tcl
 	DEF=$(CLUSTER)/final/ge_cluster.def IMAGE=$@ LEFS='$(CLUSTER_TILE_LEF)' QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
 	  > $(CLUSTER)/final/picture.log 2>&1 || (tail -20 $(CLUSTER)/final/picture.log; exit 1)
 
+# Stand-alone SDC of each level and mode, written by the timer from the final layout with every port delay tied to the
+# register that it measured, and read back in a clean session of the open timer. The read-back fails on a complaint
+# while reading and on any endpoint that the mode file, read by the same timer on the same netlist, constrains and the
+# written file does not.
+TOOL_COMMANDS += sta
+HANDOFF_MODES := func shift capture mbist
+handoff_sdc = $(BUILD_DIR)/$(1)/final/sdc/$(1)_$(2).sdc
+HANDOFF_READBACK_LIBERTY := $(SLOW_LIBERTY) $(SLOW_MACRO_LIBERTY)
+
+# $(call handoff_sdc_rules,DESIGN,MODE,FINAL_STAMP,ENV,EXTRA_LIBERTY)
+define handoff_sdc_rules
+$(call handoff_sdc,$(1),$(2)): $(3) flow/lib/handoff_sdc.tcl constraints/$(1)/$(2).sdc constraints/$(1)/$(1).sdc
+	mkdir -p $$(dir $$@)
+	$(4) export CORNER=SS DESIGN=$(1) MODE=$(2) OUTPUT=$$@; \
+	  { $$(PNR) flow/lib/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || { rm -f $$@; tail -20 $$(basename $$@).log; exit 1; }; }
+
+$(call handoff_sdc,$(1),$(2)).readback: $(call handoff_sdc,$(1),$(2)) flow/lib/sdc_readback.tcl
+	export DESIGN=$(1) NETLIST=$(BUILD_DIR)/$(1)/final/$(1).v LIBERTY='$(HANDOFF_READBACK_LIBERTY) $(5)' \
+	  LIBERTY_COPY_DIR=$(BUILD_DIR)/platform/readback; \
+	  SDC=constraints/$(1)/$(2).sdc EXPECTED= REPORT=$$(basename $$<).mode.rpt sta -no_splash -exit flow/lib/sdc_readback.tcl \
+	  > $$(basename $$<).mode.log 2>&1 || { tail -20 $$(basename $$<).mode.log; exit 1; }; \
+	  SDC=$$< EXPECTED=$$(basename $$<).mode.unconstrained REPORT=$$@.rpt sta -no_splash -exit flow/lib/sdc_readback.tcl \
+	  > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
+	grep -q '^lost from the mode files  0$$$$' $$@.rpt || { tail -20 $$@.log; exit 1; }
+	cp $$@.rpt $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,ge_tile,$(mode),$(TILE_FINAL_STAMP),,)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,ge_cluster,$(mode),$(CLUSTER_FINAL_STAMP),$(cluster_views_env);,$(CLUSTER_TILE_LIBERTY_SS))))
+HANDOFF_SDC := $(foreach design,ge_tile ge_cluster,$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(design),$(mode))))
+
+.PHONY: handoff-sdc
+handoff-sdc: $(addsuffix .readback,$(HANDOFF_SDC))
+
 # Hand-off set of both levels. The tile's final files come from its own stages, named by TILE_HANDOFF_STAMPS in
-# flow.mk; a missing file stops the copy. The mode files source the level's SDC by its path from the project's root,
-# so the constraints keep that path under the hand-off folder.
+# flow.mk, and a missing file stops the copy.
 HANDOFF := $(BUILD_DIR)/handoff
 TILE_HANDOFF_STAMPS ?=
 handoff_files = $(addprefix $(BUILD_DIR)/$(1)/final/,$(1).gds $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib $(1).v \
-  $(1)_slow.spef $(1)_fast.spef scan_chains.tsv)
+  $(1)_slow.spef $(1)_fast.spef scan_chains.tsv) $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))
 
 .PHONY: handoff
-handoff: $(TILE_HANDOFF_STAMPS) cluster-final cluster-views test-views
+handoff: $(TILE_HANDOFF_STAMPS) cluster-final cluster-views test-views handoff-sdc
 	rm -rf $(HANDOFF)/ge_tile $(HANDOFF)/ge_cluster $(HANDOFF)/constraints
-	for design in ge_tile ge_cluster; do \
-	  mkdir -p $(HANDOFF)/$$design $(HANDOFF)/constraints/$$design; \
-	  cp constraints/$$design/*.sdc $(HANDOFF)/constraints/$$design/; \
-	done
+	mkdir -p $(HANDOFF)/ge_tile $(HANDOFF)/ge_cluster
 	cp $(call handoff_files,ge_tile) $(HANDOFF)/ge_tile/
 	cp $(call handoff_files,ge_cluster) $(HANDOFF)/ge_cluster/
-	cd $(HANDOFF) && find ge_tile ge_cluster constraints *.tsv -type f | sort | xargs sha256sum > MANIFEST.sha256
+	cp $(TILE)/grid/power_sources.toml $(HANDOFF)/ge_tile/ge_tile.via_stacks.toml
+	cp $(CLUSTER)/grid/power_sources.toml $(HANDOFF)/ge_cluster/ge_cluster.bump_points.toml
+	cd $(HANDOFF) && find ge_tile ge_cluster *.tsv -type f | sort | xargs sha256sum > MANIFEST.sha256
 	wc -l < $(HANDOFF)/MANIFEST.sha256
 
-# small picture of the routed cluster for the README, committed with this rule as its generator
-.PHONY: doc-pictures-cluster
-doc-pictures-cluster: $(CLUSTER_FINAL_STAMP) flow/lib/picture.tcl
-	mkdir -p doc/images
-	DEF=$(CLUSTER)/final/ge_cluster.def IMAGE=doc/images/cluster_routed.png WIDTH=800 LEFS='$(CLUSTER_TILE_LEF)' QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/lib/picture.tcl > $(CLUSTER)/final/doc_picture.log 2>&1 || (tail -20 $(CLUSTER)/final/doc_picture.log; exit 1)
+# DEF of the cluster after its clock tree, for the congestion picture
+$(CLUSTER)/cts/5_cts.def: $(CLUSTER_CTS_STAMP) flow/ge_cluster/cts_def.tcl
+	export ODB=$(CLUSTER)/cts/5_cts.odb DEF=$@; \
+	  { $(PNR) flow/ge_cluster/cts_def.tcl > $(CLUSTER)/cts/cts_def.log 2>&1 || { tail -20 $(CLUSTER)/cts/cts_def.log; exit 1; }; }
 
+# Small pictures of the cluster for the README, committed with this rule as their generator: the routed cluster with the
+# tiles' obstructions left out, so that their outlines, the spine and the pins show, and the M6 routing congestion of a
+# global route of the clock tree stage, which is where the cluster's routing is tightest. OpenROAD's own global route
+# draws the map, since the layout's is not stored in the DEF.
+.PHONY: doc-pictures-cluster
+doc-pictures-cluster: $(CLUSTER_FINAL_STAMP) $(CLUSTER)/cts/5_cts.def flow/lib/picture.tcl
+	mkdir -p doc/images
+	DEF=$(CLUSTER)/final/ge_cluster.def IMAGE=doc/images/cluster_routed.png WIDTH=800 LEFS='$(CLUSTER_TILE_LEF)' \
+	  HIDE=Misc/Instances/Blockages QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
+	  > $(CLUSTER)/final/doc_picture.log 2>&1 || (tail -20 $(CLUSTER)/final/doc_picture.log; exit 1)
+	DEF=$(CLUSTER)/cts/5_cts.def IMAGE=doc/images/cluster_congestion.png WIDTH=800 LEFS='$(CLUSTER_TILE_LEF)' \
+	  HEATMAP=Routing HEATMAP_LAYER=M6 ROUTING_LAYERS=M2-M7 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(CLUSTER)/cts/doc_picture.log 2>&1 \
+	  || (tail -20 $(CLUSTER)/cts/doc_picture.log; exit 1)

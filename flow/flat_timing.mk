@@ -27,8 +27,13 @@ FLAT_CLUSTER_SPEF_SLOW := $(BUILD_DIR)/ge_cluster/final/ge_cluster_slow.spef
 FLAT_CLUSTER_SPEF_FAST := $(BUILD_DIR)/ge_cluster/final/ge_cluster_fast.spef
 endif
 
+# Every mode at both corners unless these name fewer
+FLAT_TIMING_MODES ?=
+FLAT_TIMING_CORNERS ?=
+
 flat_timing = python3 scripts/flat_timing.py --runner '$(FLAT_TIMING_RUNNER)' --jobs $(FLAT_TIMING_JOBS) \
-  --skew-limit-ps $(FLAT_SKEW_LIMIT_PS)
+  --skew-limit-ps $(FLAT_SKEW_LIMIT_PS) $(if $(FLAT_TIMING_MODES),--modes $(FLAT_TIMING_MODES)) \
+  $(if $(FLAT_TIMING_CORNERS),--corners $(FLAT_TIMING_CORNERS))
 
 # Every input must exist, since a missing netlist or SPEF fails the run rather than timing without it.
 .PHONY: flat-timing flat-timing-placed

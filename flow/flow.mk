@@ -5,7 +5,7 @@ BUILD_DIR ?= build
 export PLATFORM_DIR BUILD_DIR
 TOOL_COMMANDS += openroad
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/static_ir.tcl flow/lib/flat_timing.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/static_ir.tcl flow/lib/flat_timing.tcl flow/lib/handoff_sdc.tcl flow/lib/sdc_readback.tcl,$(wildcard flow/lib/*.tcl))
 LAYOUT_SETTINGS := $(PNR_VERSION) $(PNR_THREADS) $(PLATFORM_DIR)
 
 # Each stage leaves a stamp named by a hash of its own script and of the stage before it, which goes back to the synthesis
@@ -118,12 +118,17 @@ tile-pictures: $(TILE_PLACE_STAMP) flow/lib/picture.tcl
 	DEF=$(TILE)/place/4_place.def IMAGE=$(TILE)/place/tile.png LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
 	  > $(TILE)/place/picture.log 2>&1 || (tail -20 $(TILE)/place/picture.log; exit 1)
 
-# small picture of the routed tile for the README, committed with this rule as its generator
+# Small pictures of the tile for the README, committed with this rule as their generator: the routed tile with its M5
+# layer left out, since the straps and the M5 wires hide everything under them, and the placement density of the
+# placed tile on a 4 um grid.
 .PHONY: doc-pictures
-doc-pictures: $(TILE_FINAL_STAMP) flow/lib/picture.tcl doc-pictures-cluster
+doc-pictures: $(TILE_FINAL_STAMP) $(TILE_PLACE_STAMP) flow/lib/picture.tcl doc-pictures-cluster
 	mkdir -p doc/images
-	DEF=$(TILE)/final/ge_tile.def IMAGE=doc/images/tile_routed.png WIDTH=600 LEFS= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl \
-	  > $(TILE)/final/doc_picture.log 2>&1 || (tail -20 $(TILE)/final/doc_picture.log; exit 1)
+	DEF=$(TILE)/final/ge_tile.def IMAGE=doc/images/tile_routed.png WIDTH=600 LEFS= HIDE=Layers/M5 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/lib/picture.tcl > $(TILE)/final/doc_picture.log 2>&1 || (tail -20 $(TILE)/final/doc_picture.log; exit 1)
+	DEF=$(TILE)/place/4_place.def IMAGE=doc/images/tile_density.png WIDTH=600 LEFS= HEATMAP=Placement HEATMAP_GRID=4 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/lib/picture.tcl > $(TILE)/place/doc_picture.log 2>&1 \
+	  || (tail -20 $(TILE)/place/doc_picture.log; exit 1)
 
 # Tile views that the cluster's layout reads: the final ones, or with TILE_VIEWS=place the placed ones, which have the
 # same outline, pins and supply straps and let CI place the cluster without routing the tile.

@@ -34,3 +34,12 @@ $(HANDOFF_DIR)/ge_cluster.bist_map.tsv: scripts/write_bist_map.py scripts/write_
 
 .PHONY: test-views
 test-views: $(HANDOFF_DIR)/ge_cluster.chain_order.tsv $(HANDOFF_DIR)/ge_cluster.bist_map.tsv
+
+# Fails of the MBIST and scan capture simulations, placed on the die through the two views. Each planted SRAM fault
+# must be found at the instance where it was planted.
+.PHONY: fail-locations
+fail-locations: $(HANDOFF_DIR)/ge_cluster.chain_order.tsv $(HANDOFF_DIR)/ge_cluster.bist_map.tsv
+	python3 scripts/locate_fails.py --bist-map $(HANDOFF_DIR)/ge_cluster.bist_map.tsv \
+	  --mbist-log $(foreach fault,$(MBIST_FAULTS),$(NETSIM_DIR)/mbist_$(fault).log) \
+	  --chain-order $(HANDOFF_DIR)/ge_cluster.chain_order.tsv --capture-log $(NETSIM_DIR)/scan_capture.log \
+	  --output $(NETSIM_DIR)/fail_locations.tsv

@@ -274,6 +274,17 @@ hold repair. Each run's record is the file named in the first column.
      - 0
      - 32,014
      - 709.8 x 332.6 die
+   * - `handoff_sdc.rst`_ hand-off constraints read back
+     - 8973607
+     - tile and top
+     - hand-off views
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -282,3 +293,4 @@ hold repair. Each run's record is the file named in the first column.
 .. _tile_groute_2.rst: tile_groute_2.rst
 .. _tile_route.rst: tile_route.rst
 .. _first_signoff.rst: first_signoff.rst
+.. _handoff_sdc.rst: handoff_sdc.rst

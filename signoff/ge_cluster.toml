@@ -118,3 +118,42 @@ what = "unread_input"
 names = ["link_in_data[48]", "link_in_data[49]", "link_in_data[50]", "link_in_data[51]", "link_in_data[52]",
   "link_in_data[53]", "link_in_data[54]", "link_in_data[55]", "m_axi_rresp[0]"]
 reason = "bits 55:48 of a link word are reserved and ignored when received, and a read fails on rresp[1], which SLVERR and DECERR both set"
+
+# Planted faults of the own checks, each made in the sign-off's copy of the project and its build. The -o options keep
+# make from redoing the layout in that copy, whose stamps it may take for out of date.
+[[fault]]
+name = "record_ram_stuck_bit"
+patch = "tests/cases/faults/record_ram_stuck_bit.patch"
+command = "make mbist-sim NETSIM_STAGE=final"
+says = "healthy macros reported failing"
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v"]
+
+[[fault]]
+name = "broken_top_chain"
+build = "python3 tests/cases/faults/rewire_pin.py --netlist build/ge_cluster/final/ge_cluster.v --instance 'u_crossbar.g_source[3].u_source.entry_data[3][25]' --pin SI --value 0"
+command = "make -o build/ge_tile/final/scan_chains.tsv -o build/ge_cluster/final/scan_chains.tsv scan-shift-sim NETSIM_STAGE=final"
+says = "SCAN SHIFT FAIL"
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v", "build/ge_tile/final/scan_chains.tsv",
+  "build/ge_cluster/final/scan_chains.tsv"]
+
+[[fault]]
+name = "stuck_capture_input"
+build = "python3 tests/cases/faults/rewire_pin.py --netlist build/ge_cluster/final/ge_cluster.v --instance 'u_pass.u_stage_middle.data_out[300]' --pin D --value 0"
+command = "make -o build/handoff/ge_cluster.chain_order.tsv scan-capture-sim NETSIM_STAGE=final"
+says = "SCAN CAPTURE FAIL"
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v", "build/handoff/ge_cluster.chain_order.tsv"]
+
+[[fault]]
+name = "unreset_irq"
+build = "python3 tests/cases/faults/rewire_pin.py --netlist build/ge_cluster/final/ge_cluster.v --instance u_regs.irq --pin D --own-pin QN"
+command = "make four-state-sim NETSIM_STAGE=final"
+says = "irq is unknown"
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v"]
+
+[[fault]]
+name = "missing_top_parasitic"
+build = "python3 tests/cases/faults/drop_spef_net.py --spef build/ge_cluster/final/ge_cluster_fast.spef --net first"
+command = "make flat-timing FLAT_TIMING_MODES=shift FLAT_TIMING_CORNERS=FF"
+says = "loaded drivers without parasitics"
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v", "build/ge_tile/final/ge_tile_fast.spef",
+  "build/ge_cluster/final/ge_cluster_fast.spef"]

@@ -76,3 +76,29 @@ reason = "every edge request starts on a 32-byte beat, so its byte offset is tie
 what = "unread_input"
 names = ["evt_in_data[41]", "evt_in_data[42]", "evt_in_data[43]", "evt_in_data[44]", "evt_in_data[45]", "evt_in_data[46]", "evt_in_data[47]", "edge_rsp_last"]
 reason = "the cluster and tile fields of an event's vertex id name this tile once the crossbar has routed it, and the requester knows each burst's length"
+
+# Planted faults of the own checks, each made in the sign-off's copy of the project and its build. The tile's netlist
+# and parasitics are simulated and timed under the cluster. The -o options keep make from redoing the layout in that
+# copy, whose stamps it may take for out of date.
+[[fault]]
+name = "broken_tile_chain"
+build = "python3 tests/cases/faults/rewire_pin.py --netlist build/ge_tile/final/ge_tile.v --instance 'u_vertex_update.g_bank[2].u_bank.s1_value[20]' --pin SI --value 0"
+command = "make -o build/ge_tile/final/scan_chains.tsv -o build/ge_cluster/final/scan_chains.tsv scan-shift-sim NETSIM_STAGE=final"
+says = "SCAN SHIFT FAIL"
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v", "build/ge_tile/final/scan_chains.tsv",
+  "build/ge_cluster/final/scan_chains.tsv"]
+
+[[fault]]
+name = "unreset_bist_done"
+build = "python3 tests/cases/faults/rewire_pin.py --netlist build/ge_tile/final/ge_tile.v --instance bist_done --pin D --own-pin QN"
+command = "make four-state-sim NETSIM_STAGE=final"
+says = "bist_done is unknown"
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v"]
+
+[[fault]]
+name = "missing_tile_parasitic"
+build = "python3 tests/cases/faults/drop_spef_net.py --spef build/ge_tile/final/ge_tile_fast.spef --net first"
+command = "make flat-timing FLAT_TIMING_MODES=shift FLAT_TIMING_CORNERS=FF"
+says = "loaded drivers without parasitics"
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v", "build/ge_tile/final/ge_tile_fast.spef",
+  "build/ge_cluster/final/ge_cluster_fast.spef"]

@@ -66,12 +66,29 @@ netlist_sim = status=0; \
     echo "FAIL  $(1) (exit $$status, $(NETSIM_DIR)/$(1).log)"; grep -i -E 'error|fail' $(NETSIM_DIR)/$(1).log | head -20 || true; failed=1; \
   fi
 
-.PHONY: scan-shift-sim four-state-sim mbist-sim netlist-sims
-netlist-sims: scan-shift-sim four-state-sim mbist-sim
+.PHONY: scan-shift-sim scan-capture-sim four-state-sim mbist-sim netlist-sims
+netlist-sims: scan-shift-sim scan-capture-sim four-state-sim mbist-sim
 
 scan-shift-sim: $(NETSIM_CELLS) $(NETSIM_DIR)/scan_chains.svh $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
 	@failed=0; \
 	$(call netlist_sim,scan_shift,ge_scan_shift_tb,$(NETSIM_CLUSTER_FILES) -f tb/ge_scan_shift_tb.f +incdir+$(NETSIM_DIR),,SCAN SHIFT PASS); \
+	exit $$failed
+
+# Scan capture compares the flops whose captured value follows from the load alone. The chain order view must come
+# from the same stage as the netlists (VIEWS_STAGE).
+NETSIM_CHAIN_ORDER ?= $(HANDOFF_DIR)/ge_cluster.chain_order.tsv
+SCAN_CAPTURE_SEED ?= 1
+
+$(NETSIM_DIR)/scan_capture.svh: $(NETSIM_CHAIN_ORDER) scripts/scan_capture_setup.py
+	mkdir -p $(NETSIM_DIR)
+	python3 scripts/scan_capture_setup.py --chain-order $(NETSIM_CHAIN_ORDER) --seed $(SCAN_CAPTURE_SEED) --output $@ \
+	  > $(NETSIM_DIR)/scan_capture.txt
+	cat $(NETSIM_DIR)/scan_capture.txt
+
+scan-capture-sim: $(NETSIM_CELLS) $(NETSIM_DIR)/scan_capture.svh $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
+	@failed=0; \
+	$(call netlist_sim,scan_capture,ge_scan_capture_tb,$(NETSIM_CLUSTER_FILES) -f tb/ge_scan_capture_tb.f +incdir+$(NETSIM_DIR),,SCAN CAPTURE PASS); \
+	grep -E '^(MISCOMPARE|[0-9]+ captured bits)' $(NETSIM_DIR)/scan_capture.log || true; \
 	exit $$failed
 
 four-state-sim: $(NETSIM_CELLS) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
@@ -80,20 +97,26 @@ four-state-sim: $(NETSIM_CELLS) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
 	$(call netlist_sim,four_state_tile,ge_netlist_tb_tile_reset,$(NETSIM_TILE_FILES) -f tb/ge_netlist_tb_tile_reset.f,,FOUR-STATE PASS); \
 	exit $$failed
 
-# One macro is made to fail at a chosen word and bit. The bench reads the same settings and expects that macro alone to
-# fail there. Registers start at random values, as in silicon, because the acknowledge synchronizer of the BIST handshake
-# on tck has no reset and would keep every BIST run unknown in four-state simulation (four-state-sim reports that).
+# Each faulty run makes one macro fail and the bench expects that macro alone to fail, at the planted word and bit.
+# There is a stuck-at and a coupling fault in each kind of macro, one in a north tile and one in a south tile. Each
+# coupling fault has its aggressor above its victim, so only a descending March element can find it. Registers start at
+# random values, as in silicon, because the acknowledge synchronizer of the BIST handshake on tck has no reset and would
+# keep every BIST run unknown in four-state simulation (four-state-sim reports that).
 MBIST_START_SEED ?= 1
-MBIST_FAULT_MACRO ?= u_tile_6.u_vertex_update.u_record_ram_2
-MBIST_FAULT_ADDR ?= 200
-MBIST_FAULT_BIT ?= 77
-MBIST_FAULT_STUCK ?= 0
-MBIST_FAULT := +sram_fault=$(MBIST_FAULT_MACRO) +sram_fault_addr=$(MBIST_FAULT_ADDR) +sram_fault_bit=$(MBIST_FAULT_BIT) \
-  +sram_fault_stuck=$(MBIST_FAULT_STUCK)
+MBIST_FAULTS := record_stuck bin_stuck bin_coupling record_coupling
+MBIST_FAULT_record_stuck := +sram_fault=u_tile_6.u_vertex_update.u_record_ram_2 +sram_fault_addr=200 +sram_fault_bit=77 \
+  +sram_fault_stuck=0
+MBIST_FAULT_bin_stuck := +sram_fault=u_tile_1.u_coalescer.u_bin_ram_5 +sram_fault_addr=37 +sram_fault_bit=50 \
+  +sram_fault_stuck=1
+MBIST_FAULT_bin_coupling := +sram_fault=u_tile_5.u_coalescer.u_bin_ram_2 +sram_fault_addr=21 +sram_fault_bit=9 \
+  +sram_fault_stuck=1 +sram_fault_aggressor=100
+MBIST_FAULT_record_coupling := +sram_fault=u_tile_2.u_vertex_update.u_record_ram_3 +sram_fault_addr=65 \
+  +sram_fault_bit=120 +sram_fault_stuck=0 +sram_fault_aggressor=230
 
 mbist-sim: $(NETSIM_CELLS) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
 	@mkdir -p $(NETSIM_DIR); failed=0; \
 	$(call netlist_sim,mbist_clean,ge_netlist_tb_mbist,$(NETSIM_CLUSTER_FILES) -f tb/ge_netlist_tb_mbist.f,,MBIST PASS,$(MBIST_START_SEED)); \
-	$(call netlist_sim,mbist_fault,ge_netlist_tb_mbist,$(NETSIM_CLUSTER_FILES) -f tb/ge_netlist_tb_mbist.f,$(MBIST_FAULT),MBIST PASS,$(MBIST_START_SEED)); \
-	grep -E '^(sram model|BIST)' $(NETSIM_DIR)/mbist_fault.log || true; \
+	$(foreach fault,$(MBIST_FAULTS),\
+	  $(call netlist_sim,mbist_$(fault),ge_netlist_tb_mbist,$(NETSIM_CLUSTER_FILES) -f tb/ge_netlist_tb_mbist.f,$(MBIST_FAULT_$(fault)),MBIST PASS,$(MBIST_START_SEED)); \
+	  grep -E '^(sram model|BIST macro)' $(NETSIM_DIR)/mbist_$(fault).log || true;) \
 	exit $$failed

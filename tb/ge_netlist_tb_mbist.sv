@@ -170,13 +170,17 @@ module ge_netlist_tb_mbist;
   endfunction
 
   // The macro that the SRAM models will pick for +sram_fault, which must be
-  // exactly one, and a word and bit that it has
-  task automatic planted_fault(output int macro, output int address, output int bit_number);
+  // exactly one, and a word and bit that it has. A coupling fault is reported
+  // at its victim word.
+  task automatic planted_fault(output int macro, output int address, output int bit_number, output int aggressor);
     string instance_text;
     int named;
+    int words;
+    int bits;
     macro = -1;
     address = 0;
     bit_number = 0;
+    aggressor = -1;
     if (!$value$plusargs("sram_fault=%s", instance_text)) begin
       return;
     end
@@ -196,8 +200,13 @@ module ge_netlist_tb_mbist;
       macro = -1;
       return;
     end
-    if (macro % TILE_MACROS < 8 ? (address >= 128 || bit_number >= 64) : (address >= 256 || bit_number >= 128)) begin
-      fail($sformatf("macro %0d has no word %0d bit %0d", macro, address, bit_number));
+    if (!$value$plusargs("sram_fault_aggressor=%d", aggressor)) begin
+      aggressor = -1;
+    end
+    words = macro % TILE_MACROS < 8 ? 128 : 256;
+    bits = macro % TILE_MACROS < 8 ? 64 : 128;
+    if (address >= words || bit_number >= bits || aggressor >= words || aggressor == address) begin
+      fail($sformatf("macro %0d has no word %0d bit %0d with aggressor %0d", macro, address, bit_number, aggressor));
       macro = -1;
     end
   endtask
@@ -208,19 +217,23 @@ module ge_netlist_tb_mbist;
     int macro;
     int address;
     int bit_number;
+    int aggressor;
     int polls;
     int other;
 
     failures = 0;
     core_rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
-    planted_fault(macro, address, bit_number);
+    planted_fault(macro, address, bit_number, aggressor);
     if (failures > 0) begin
       $display("MBIST FAIL (bad fault settings)");
       $error("bad fault settings");
       $finish;
     end
-    if (macro >= 0) begin
+    if (macro >= 0 && aggressor >= 0) begin
+      $display("planted: macro %0d (%s), word %0d, bit %0d, coupled to word %0d", macro, macro_name(macro), address,
+               bit_number, aggressor);
+    end else if (macro >= 0) begin
       $display("planted: macro %0d (%s), word %0d, bit %0d", macro, macro_name(macro), address, bit_number);
     end else begin
       $display("planted: none, all %0d macros healthy", MACROS);

@@ -1,7 +1,7 @@
 // Model of the kit's 256x128 single-port RAM, with the LEF's pins.
 // A write replaces the whole word (the kit's own model ORs it into the old
 // one). The read data holds between reads, and a write leaves it unchanged.
-// Fault injection as in fakeregfile_128x64.
+// Planted faults come from sram_fault.vh.
 module fakeram_256x128 (
   input wire clk,
   input wire ce_in,
@@ -16,6 +16,7 @@ module fakeram_256x128 (
   integer fault_addr;
   integer fault_bit;
   integer fault_stuck;
+  integer fault_aggressor;
 
   `include "sram_fault.vh"
 
@@ -24,12 +25,18 @@ module fakeram_256x128 (
     fault_addr = 0;
     fault_bit = 0;
     fault_stuck = 0;
-    fault_setup(fault_on, fault_addr, fault_bit, fault_stuck);
+    fault_aggressor = -1;
+    fault_setup(fault_on, fault_addr, fault_bit, fault_stuck, fault_aggressor);
   end
 
   always @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= fault_apply(wd_in, {24'd0, addr_in});
+      if (fault_couples(mem[addr_in], wd_in, {24'd0, addr_in}) && mem[fault_addr][fault_bit] !== fault_stuck[0]) begin
+        mem[fault_addr][fault_bit] <= fault_stuck[0];
+        $display("sram model: write to word %0d set bit %0d of word %0d to %0d at %0t in %m", addr_in, fault_bit,
+                 fault_addr, fault_stuck, $time);
+      end
     end
     if (ce_in && !we_in) begin
       rd_out <= mem[addr_in];

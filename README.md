@@ -13,10 +13,15 @@ ASAP7 at 800 MHz as two hardened levels, `ge_tile` (placed eight times) and
 
 ![Routed cluster](doc/images/cluster_routed.png)
 
-The routed cluster, drawn by `make doc-pictures`: eight tiles in two rows,
-the north row in R0 and the south row mirrored, with the top's logic and the
-buses in the spine between them. The tile is drawn beside it in
-`doc/images/tile_routed.png`.
+The routed cluster, drawn by `make doc-pictures` with the tiles' obstructions
+left out: eight tiles in two rows, the north row in R0 and the south row
+mirrored, the spine between them with the pass-through on M6 from west to
+east, and the pins on M7 at the north and south edges. The same target draws
+the routed tile without its M5 layer (`doc/images/tile_routed.png`), the
+placement density of the tile (`doc/images/tile_density.png`) and the M6
+congestion of a global route of the cluster after its clock tree
+(`doc/images/cluster_congestion.png`). What the chip needs from the cluster,
+and the hand-off views, are described in *Integration notes*.
 
 The design is **not signed off**: the tile gives SIGNOFF PASS, the cluster
 does not. Both levels reach GDS from a clean checkout with `make signoff`, which runs the sign-off command on the tile and then on
@@ -48,8 +53,9 @@ unless the row names another record in `runs/`.
 | flat timing | every mode at both corners | func at SS -55.5 ps on 35 endpoints with the tile netlists under every instance; FF and shift meet | open |
 | hold buffers | under 10% of cell area in every mode | tile 2.75%, top 6.82%, cluster 3.42% of cell area | met |
 | static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.33% (share 0.75%), top 4.07% (share 2.25%), together 4.36% (`make layout-checks`) | open |
-| MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at-0 at word 200 bit 77 of macro 82 is reported as macro 82, address 200, bit 77 (`make mbist-sim`) | met |
+| MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
+| scan capture on the final netlist | load, one capture, unload | 1,955 captured bits whose value follows from the RTL match, the other 83,007 flops are not compared (`make scan-capture-sim`) | met where compared |
 | control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | met |
 | mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 25 of 30 and 19 of 20 | cluster open |
@@ -83,8 +89,9 @@ the cluster's mutants.
 of both levels in `build/handoff` (GDS, LEF, Liberty at three corners,
 netlist, SPEF, SDC by mode, chain order and BIST macro map, explained in
 `doc/test_views.rst`), and runs the own checks (`make own-checks`): layout
-targets and static IR, flat timing across the hierarchy, and the scan shift,
-four-state reset and MBIST simulations of the final netlists. Each step runs
+targets and static IR, flat timing across the hierarchy, the scan shift, scan
+capture, four-state reset and MBIST simulations of the final netlists, and the
+placing of their fails through the test views. Each step runs
 even after another fails, and the last line counts them.
 
 The project needs the installed `signoff` command, which is its sign-off,
