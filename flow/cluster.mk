@@ -1,7 +1,7 @@
 # Cluster layout stages, from placement to GDS and the hand-off views, with the tiles as hardened views
 
 CLUSTER := $(BUILD_DIR)/ge_cluster
-CLUSTER_FLOW := flow/ge_cluster/setup.tcl $(FLOW_LIB) tools/pnr.mk
+CLUSTER_FLOW := flow/ge_cluster/setup.tcl $(FLOW_LIB) tools/pnr.mk $(PNR_STEPS)
 
 # Tile views that the cluster reads. These are the placed views until the tile's final stage is in flow.mk, which then
 # sets the same variables to the final views, their hash and their stamps before this file is read.
@@ -28,7 +28,9 @@ CLUSTER_CTS_HASH := $(call content_hash,flow/ge_cluster/cts.tcl,$(CLUSTER_PLACE_
 CLUSTER_CTS_STAMP := $(CLUSTER)/cts/done.cts.$(CLUSTER_CTS_HASH)
 CLUSTER_ROUTE_HASH := $(call content_hash,flow/ge_cluster/route.tcl,$(CLUSTER_CTS_HASH))
 CLUSTER_ROUTE_STAMP := $(CLUSTER)/route/done.route.$(CLUSTER_ROUTE_HASH)
-CLUSTER_ECO_HASH := $(call content_hash,flow/ge_cluster/eco.tcl constraints/ge_cluster/func.sdc constraints/ge_cluster/ge_cluster.sdc,$(CLUSTER_ROUTE_HASH))
+CLUSTER_ECO_INPUTS := flow/ge_cluster/eco.tcl flow/lib/extract_rc.tcl \
+  $(foreach mode,func shift capture mbist,constraints/ge_cluster/$(mode).sdc) constraints/ge_cluster/ge_cluster.sdc
+CLUSTER_ECO_HASH := $(call content_hash,$(CLUSTER_ECO_INPUTS),$(CLUSTER_ROUTE_HASH))
 CLUSTER_ECO_STAMP := $(CLUSTER)/eco/done.eco.$(CLUSTER_ECO_HASH)
 CLUSTER_FINAL_HASH := $(call content_hash,flow/ge_cluster/final.tcl,$(CLUSTER_ECO_HASH))
 CLUSTER_FINAL_STAMP := $(CLUSTER)/final/done.final.$(CLUSTER_FINAL_HASH)
@@ -54,10 +56,11 @@ $(CLUSTER_ROUTE_STAMP): | $(CLUSTER_CTS_STAMP)
 	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/route.tcl,$(CLUSTER)/route/route.log,$@)
 	grep -E 'GRT-9011|GRT-0018|router violations' $(CLUSTER)/route/route.log; cat $(CLUSTER)/route/hold_buffers.rpt
 
-# ECO on the routed database: the last setup, hold and slew misses under the functional constraints
+# ECO on the routed database: the last setup, hold and slew misses in every mode that sign-off times, on wires that
+# OpenRCX extracts as sign-off does
 $(CLUSTER_ECO_STAMP): | $(CLUSTER_ROUTE_STAMP)
 	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/eco.tcl,$(CLUSTER)/eco/eco.log,$@)
-	cat $(CLUSTER)/eco/corners.rpt $(CLUSTER)/eco/hold_buffers.rpt
+	cat $(CLUSTER)/eco/scenes.rpt $(CLUSTER)/eco/hold_buffers.rpt
 
 $(CLUSTER_FINAL_STAMP): | $(CLUSTER_ECO_STAMP)
 	$(cluster_views_env); $(call layout_stage,flow/ge_cluster/final.tcl,$(CLUSTER)/final/final.log,$@)

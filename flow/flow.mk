@@ -5,7 +5,8 @@ BUILD_DIR ?= build
 export PLATFORM_DIR BUILD_DIR
 TOOL_COMMANDS += openroad
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/static_ir.tcl flow/lib/flat_timing.tcl flow/lib/handoff_sdc.tcl flow/lib/sdc_readback.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/picture.tcl flow/lib/static_ir.tcl flow/lib/flat_timing.tcl flow/lib/handoff_sdc.tcl flow/lib/sdc_readback.tcl \
+  flow/lib/extract_rc.tcl,$(wildcard flow/lib/*.tcl))
 LAYOUT_SETTINGS := $(PNR_VERSION) $(PNR_THREADS) $(PLATFORM_DIR)
 
 # Each stage leaves a stamp named by a hash of its own script and of the stage before it, which goes back to the synthesis
@@ -18,7 +19,7 @@ layout_stage = rm -f $(dir $(3))done.$(word 2,$(subst ., ,$(notdir $(3)))).* \
 
 # tile
 TILE := $(BUILD_DIR)/ge_tile
-TILE_FLOW := flow/ge_tile/setup.tcl $(FLOW_LIB) tools/pnr.mk
+TILE_FLOW := flow/ge_tile/setup.tcl $(FLOW_LIB) tools/pnr.mk $(PNR_STEPS)
 
 TILE_FLOORPLAN_HASH := $(call content_hash,flow/ge_tile/floorplan.tcl $(TILE_FLOW),$(TILE_SYNTH_HASH) $(LAYOUT_SETTINGS))
 TILE_FLOORPLAN_STAMP := $(TILE)/floorplan/done.floorplan.$(TILE_FLOORPLAN_HASH)

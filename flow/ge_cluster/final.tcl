@@ -22,8 +22,8 @@ write_verilog -remove_cells $filler_masters $final_dir/ge_cluster.v
 # share the same parasitics.
 # Markers that the router left include shorts, which the extraction names and
 # keeps.
-check_run -allow {RCX-0572}
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+expect_messages extraction_markers
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[extraction_options]
 write_spef $final_dir/ge_cluster_slow.spef
 file copy -force $final_dir/ge_cluster_slow.spef $final_dir/ge_cluster_fast.spef
 read_spef $final_dir/ge_cluster_slow.spef

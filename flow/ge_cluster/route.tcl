@@ -40,7 +40,7 @@ puts [exec cat $route_dir/groute_corners.rpt]
 # detailed routing is started, as for the tile.
 set overflow [global_route_overflow $route_dir/congestion.rpt]
 puts "global route overflow: $overflow tracks"
-if {![check_routability -report_file $route_dir/crowded.rpt]} {
+if {![routable -report_file $route_dir/crowded.rpt]} {
   error "the trial detailed route does not close with $overflow tracks of overflow, see $route_dir/crowded.rpt"
 }
 
@@ -65,9 +65,9 @@ check_placement
 # detailed route
 # The router reads no density rule for the M5 pad layer of the kit's LEF and
 # says so. Density is left to the kit's deck.
-check_run -allow {DRT-9890}
+expect_messages detailed_route
 detailed_route -output_drc $route_dir/drc.rpt -drc_report_iter_step $route_report_step \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -droute_time_limit $route_time_limit -verbose 1
+  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer {*}[route_time_options $route_time_limit] -verbose 1
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 

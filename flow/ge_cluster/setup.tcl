@@ -15,7 +15,7 @@ source flow/lib/checks.tcl
 # and the reader's complaint about them is let through.
 set tile_lef $::env(TILE_LEF)
 lappend lef_files $tile_lef
-check_run -allow {STA-9716:edge_req_addr}
+expect_messages tile_view
 foreach timing_corner $timing_corners {
   set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $timing_corner] : {}}]
   read_liberty {*}$corner_option $::env(TILE_LIBERTY_$timing_corner)

@@ -26,7 +26,7 @@ read_spef $final_dir/ge_cluster_slow.spef
 # the slow clock-to-output. The model leaves out the bounds between tck and
 # clk_core, which end at inner registers and have no arc at the boundary, and
 # the writer's complaint about them is let through.
-check_run -allow {LPN-0006}
+expect_messages timing_model
 set corner_names {SS slow TT typical FF fast}
 set corner_name [dict get $corner_names $corner]
 write_timing_model -library_name ge_cluster_$corner_name -cell_name ge_cluster $final_dir/ge_cluster_$corner_name.lib

@@ -12,7 +12,7 @@ file mkdir $cts_dir
 # The SRAM clock pins are sinks of the same tree as the registers, so a macro
 # and the registers around it see the same arrival within the skew limit.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -max_skew $clock_max_skew -apply_ndr $clock_ndr
+clock_tree_synthesis {*}[clock_skew_options $clock_max_skew] -apply_ndr $clock_ndr
 set_propagated_clock [all_clocks]
 
 # The port delays count from the clock's mean arrival at the port registers,

@@ -16,11 +16,11 @@ write_verilog -remove_cells $filler_masters $final_dir/ge_tile.v
 write_verilog -include_pwr_gnd -remove_cells $filler_masters $final_dir/ge_tile_power.v
 
 # The router's last markers include shorts, which the extraction names.
-check_run -allow {RCX-0572}
+expect_messages extraction_markers
 
 # The kit gives one set of extraction rules, so the slow and the fast corner
 # read the same parasitics.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[extraction_options]
 write_spef $final_dir/ge_tile_slow.spef
 file copy -force $final_dir/ge_tile_slow.spef $final_dir/ge_tile_fast.spef
 read_spef $final_dir/ge_tile_slow.spef

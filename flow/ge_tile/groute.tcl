@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $routing
 # always show some.
 set groute_dir $build_dir/groute
 file mkdir $groute_dir
-set routable [check_routability -allow_congestion -report_file $groute_dir/crowded.rpt]
+set routable [routable -allow_congestion -report_file $groute_dir/crowded.rpt]
 global_route -congestion_report_file $groute_dir/congestion.rpt -allow_congestion -verbose
 
 # repair on global routes

@@ -6,7 +6,7 @@ set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set route_dir $build_dir/route
 file mkdir $route_dir
 
@@ -42,18 +42,17 @@ foreach inst [$block getInsts] {
 # The router reads no density rule for the M5 pad layer of the kit's LEF, and
 # the kit has no antenna rules, and both are said. Density is left to the
 # kit's deck.
-check_run -allow {DRT-9890 ANT-9700}
+expect_messages detailed_route
 detailed_route -output_drc $route_dir/route_drc.rpt -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-  -droute_end_iter $route_iterations -droute_time_limit $route_time_limit -or_seed 0 -verbose 1
+  -droute_end_iter $route_iterations {*}[route_time_options $route_time_limit] -or_seed 0 -verbose 1
 finish_route
 
 # repair on extracted wires
 # Markers that the router leaves for the last round below may include shorts,
 # which the extraction here would refuse.
 set repair_route_time_limit 600
-check_run -allow {RCX-0572}
-repair_routed_timing -setup_margin 0 -hold_margin 0 -route_args [list -droute_time_limit $repair_route_time_limit] \
-  -extract_args {-allow_connection_faults} -design_args [list -slew_margin $slew_margin]
+expect_messages extraction_markers
+repair_after_route 0 0 $slew_margin $repair_route_time_limit
 finish_route
 
 # second route of the nets at markers left
@@ -76,7 +75,7 @@ if {[llength $knot_nets] > 0} {
   }
   global_route -end_incremental
   detailed_route -output_drc $route_dir/route_drc.rpt -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -droute_end_iter $route_iterations -droute_time_limit $repair_route_time_limit -or_seed 0 -verbose 1
+    -droute_end_iter $route_iterations {*}[route_time_options $repair_route_time_limit] -or_seed 0 -verbose 1
   finish_route
 }
 foreach blockage $pin_edge_blockages {
@@ -92,7 +91,7 @@ write_db $route_dir/6_route.odb
 drt::check_drc -output_file $route_dir/drc.rpt
 
 # routed timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing -allow_connection_faults
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[timing_extraction_options]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $route_dir/timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $route_dir/hold.rpt
 report_wns > $route_dir/summary.rpt

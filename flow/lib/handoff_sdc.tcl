@@ -17,7 +17,7 @@ read_spef $build_dir/final/${design}_slow.spef
 # In the cluster the mode's case analysis ties scan_en at the tile pins, and
 # the timer warns that the tile's timing model can't see what the tie does
 # inside it. That is the model's limit and doesn't change what is written.
-check_run -allow {STA-3793}
+expect_messages tile_model_ties
 
 # The mode file measures the mean clock arrival on the routed trees, as
 # sign-off does, and the timer writes its constraints back out with every

@@ -1,6 +1,7 @@
 # ASAP7 technology, cells and SRAM views at one corner
 
 set platform_dir $::env(PLATFORM_DIR)
+source flow/lib/tool_steps.tcl
 # A session at one corner (CORNER, as for the views) or at the design's
 # timing corners, with the slow one first.
 if {[info exists ::env(CORNER)]} {
@@ -46,11 +47,11 @@ if {[llength $timing_corners] > 1} {
   # The fast XOR2 and XNOR2 cells add an unconditional arc beside the
   # conditional ones that every corner has. The timer keeps the arcs common to
   # all corners, which still cover every input, and says so.
-  check_run -allow {STA-1122:/XOR2 STA-1122:/XNOR2}
+  expect_messages corner_libraries
 
   # The run's own closing checks name no scene and read the slow one, while
   # the stage reports cover both.
-  check_run -allow {STA-1556}
+  expect_messages corner_scenes
 }
 foreach timing_corner $timing_corners {
   set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $timing_corner] : {}}]
