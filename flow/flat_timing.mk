@@ -1,8 +1,9 @@
 # Flat timing of the cluster with every tile's netlist and parasitics, in every mode at both corners
 
-# Sessions run in sta, one thread and about 7.5 GB each, four at a time.
+# One session a mode and corner. The layout tool's include sets the runner; sta stands in without it, at about
+# 7.5 GB a session.
 FLAT_TIMING_RUNNER ?= sta -threads 1 -no_splash -exit
-FLAT_TIMING_JOBS ?= 4
+FLAT_TIMING_JOBS ?= 2
 FLAT_TIMING_DIR := $(BUILD_DIR)/flat_timing
 
 # Skew across the hierarchy, from the specification's targets

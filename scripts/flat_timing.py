@@ -17,7 +17,8 @@ SCRIPT = "flow/lib/flat_timing.tcl"
 
 # figures that every summary must carry, in ps or as counts
 FIGURES = ["setup_wns_ps", "setup_tns_ps", "setup_failing", "hold_wns_ps", "hold_tns_ps", "hold_failing",
-           "unannotated_drivers", "sinks", "unclocked_sinks", "skew_ps", "cross_setup_paths", "cross_hold_paths"]
+           "unannotated_drivers", "partially_annotated_drivers", "unloaded_drivers", "sinks", "unclocked_sinks",
+           "skew_ps", "cross_setup_paths", "cross_hold_paths"]
 # Paths between levels exist in every mode, but a mode may have none of one kind, so these may read none.
 OPTIONAL_FIGURES = ["cross_setup_skew_ps", "cross_hold_skew_ps"]
 
@@ -94,7 +95,23 @@ def read_summary(folder, mode, corner, development):
             problems.append(f"{key} is {text}, so nothing was timed")
             continue
         figures[key] = figure
+    if not development:
+        for key, text in [("unannotated_drivers", "loaded drivers without parasitics"),
+                          ("partially_annotated_drivers", "drivers only partly annotated")]:
+            if figures.get(key, 0) > 0:
+                problems.append(f"{figures[key]:.0f} {text}")
     return figures, problems
+
+
+def session_error(folder):
+    """The script's own error line from the session log, if it stopped on one."""
+    log = folder / "session.log"
+    if not log.exists():
+        return None
+    for line in log.read_text(errors="replace").splitlines():
+        if "flat timing: " in line and ("Error" in line or "ERROR" in line):
+            return line.strip()[:400]
+    return None
 
 
 def judge(figures, skew_limit, development):
@@ -106,8 +123,6 @@ def judge(figures, skew_limit, development):
     skew = figures.get("skew_ps")
     if skew is not None and skew > skew_limit:
         misses.append(f"skew {skew:.1f} ps over {skew_limit:g} ps")
-    if not development and figures.get("unannotated_drivers", 0) > 0:
-        misses.append(f"{figures['unannotated_drivers']:.0f} drivers without parasitics")
     return misses
 
 
@@ -161,6 +176,9 @@ def main():
             figures, problems = read_summary(folder, mode, corner, args.development)
             if status != 0:
                 problems.insert(0, f"session ended with {status} ({folder / 'session.log'})")
+                error = session_error(folder)
+                if error:
+                    problems.insert(1, error)
             misses = judge(figures, args.skew_limit_ps, args.development)
             results[(mode, corner)] = (figures, problems, misses, seconds)
             print(f"{mode} {corner}: {'FAIL' if problems or misses else 'pass'} in {seconds:.0f} s", flush=True)

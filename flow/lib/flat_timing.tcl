@@ -75,7 +75,8 @@ if {$layout_tool} {
 } else {
   link_design ge_cluster
 }
-set tiles [lsort [lmap tile [get_cells u_tile_*] {get_full_name $tile}]]
+# The layout tool's object search also matches below the top, so only top-level instance names are kept.
+set tiles [lsort [lsearch -all -inline -regexp [lmap tile [get_cells u_tile_*] {get_full_name $tile}] {^u_tile_\d+$}]]
 if {[llength $tiles] != 8} {
   error "flat timing: found tiles {$tiles}, expected u_tile_0 to u_tile_7"
 }
@@ -143,6 +144,82 @@ if {$parasitics eq "spef"} {
   read_spef $cluster_spef
 }
 
+report_line "flat timing of ge_cluster, mode $mode_name, corner $corner, $clocks clocks, parasitics $parasitics\n"
+
+# annotation
+# A net without parasitics is timed as if it had no wire, so with SPEF given every driver must be annotated. The
+# extraction writes nothing for an output that drives no pin and has no wire (the unused carry of a full adder), so
+# such a driver is checked to be unloaded and counted apart. Any other unannotated driver stops the session.
+report_parasitic_annotation -report_unannotated > $out_dir/annotation.txt
+set annotation_file [open $out_dir/annotation.txt]
+set annotation [read $annotation_file]
+close $annotation_file
+set counts {}
+set listed {}
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count section]} {
+    dict set counts $section $count
+    dict set listed $section {}
+  } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+    dict lappend listed $section $name
+  } elseif {[string trim $line] ne ""} {
+    error "flat timing: unparsed line in the annotation report: $line"
+  }
+}
+foreach section {unannotated {partially unannotated}} {
+  if {![dict exists $counts $section]} {
+    error "flat timing: the annotation report has no count of $section drivers"
+  }
+  set count [dict get $counts $section]
+  set names [dict get $listed $section]
+  if {[llength $names] != $count} {
+    error "flat timing: the annotation report counts $count $section drivers and lists [llength $names]"
+  }
+}
+set unannotated [dict get $counts unannotated]
+set driver_names [dict get $listed unannotated]
+set partial [dict get $counts {partially unannotated}]
+note partially_annotated_drivers $partial
+if {$parasitics eq "spef" && $partial > 0} {
+  error "flat timing: $partial drivers only partly annotated, all in $out_dir/annotation.txt"
+}
+set unloaded {}
+set missing {}
+if {$parasitics eq "spef"} {
+  foreach name $driver_names {
+    set driver [get_pins -quiet $name]
+    if {[llength $driver] != 1} {
+      set driver [get_ports -quiet $name]
+    }
+    if {[llength $driver] != 1} {
+      error "flat timing: unannotated driver $name is neither one pin nor one port"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set loads 0
+    if {[llength $net]} {
+      set pins [get_pins -quiet -of_objects $net]
+      set ports [get_ports -quiet -of_objects $net]
+      set loads [expr {[llength $pins] + [llength $ports] - 1}]
+    }
+    if {$loads > 0} {
+      lappend missing $name
+    } else {
+      lappend unloaded $name
+    }
+  }
+}
+note unannotated_drivers [expr {$parasitics eq "spef" ? [llength $missing] : $unannotated}]
+note unloaded_drivers [llength $unloaded]
+report_line "[llength $unloaded] unannotated drivers that drive no pin, so carry no wire"
+foreach name $unloaded {
+  report_line "  $name"
+}
+if {[llength $missing]} {
+  error "flat timing: [llength $missing] loaded drivers without parasitics, first [lrange $missing 0 4],\
+    all in $out_dir/annotation.txt"
+}
+
 # slack
 step "slack"
 set setup_slack [worst_slack -max]
@@ -154,18 +231,21 @@ note hold_wns_ps [format %.1f $hold_slack]
 note hold_tns_ps [format %.1f [total_negative_slack -min]]
 note hold_failing [sta::endpoint_violation_count min]
 
-report_line "flat timing of ge_cluster, mode $mode_name, corner $corner, $clocks clocks, parasitics $parasitics\n"
-report_parasitic_annotation -report_unannotated > $out_dir/annotation.txt
-set annotation_file [open $out_dir/annotation.txt]
-set annotation [read $annotation_file]
-close $annotation_file
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "flat timing: unexpected annotation report:\n$annotation"
+
+# worst paths
+# A report without a path where a slack was found means that the report and the figures disagree.
+foreach min_max {max min} {
+  set paths_file $out_dir/paths_$min_max.txt
+  report_checks -path_delay $min_max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+    > $paths_file
+  set paths_channel [open $paths_file]
+  set paths [read $paths_channel]
+  close $paths_channel
+  if {![regexp {Startpoint:} $paths] || ![regexp {slack \((MET|VIOLATED)\)} $paths]} {
+    error "flat timing: no $min_max path in $paths_file"
+  }
+  report_line $paths
 }
-note unannotated_drivers $unannotated
-report_line $annotation
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $report
 
 # clock sinks
 step "clock sinks"
@@ -215,14 +295,8 @@ foreach clock [all_clocks] {
     dict set clock_of_source [get_full_name $source] [get_name $clock]
   }
 }
-set sink_names {}
-set listing [open $out_dir/clock_arrivals.tsv w]
-puts $listing "clock\tlevel\tpin\tlatency_ps"
-set latencies {}
-set unclocked {}
-foreach pin $sinks {
+proc clock_latency {pin} {
   set name [get_full_name $pin]
-  dict set sink_names $name 1
   set edges [clock_pin_edges [[$pin instance] liberty_cell]]
   set pin_name [lindex [split $name /] end]
   set edge [expr {[dict exists $edges $pin_name] ? [dict get $edges $pin_name] : "rise"}]
@@ -230,17 +304,31 @@ foreach pin $sinks {
   set late [sta::vertex_worst_arrival_path_rf $vertex $edge max]
   set early [sta::vertex_worst_arrival_path_rf $vertex $edge min]
   if {$late eq "NULL" || $early eq "NULL"} {
-    lappend unclocked $name
-    continue
+    return {}
   }
   set source [get_full_name [[$late start_path] pin]]
-  if {![dict exists $clock_of_source $source]} {
+  if {![dict exists $::clock_of_source $source]} {
+    return {}
+  }
+  set start [[$late start_path] arrival]
+  return [list [dict get $::clock_of_source $source] \
+    [sta::time_sta_ui [expr {([$late arrival] + [$early arrival]) / 2 - $start}]]]
+}
+
+set sink_latency {}
+set listing [open $out_dir/clock_arrivals.tsv w]
+puts $listing "clock\tlevel\tpin\tlatency_ps"
+set latencies {}
+set unclocked {}
+foreach pin $sinks {
+  set name [get_full_name $pin]
+  set arrival [clock_latency $pin]
+  if {![llength $arrival]} {
     lappend unclocked $name
     continue
   }
-  set clock [dict get $clock_of_source $source]
-  set start [[$late start_path] arrival]
-  set latency [sta::time_sta_ui [expr {([$late arrival] + [$early arrival]) / 2 - $start}]]
+  lassign $arrival clock latency
+  dict set sink_latency $name $latency
   dict lappend latencies $clock [list [level_of $name] $latency $name]
   puts $listing [format "%s\t%s\t%s\t%.2f" $clock [level_of $name] $name $latency]
 }
@@ -290,20 +378,36 @@ report_line ""
 # skew on paths between levels
 step "skew on paths between levels"
 # Every path between levels passes a data pin of a tile, and the worst path to each endpoint beyond one is taken. Setup
-# suffers where launch is clocked after capture, hold where capture is clocked after launch. The timer's figures include
-# the derates and pessimism removal.
+# suffers where launch is clocked after capture, hold where capture is clocked after launch. Both latencies are the
+# midpoints above, so this skew is that of the trees alone, without derates or pessimism removal.
 proc launch_pin {path} {
   foreach pin [$path pins] {
     set name [get_full_name $pin]
-    if {[dict exists $::sink_names $name]} {
+    if {[dict exists $::sink_latency $name]} {
       return $name
     }
   }
   return ""
 }
 
+proc capture_latency {endpoint} {
+  set instance [$endpoint instance]
+  set instance_name [get_full_name $instance]
+  foreach pin_name [dict keys [clock_pin_edges [$instance liberty_cell]]] {
+    set arrival [clock_latency [get_pins $instance_name/$pin_name]]
+    if {[llength $arrival]} {
+      return [list $instance_name/$pin_name [lindex $arrival 1]]
+    }
+  }
+  error "flat timing: no clock arrival at the capture side of [get_full_name $endpoint]"
+}
+
 set boundary [get_pins -quiet [lmap tile $tiles {string cat $tile /*}]]
-set boundary [lsearch -all -inline -not -glob [lmap pin $boundary {get_full_name $pin}] */clk_core]
+set boundary [lsearch -all -inline -regexp [lmap pin $boundary {get_full_name $pin}] {^u_tile_\d+/[^/]+$}]
+set boundary [lsearch -all -inline -not -glob $boundary */clk_core]
+if {![llength $boundary]} {
+  error "flat timing: no tile port found"
+}
 foreach {check min_max} {setup max hold min} {
   set worst ""
   set paths 0
@@ -313,15 +417,16 @@ foreach {check min_max} {setup max hold min} {
       continue
     }
     set launch [launch_pin [$path_end path]]
-    if {$launch eq "" || [level_of $launch] eq [level_of [get_full_name [$path_end pin]]]} {
+    set endpoint [$path_end pin]
+    if {$launch eq "" || [level_of $launch] eq [level_of [get_full_name $endpoint]]} {
       continue
     }
     incr paths
-    set launch_latency [$path_end source_clk_latency]
-    set capture_latency [$path_end target_clk_delay]
+    set launch_latency [dict get $sink_latency $launch]
+    lassign [capture_latency $endpoint] capture_pin capture_latency
     set skew [expr {$check eq "setup" ? $launch_latency - $capture_latency : $capture_latency - $launch_latency}]
     if {$worst eq "" || $skew > [lindex $worst 0]} {
-      set worst [list $skew $launch [get_full_name [$path_end pin]]]
+      set worst [list $skew $launch [get_full_name $endpoint] $launch_latency $capture_pin $capture_latency]
     }
   }
   note cross_${check}_paths $paths
@@ -329,9 +434,10 @@ foreach {check min_max} {setup max hold min} {
     note cross_${check}_skew_ps none
     continue
   }
-  lassign $worst skew launch capture
-  note cross_${check}_skew_ps [format %.1f [sta::time_sta_ui $skew]]
-  report_line "worst $check skew between levels [format %.1f [sta::time_sta_ui $skew]] ps, $launch to $capture"
+  lassign $worst skew launch capture launch_latency capture_pin capture_latency
+  note cross_${check}_skew_ps [format %.1f $skew]
+  report_line [format "worst %s skew between levels %.1f ps, %s (%.1f ps) to %s (%.1f ps)" $check $skew $launch \
+    $launch_latency $capture_pin $capture_latency]
   report_checks -path_delay $min_max -from [get_pins $launch] -to [get_pins $capture] -format full_clock_expanded -digits 1 >> $report
 }
 
