@@ -68,7 +68,7 @@ First review
      - The drop along the tile's M5 straps between via stacks was counted at neither level.
      - medium
      - The tile's IR analysis is fed only at the top's via-stack points, and the M8 pitch and M5 strap width and pitch are fixed in the first floorplan.
-     - tile sign-off ``ir`` with sources at the via-stack points, which the layout writes (not yet run)
+     - tile sign-off ``ir`` with sources at the via-stack points, which the own IR check matches within 1% at the workload's power, and the top's own analysis, which draws each tile's current at the same points (``runs/static_ir.rst``)
    * - R11
      - Counters on the divided clock counted 5 of 10 drops, and a single-cycle AXI error was missed half the time.
      - low

@@ -13,6 +13,7 @@ layout-checks: CHECK_TILE_LIBERTY := $(TILE)/final/ge_tile_typical.lib
 layout-checks: CHECK_CLUSTER_DEF := $(CLUSTER)/final/ge_cluster.def
 layout-checks: CHECK_CLUSTER_CHAINS := $(CLUSTER)/final/scan_chains.tsv
 layout-checks: CHECK_CLUSTER_SPEF := $(CLUSTER)/final/ge_cluster_slow.spef
+layout-checks: CHECK_SIGNOFF := --signoff-tile $(SIGNOFF_DIR)/ge_tile --signoff-cluster $(SIGNOFF_DIR)/ge_cluster
 
 # The placed layout has no typical tile view and no extracted wires, so power
 # there takes the slow view and wires estimated from placement.
@@ -26,10 +27,12 @@ layout-checks-placed: CHECK_TILE_LIBERTY := $(TILE_SS_LIBERTY)
 layout-checks-placed: CHECK_CLUSTER_DEF := $(CLUSTER)/place/4_place.def
 layout-checks-placed: CHECK_CLUSTER_CHAINS := $(CLUSTER)/place/scan_chains.tsv
 layout-checks-placed: CHECK_CLUSTER_SPEF :=
+layout-checks-placed: CHECK_SIGNOFF :=
 
 # Each check reads the files as the layout stages left them, and fails where one
 # is missing. Every step runs, and the summary fails on any failed row or on a
-# step that left no result.
+# step that left no result. On the final layout the IR check also replays the
+# sign-off command's workload, so the sign-off of both levels must run first.
 layout-checks layout-checks-placed:
 	rm -rf $(LAYOUT_CHECKS_DIR)
 	mkdir -p $(LAYOUT_CHECKS_DIR)
@@ -43,7 +46,7 @@ layout-checks layout-checks-placed:
 	-python3 scripts/static_ir.py --tile-def $(CHECK_TILE_DEF) $(if $(CHECK_TILE_SPEF),--tile-spef $(CHECK_TILE_SPEF)) \
 	  --tile-sources $(TILE)/grid/power_sources.toml --cluster-def $(CHECK_CLUSTER_DEF) $(if $(CHECK_CLUSTER_SPEF),--cluster-spef $(CHECK_CLUSTER_SPEF)) \
 	  --cluster-sources $(CLUSTER)/grid/power_sources.toml --tile-lef $(CHECK_TILE_LEF) --tile-liberty $(CHECK_TILE_LIBERTY) \
-	  --workers $(LAYOUT_CHECKS_THREADS) --out $(LAYOUT_CHECKS_DIR)/ir --results $(LAYOUT_CHECKS_DIR)/ir.json > $(LAYOUT_CHECKS_DIR)/ir.txt
+	  --workers $(LAYOUT_CHECKS_THREADS) $(CHECK_SIGNOFF) --out $(LAYOUT_CHECKS_DIR)/ir --results $(LAYOUT_CHECKS_DIR)/ir.json > $(LAYOUT_CHECKS_DIR)/ir.txt
 	python3 scripts/check_layout_targets.py summary --results $(LAYOUT_CHECKS_DIR)/targets.json $(LAYOUT_CHECKS_DIR)/ir.json \
 	  --floorplan ge_tile=$(LAYOUT_CHECKS_DIR)/floorplan_tile.txt ge_cluster=$(LAYOUT_CHECKS_DIR)/floorplan_cluster.txt \
 	  --out $(LAYOUT_CHECKS_DIR)/summary.txt

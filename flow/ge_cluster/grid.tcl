@@ -43,9 +43,14 @@ if {$vss_offset < $m8_offset && $vss_offset >= $m8_width / 2.0} {
   set m8_first GROUND
 }
 
-# M9 straps: a VDD and VSS pair under every bump column, VDD to the west
+# M9 straps: a VDD and VSS pair every fifth of the bump pitch, one centred
+# under every bump column, VDD to the west. Each bump pad then covers two
+# straps of its own net. The pairs are laid as two sets at twice that pitch,
+# because one set can't repeat closer than two pairs' width.
+set m9_pitch [expr {$bump_pitch / 2.5}]
 set strap_shift [expr {($m9_pair_spacing + $m9_width) / 2.0}]
-set m9_offset [expr {$bump_x0 - $strap_shift - $core_x}]
+set m9_offset [expr {fmod($bump_x0 - $strap_shift - $core_x, $m9_pitch)}]
+set m9_offset_between [expr {fmod($m9_offset + $m9_pitch / 2.0, $m9_pitch)}]
 
 # Only the spine has rows, and the tiles block M1 to M5, so the rails and M5
 # straps stay in the spine while M8 and M9 run over everything.
@@ -54,7 +59,8 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset -starts_with $m8_first
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch -spacing $m9_pair_spacing -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing $m9_pair_spacing -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing $m9_pair_spacing -offset $m9_offset_between -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -110,12 +116,21 @@ foreach net_name {VDD VSS} {
   puts "$net_name: M8 straps on every planned tile line"
 }
 
-# Feed points for the IR run: points along the M9 strap under each bump pad
+# Feed points for the IR run: points along every M9 strap of the bump's net
+# whose centre line lies under the bump pad
 file mkdir $build_dir/grid
 set stream [open $build_dir/grid/power_sources.toml w]
 puts $stream "# Bump feed points on the cluster's M9 straps, written by flow/ge_cluster/grid.tcl"
 puts $stream "\[power\]"
 foreach net_name {VDD VSS} {
+  set m9_centres {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend m9_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
   set points {}
   for {set column 0} {$column < $bump_columns} {incr column} {
     for {set row 0} {$row < $bump_rows} {incr row} {
@@ -123,10 +138,20 @@ foreach net_name {VDD VSS} {
       if {$is_vdd != ($net_name eq "VDD")} {
         continue
       }
-      set x [expr {$bump_x0 + $column * $bump_pitch + ($net_name eq "VDD" ? -$strap_shift : $strap_shift)}]
+      set bump_x [expr {$bump_x0 + $column * $bump_pitch}]
       set y [expr {$bump_y0 + $row * $bump_pitch}]
-      foreach step {-2 -1 0 1 2} {
-        lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $bump_pad / 5.0}]]
+      set covered 0
+      foreach x [lsort -unique -real $m9_centres] {
+        if {abs($x - $bump_x) > $bump_pad / 2.0} {
+          continue
+        }
+        incr covered
+        foreach step {-2 -1 0 1 2} {
+          lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step * $bump_pad / 5.0}]]
+        }
+      }
+      if {$covered < 2} {
+        error "$net_name bump at $bump_x $y covers $covered M9 straps of its net"
       }
     }
   }
