@@ -197,8 +197,8 @@ check-cluster:
 early-tile: tile-place
 	$(call signoff_run,ge_tile) --early $(TILE_PLACED_DEF) --out $(SIGNOFF_DIR)/ge_tile.early
 
-early-cluster: $(CLUSTER_SYNTH_STAMP)
-	$(call signoff_run,ge_cluster) --early $(CLUSTER_NETLIST) --out $(SIGNOFF_DIR)/ge_cluster.early
+early-cluster: $(CLUSTER)/place/4_place.def
+	$(call signoff_run,ge_cluster) --early $(CLUSTER)/place/4_place.def --out $(SIGNOFF_DIR)/ge_cluster.early
 
 signoff-tile: tile-final tile-views
 	$(call signoff_run,ge_tile)
@@ -233,17 +233,44 @@ signoff:
 	test $$failed -eq 0
 
 # CI
-# Every step runs even after a failure, and the last line counts them.
-CI_STEPS := check-tools check-tile check-cluster synth-tile tile-place equiv-tile-place early-tile tile-floorplan-check \
-  synth-cluster early-cluster cluster-place cluster-floorplan-check
+# Two lanes run side by side with their thread counts pinned, so that together they take the machine's 15 cores: the
+# layout steps in order and then the tile's function checks, and the cluster's function checks, whose mutants take
+# longest. Every step runs even after a failure and writes its own log in build/ci, and the last line counts the steps.
+CI_DIR := $(BUILD_DIR)/ci
+CI_LAYOUT_STEPS := synth-tile tile-place equiv-tile-place early-tile tile-floorplan-check synth-cluster cluster-place \
+  early-cluster cluster-floorplan-check check-tile
+CI_FUNCTION_STEPS := check-cluster
+CI_STEPS := check-tools $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
+CI_LAYOUT_THREADS := 4
+CI_FUNCTION_THREADS := 11
 
 # CI places the cluster with the placed tile views, which have the final outline and pins, so that it needn't route the tile.
-.PHONY: ci
+ci_step = start=$$SECONDS; \
+  if $(MAKE) -j 1 --no-print-directory $(1) TILE_VIEWS=place $(2) > $(CI_DIR)/$(1).log 2>&1; then result=pass; else result=FAIL; fi; \
+  echo "$$result $(1) $$((SECONDS - start)) s" | tee $(CI_DIR)/$(1).result
+
+.PHONY: ci ci-layout ci-function
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@ci_start=$$SECONDS; \
+	$(call ci_step,check-tools,); \
+	$(MAKE) --no-print-directory -j 2 ci-layout ci-function; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step TILE_VIEWS=place; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	  if grep -q '^pass' $(CI_DIR)/$$step.result 2> /dev/null; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== FAILED $$step ($(CI_DIR)/$$step.log)"; tail -30 $(CI_DIR)/$$step.log; fi; \
 	done; \
+	echo "CI took $$((SECONDS - ci_start)) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-layout:
+	@for step in $(CI_LAYOUT_STEPS); do \
+	  $(call ci_step,$$step,THREADS=$(CI_LAYOUT_THREADS) PNR_THREADS=$(CI_LAYOUT_THREADS) MUTANT_THREADS=$(CI_LAYOUT_THREADS)); \
+	done
+
+ci-function:
+	@for step in $(CI_FUNCTION_STEPS); do \
+	  $(call ci_step,$$step,MUTANT_THREADS=$(CI_FUNCTION_THREADS)); \
+	done

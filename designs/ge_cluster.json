@@ -99,8 +99,8 @@
       "+test=reset_ctrl",
       "+test=reset_all",
       "+test=tap",
-      "+test=bist_fail +sram_fault=u_tile_6.u_vertex_update.u_record_ram_2 +sram_fault_addr=200 +sram_fault_bit=77",
-      "+test=bist_fail +sram_fault=_ram_ +sram_fault_addr=90 +sram_fault_bit=54 +sram_fault_stuck=1"
+      "+test=bist_fail +sram_fault=_record_ram_ +sram_fault_addr=200 +sram_fault_bit=126",
+      "+test=bist_fail +sram_fault=_ram_ +sram_fault_addr=90 +sram_fault_bit=63 +sram_fault_stuck=1"
     ]
   },
   "spec": "doc/interface.rst",

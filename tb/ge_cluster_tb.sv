@@ -450,6 +450,10 @@ module ge_cluster_tb;
       for (int tile = 0; tile < 8 && $countones(fail_macros) > 1; tile++) begin
         check_selected(12 * tile + (5 * tile) % 12, fail_macros[12 * tile + (5 * tile) % 12], fail_addr, fail_bit);
       end
+      // and every position of the last tile, each through its own comparator
+      for (int position = 0; position < 12 && $countones(fail_macros) > 1; position++) begin
+        check_selected(84 + position, fail_macros[84 + position], fail_addr, fail_bit);
+      end
     end
     tap_write_ctrl(1'b0, 0);
     u_tap.idle(8);
@@ -815,6 +819,66 @@ module ge_cluster_tb;
     check_records();
     check_irq(1'b0);
     link_stall_percent = 0;
+    check_bin_fill();
+  endtask
+
+  // Every bin of every tile gets five vertices back to back, in ADD mode from
+  // cleared records. The fifth evicts a way, and each bin then drains one way
+  // after another while the rest of its group is empty. Bins go in order, so
+  // that each tile gets five words every 40 cycles.
+  localparam int FILL_VERTICES = 5;
+
+  function automatic logic [29:0] fill_value(input int tile, input int bin, input int vertex);
+    return 30'(1 + FILL_VERTICES * (8 * bin + tile) + vertex);
+  endfunction
+
+  task automatic check_bin_fill();
+    logic [31:0] data;
+    logic [63:0] record;
+    int words;
+    int bin;
+    int wrong;
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    core_rst_n = 1'b1;
+    wait_ports();
+    u_link.received.delete();
+    reg_write(REG_CTRL, 32'h5);
+    for (int b = 0; b < 256; b++) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        for (int vertex = 0; vertex < FILL_VERTICES; vertex++) begin
+          u_link.push({16'd0, SLICE, 8'd0, 4'(CLUSTER), 3'(tile), index_of({3'(vertex), 8'(b)}),
+                       fill_value(tile, b, vertex)});
+        end
+      end
+    end
+    words = 256 * 8 * FILL_VERTICES;
+    wait_end(2000);
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_COUNTERS + 16'(4 * i), data);
+      if (data !== ((i < 2 || i == 3) ? 32'(words) : 32'd0)) begin
+        fail($sformatf("counter %0d reads %0d after %0d words that fill every bin", i, data, words));
+      end
+    end
+    // four bins of each tile, one in each record bank
+    wrong = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bin = 32 * tile + 9 * bank;
+        for (int vertex = 0; vertex < FILL_VERTICES; vertex++) begin
+          read_record(tile, index_of({3'(vertex), 8'(bin)}), record);
+          if (record !== {fill_value(tile, bin, vertex), 34'd0}) begin
+            wrong++;
+            fail($sformatf("bin fill: record %0d/%0d reads %h, expected value %0d", tile,
+                           index_of({3'(vertex), 8'(bin)}), record, fill_value(tile, bin, vertex)));
+          end
+        end
+      end
+    end
+    if (wrong == 0) begin
+      $display("bin fill: %0d words, %0d records read back", words, 8 * 4 * FILL_VERTICES);
+    end
   endtask
 
   // host access details: strobes, unmapped addresses, busy
@@ -1008,11 +1072,24 @@ module ge_cluster_tb;
   // A run started in ADD mode right after a core reset, while the tiles still
   // clear their records. Its link words go to the eight vertices of one bin of
   // tile 2, so that the evictions back up behind the clear and the tile input
-  // queue fills. After the clear every word is added to its cleared record.
+  // queue fills. Before them every tile gets five vertices into one bin, in
+  // record bank tile mod 4. The first vertex of that bin lies in the last word
+  // that the clear writes, and the fifth evicts it long before the clear gets
+  // there. One bin a tile is enough, because the eviction queue holds two and
+  // only its head can issue. After the clear every word is added to its
+  // cleared record.
   localparam int CLEAR_CYCLES = 257;
   localparam logic [7:0] CLEAR_BIN = 8'hA5;
   localparam int CLEAR_TILE = 2;
   localparam int CLEAR_WORDS = 32;
+  localparam logic [5:0] CLEAR_LAST_ROW = 6'h3F;
+  localparam logic [2:0] CLEAR_ORDER [5] = '{3'd3, 3'd7, 3'd0, 3'd1, 3'd2};
+  localparam int BANK_WORDS = 8 * 5;
+
+  // word i goes to tile i / 5, record bank i / 5 mod 4, as vertex CLEAR_ORDER[i % 5] of its bin
+  function automatic logic [10:0] bank_word_index(input int i);
+    return index_of({CLEAR_ORDER[i % 5], CLEAR_LAST_ROW, 2'(i / 5)});
+  endfunction
 
   task automatic check_clear_wait();
     logic [31:0] data;
@@ -1025,6 +1102,9 @@ module ge_cluster_tb;
     release_cycle = cycle;
     wait_ports();
     reg_write(REG_CTRL, 32'h5);
+    for (int i = 0; i < BANK_WORDS; i++) begin
+      u_link.push({16'd0, SLICE, 8'd0, 4'(CLUSTER), 3'(i / 5), bank_word_index(i), 30'(2000 + i)});
+    end
     for (int i = 0; i < CLEAR_WORDS; i++) begin
       u_link.push({16'd0, SLICE, 8'd0, 4'(CLUSTER), 3'(CLEAR_TILE), index_of({3'(i % 8), CLEAR_BIN}), 30'(1000 + i)});
     end
@@ -1035,8 +1115,16 @@ module ge_cluster_tb;
     wait_end(400);
     for (int i = 0; i < 6; i++) begin
       reg_read(REG_COUNTERS + 16'(4 * i), data);
-      if (data !== ((i < 2 || i == 3) ? 32'(CLEAR_WORDS) : 32'd0)) begin
-        fail($sformatf("counter %0d reads %0d after %0d link words sent during the clear", i, data, CLEAR_WORDS));
+      if (data !== ((i < 2 || i == 3) ? 32'(CLEAR_WORDS + BANK_WORDS) : 32'd0)) begin
+        fail($sformatf("counter %0d reads %0d after %0d link words sent during the clear", i, data,
+                       CLEAR_WORDS + BANK_WORDS));
+      end
+    end
+    for (int i = 0; i < BANK_WORDS; i++) begin
+      read_record(i / 5, bank_word_index(i), record);
+      if (record !== {30'(2000 + i), 34'd0}) begin
+        fail($sformatf("record %0d/%0d reads %h after a word sent during the clear, expected value %0d", i / 5,
+                       bank_word_index(i), record, 2000 + i));
       end
     end
     // vertex k gets the words k, k + 8, k + 16 and k + 24, each of value 1000 + i
