@@ -303,11 +303,57 @@ IR drop shares
 --------------
 
 The requirement allows 3% of the supply per rail at 1.25 times the heavier of
-full-load functional and scan-shift power, which is 3% / 1.25 = 2.4% at the
-functional workload. The tile takes 0.6% of it, measured with its supply fed
-only at the top's via-stack points on its M5 straps (review R10), and the top
-takes 1.8% from the bumps down to those points. The limits of both levels are
-set at these shares.
+full-load functional and scan-shift power, which is 3% / 1.25 = 2.4% at full
+load itself. The tile takes 0.6% of it, measured with its supply fed only at
+the top's via-stack points on its M5 straps (review R10), and the top takes
+1.8% from the bumps down to those points. The limits of both levels are set
+at these shares, so at 1.25 times the load the tile may drop 0.75% and the
+top 2.25%. The two add because the top draws each tile's current at exactly
+the via stacks where the tile's own analysis is fed.
+
+Full load
+~~~~~~~~~
+
+At full load every SRAM is active at the figure that the requirement gives
+for IR analysis, and the logic toggles harder than in the sustained
+workload. The logic's figure is the typical corner's power with every net
+that is not a clock toggling 0.2 times a core cycle, with the extracted
+wires. A tile then draws:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - count
+     - power (mW)
+   * - 128x64 bin RAM, 3 mW each
+     - 8
+     - 24.0
+   * - 256x128 record RAM, 5 mW each
+     - 4
+     - 20.0
+   * - logic, clock tree and leakage at 0.2
+     -
+     - 32.3
+   * - tile at full load
+     -
+     - 76.3
+
+The sustained workload that the sign-off replays for power gives the tile's
+logic 7.9 mW, so an activity of 0.2 is about four times the workload's. Note
+that the sign-off's power figure for the tile is 96.5 mW: it adds the
+requirement's SRAM figures to the internal power of the SRAM Liberty views
+(44.6 mW), so the SRAMs count twice there. Like for like, the workload draws
+44.0 + 7.9 = 51.9 mW.
+
+The top's logic at the same activity draws 48.4 mW, against 26.3 mW in the
+workload, which with eight tiles makes 659.2 mW for the cluster at full load
+and 824.0 mW at 1.25 times.
+
+In scan shift every net toggles 0.5 times a 100 MHz shift cycle, which gives
+a tile's logic 8.0 mW. The SRAMs are counted at their full figures, although
+they are idle while the chains shift, which makes 52.0 mW a tile. Functional
+full load is the heavier, so it sets both figures.
 
 Scan and MBIST
 --------------
@@ -355,10 +401,14 @@ Power grid
 
 The tile's supply pins are its M5 straps, 0.312 um wide at a 4.32 um pitch.
 The top's M8 straps are 1.6 um wide at a 10.88 um pitch, placed so that both
-tile rows see the same crossings, and M9 runs in pairs under each bump column
-of the 50 um bump array. Via stacks from M8 down to the tiles' M5 straps sit
-at fixed points, and the tile's IR analysis is fed only at those points, so
-the drop along the M5 straps between stacks is counted in the tile's 0.6%.
+tile rows see the same crossings. M9 runs in VDD and VSS pairs every 10 um,
+one pair centred under each column of the 50 um bump array, so each 16 um
+bump pad covers two M9 straps of its own net. Via stacks from M8 down to the
+tiles' M5 straps sit at fixed points, and the tile's IR analysis is fed only
+at those points, so the drop along the M5 straps between stacks is counted
+in the tile's 0.6%. The top's analysis leaves the tiles' straps out and draws
+each tile's current at the same points, an equal share at each (468 VDD and
+456 VSS stacks a tile).
 
 Clock trees and routing
 -----------------------
@@ -372,9 +422,16 @@ clock nets have routes, with a 5 ps margin. The tile routes M2 to M5.
 
 The cluster's tree starts at the north clock pins and takes the tile clock
 pins as sinks whose insertion delay comes from the tile's timing view, so the
-top's registers are clocked about as late as the tiles' registers. clk_ctrl's
-root is delayed with buffers until its registers see clk_core's mean arrival,
-since the two are timed as synchronous. The cluster routes M2 to M7, with M8
+top's registers are clocked about as late as the tiles' registers. The
+builder's aim alone left the tiles' registers 17 ps early once routed, so
+each tile pin then gets buffers until its pin arrival plus the view's
+insertion delay (midway between its shortest and longest clock tree path) is
+no more than 8 ps ahead of the mean arrival at the top's registers at SS. For
+example, a tile pin reached at 375 ps, with 367 ps of insertion, against a
+top mean of 755 ps takes one BUFx6f of about 19 ps. The spread across the
+hierarchy is then set by the top's own tree. clk_ctrl's root is delayed with
+buffers until its registers see clk_core's mean arrival, since the two are
+timed as synchronous. The cluster routes M2 to M7, with M8
 and M9 for the supply mesh.
 
 Both levels judge global routing by the router's trial detailed route, which

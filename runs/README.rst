@@ -285,6 +285,28 @@ hold repair. Each run's record is the file named in the first column.
      -
      -
      -
+   * - `static_ir.rst`_ M9 pairs every 10 um, from the grid stage at four threads
+     - 8973607 and the grid change
+     - top
+     - final (ECO stage not checked)
+     - -147.0 (extracted)
+     - -1,472
+     - +9.6
+     - 0
+     - 0
+     - 32,014
+     - 709.8 x 332.6 die
+   * - `flat_timing.rst`_ tile clock pins balanced, flat timing
+     - 8973607
+     - top
+     - final, flat with tile netlists
+     - -25.9 (mbist)
+     - -50
+     - +8.2
+     -
+     -
+     -
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -294,3 +316,5 @@ hold repair. Each run's record is the file named in the first column.
 .. _tile_route.rst: tile_route.rst
 .. _first_signoff.rst: first_signoff.rst
 .. _handoff_sdc.rst: handoff_sdc.rst
+.. _static_ir.rst: static_ir.rst
+.. _flat_timing.rst: flat_timing.rst

@@ -49,16 +49,16 @@ unless the row names another record in `runs/`.
 | outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
 | SLVT share | at most 35% of cells | tile 0.17%, top 0.23%, cluster 0.18% | met |
 | scan chains | longest at most 5% above the mean | 2,391 against a mean of 2,360.1 (1.3%) | met |
-| skew | 100 ps across the hierarchy | clk_core 106.4 ps at SS and 54.9 ps at FF over both levels' registers (`make flat-timing`, before the cluster's ECO stage) | open |
-| flat timing | every mode at both corners | func at SS -55.5 ps on 35 endpoints with the tile netlists under every instance; FF and shift meet | open |
+| skew | 100 ps across the hierarchy | clk_core 84.9 ps at SS and 48.5 ps at FF over both levels' registers and SRAM clock pins, in every mode, once the clock-tree stage balances the tile clock pins (`make flat-timing`, `runs/flat_timing.rst`) | met |
+| flat timing | every mode at both corners | mbist at SS -25.9 ps on 4 paths into the BIST sequencer's fail counters, which the tile views cannot show; func, shift and capture meet at both corners (`runs/flat_timing.rst`) | open |
 | hold buffers | under 10% of cell area in every mode | tile 2.75%, top 6.82%, cluster 3.42% of cell area | met |
-| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.33% (share 0.75%), top 4.07% (share 2.25%), together 4.36% (`make layout-checks`) | open |
+| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.33% (share 0.75%), top 3.59% (share 2.25%, over only near the die's corners), together 3.88% (`runs/static_ir.rst`) | open |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
 | scan capture on the final netlist | load, one capture, unload | 1,955 captured bits whose value follows from the RTL match, the other 83,007 flops are not compared (`make scan-capture-sim`) | met where compared |
 | control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | met |
-| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 25 of 30 and 19 of 20 | cluster open |
+| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 29 of 30 and 19 of 20 ([runs/mutants_ci.rst](runs/mutants_ci.rst)) | met |
 
 ## RTL freeze
 
@@ -77,12 +77,15 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 on both levels, synthesizes both levels, places the tile and the cluster
 (the cluster with the tile's placed views), proves the placed tile netlist
-equal to the RTL, runs the early sign-off of both levels and holds the placed
-designs to the floorplan and scan targets. `make bench-tile` and
+equal to the RTL, runs the early sign-off of both levels on their placed
+DEFs and holds the placed designs to the floorplan and scan targets. The
+cluster's function checks run beside the layout steps at 11 threads, and
+each step writes its log to `build/ci`. `make bench-tile` and
 `make bench-cluster` run the testbenches in the two-state and four-state
 simulators, and `make help` lists the other targets. On this machine CI took
-26 minutes on a clean clone of commit 045a070 (12 steps passed), most of it
-the cluster's mutants.
+15.6 minutes on a clean copy with an empty HOME (12 steps passed), against
+26 minutes when the steps ran one after another
+([runs/mutants_ci.rst](runs/mutants_ci.rst)).
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
 `signoff run` on the tile and then on the cluster, collects the hand-off views
