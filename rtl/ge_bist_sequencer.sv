@@ -115,6 +115,24 @@ module ge_bist_sequencer
     end
   end
 
+  // Tile fail and done flags
+  // The flags are taken into registers here before the counts, because the
+  // tiles' fail registers reach the counters through a full adder tree that
+  // misses the clock at SS in flat timing. Done waits with them, so a status
+  // word never shows a tile done with its fails not yet counted.
+  logic [CLUSTER_MACROS-1:0] fail_flag;
+  logic [TILES-1:0]          done_flag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fail_flag <= '0;
+      done_flag <= '0;
+    end else begin
+      fail_flag <= bist_fail;
+      done_flag <= bist_done;
+    end
+  end
+
   // Selected macro
   logic [TILE_MACROS-1:0] tile_fails;
   logic                   selected_fail;
@@ -123,7 +141,7 @@ module ge_bist_sequencer
     tile_fails = '0;
     for (int t = 0; t < TILES; t++) begin
       if (sel_tile == 3'(t)) begin
-        tile_fails = bist_fail[TILE_MACROS*t +: TILE_MACROS];
+        tile_fails = fail_flag[TILE_MACROS*t +: TILE_MACROS];
       end
     end
     selected_fail = 1'b0;
@@ -153,8 +171,8 @@ module ge_bist_sequencer
         tile_fail_count[t] <= 4'd0;
       end
     end else begin
-      any_fail <= |bist_fail;
-      all_done <= &bist_done;
+      any_fail <= |fail_flag;
+      all_done <= &done_flag;
       sel_fail <= sel_valid && selected_fail;
       sel_fail_addr <= sel_valid ? bist_fail_addr[8*sel_tile +: 8] : 8'd0;
       sel_fail_bit <= sel_valid ? bist_fail_bit[7*sel_tile +: 7] : 7'd0;
@@ -162,7 +180,7 @@ module ge_bist_sequencer
         logic [3:0] count;
         count = 4'd0;
         for (int m = 0; m < TILE_MACROS; m++) begin
-          count = count + 4'(bist_fail[TILE_MACROS*t+m]);
+          count = count + 4'(fail_flag[TILE_MACROS*t+m]);
         end
         tile_fail_count[t] <= count;
       end
