@@ -1,4 +1,4 @@
-include = "signoff/ge_cluster.limits.toml"
+include = ["signoff/ge_cluster.limits.toml", "signoff/ge_cluster.power.toml"]
 design = "designs/ge_cluster.json"
 
 # clk_ctrl is clk_core divided by two outside the cluster, so the two keep a fixed phase.
@@ -33,6 +33,12 @@ name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 modes = ["func", "capture", "mbist"]
 input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
+
+# The top is fed at its bumps, under whose pads the feed points lie on the M9
+# straps, rather than over the whole length of every strap.
+[[rebuilt]]
+committed = "signoff/ge_cluster.power.toml"
+built = "build/ge_cluster/grid/power_sources.toml"
 
 # hardened tile, placed eight times
 [[macro]]
