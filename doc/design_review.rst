@@ -139,12 +139,12 @@ the cluster workload's.
    * - C1
      - A tile's two lanes are one row of the wavefront, so a tile sends at most one event a cycle, exactly its average need, and a pair left unmatched in one cycle cannot catch up. A model put the cluster at 6.7 events a cycle.
      - high
-     - Open. The bench measures 7.947 events a cycle, below the 8.0 target. A row per lane (17 rows) is the fix to try next.
+     - Open. A lane pair can take two grants in one cycle, and a row per lane (17 rows) gave 7.936 against 7.947. With the lane credit returned at the grant the bench measures 7.976 events and 8.000 edges a cycle.
      - ge_cluster_tb ``+test=workload``
    * - C2
      - With a five-cycle credit loop, about 2.5 of a lane's 4 credits are in flight, so the buffer holds few entries to choose from when issuing out of order.
      - high
-     - Open, measured with C1. Six credits gave 7.43 against 7.66 with four in an earlier version, so depth alone did not help.
+     - Open, measured with C1. The lane credit now returns with the grant, which shortens the loop to four cycles. Five entries gave 7.979 against 7.976 with four and would change the hardened tile, so four are kept.
      - ge_cluster_tb ``+test=workload``
    * - C3
      - A sweep read holds one of its bank's two write-buffer entries for about four cycles, so a sweep that reads a record every cycle halves each bank's update capacity and the drain falls from about 0.86 to 0.75 a cycle with random banks.

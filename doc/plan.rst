@@ -191,6 +191,21 @@ against the nine destinations), which finds a maximal match in one cycle. Its
 diagonal priority rotates every cycle, and a pointer alternates between the
 two lanes of a pair, so priority still rotates over every source.
 
+The arbiter reads registers only, because a grant must be seen by the next
+cycle's match and the loop through the wavefront is the cluster's longest.
+Each source keeps its requests in a nine-bit register by column. Every cycle
+the register shifts by one column with the rotation, drops the granted column
+unless another available entry has the same destination, and takes the column
+of a newly written entry. The destinations' credits reach the arbiter in the
+same form, loaded from the credit counts and the current match. The grant
+still picks the oldest available entry for its destination, which is
+registered, read out and freed in the next cycle. The loop from the arbiter
+back to its own inputs is then the wavefront and two gates, and the entry
+choice is the wavefront and about five. The old loop also formed the requests
+from the entries and rotated them ahead of the wavefront. Pushed for speed,
+the crossbar's longest path fell from 615 ps to 502 ps (run record "Crossbar
+issue path timing").
+
 The tile ports use credits because both sides register them. For the event
 input, a credit comes back about six cycles after the crossbar sends (the
 crossbar output register, the column register, the tile's input register,
@@ -201,7 +216,8 @@ target rate, so its four credits cover a round trip of up to eight cycles.
 The loop is kept short on purpose. A lane spends its credit only when the
 event leaves the lane's value pipeline, holds the event there while it has
 none, and may use a credit in the cycle it arrives, and the crossbar returns
-the credit when it reads the entry out. The loop is then five cycles. A first
+the credit with the grant, a cycle before the entry is read out and freed.
+The loop is then four cycles. A first
 version spent the credit at the generator's step, ahead of the three-stage
 pipeline, and its nine-cycle loop held a lane to 0.4 events a cycle
 (runs/throughput.rst).

@@ -1,8 +1,9 @@
 // Event crossbar from the generator lanes and the link input to the tiles and the link output.
 // Every source buffers four events and may issue any of them, oldest first per destination.
 // A wavefront arbiter matches destinations that have a credit to requesting sources in one cycle,
-// with rotating priority. The granted entries are registered and read out towards their
-// destinations in the next cycle, when the lane also gets its credit back.
+// with rotating priority. Requests and credits reach it from registers. A lane gets its credit
+// back with the grant, and the granted entries are registered and read out towards their
+// destinations in the next cycle.
 module ge_event_crossbar
   import ge_pkg::*;
 (
@@ -51,6 +52,9 @@ module ge_event_crossbar
   logic [DESTINATIONS-1:0][SOURCES-1:0] destination_issue;
   logic [DESTINATIONS-1:0]              destination_available;
   logic [DESTINATIONS-1:0]              destination_issued;
+  logic [DESTINATIONS-1:0]              available_after_grant;
+  logic [DESTINATIONS-1:0]              available_without_grant;
+  logic [DESTINATIONS-1:0]              column_available;
 
   // Source inputs, routed on the cluster field
   // A link event always goes to its tile, whatever its cluster field.
@@ -89,7 +93,9 @@ module ge_event_crossbar
   ge_xbar_arbiter u_arbiter (
     .clk,
     .rst_n,
-    .available     (destination_available),
+    .available_after_grant,
+    .available_without_grant,
+    .column_available,
     .rotation      (rotation),
     .column_request(source_column_request),
     .column_grant  (source_column_grant)
@@ -111,7 +117,10 @@ module ge_event_crossbar
   // The count is charged one cycle after the grant, so a destination with its last credit
   // already issued in this cycle must not be granted again.
   logic [TILES-1:0][3:0] tile_credits;
+  logic [TILES-1:0][3:0] tile_spare;
   logic [TILES-1:0]      tile_available;
+  logic [TILES-1:0]      tile_after_grant;
+  logic [TILES-1:0]      tile_without_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,6 +137,15 @@ module ge_event_crossbar
   always_comb begin
     for (int d = 0; d < TILES; d++) begin
       tile_available[d] = (tile_credits[d] > 4'd1) | ((tile_credits[d] == 4'd1) & !destination_issued[d]);
+    end
+  end
+
+  // Credits left for the next cycle before this cycle's grant, for the arbiter's availability register
+  always_comb begin
+    for (int d = 0; d < TILES; d++) begin
+      tile_spare[d] = tile_credits[d] + 4'(tile_credit[d]) - 4'(destination_issued[d]);
+      tile_after_grant[d] = tile_spare[d] > 4'd1;
+      tile_without_grant[d] = tile_spare[d] != 4'd0;
     end
   end
 
@@ -155,6 +173,9 @@ module ge_event_crossbar
   logic               out_push;
   logic               out_pop;
   logic               out_available;
+  logic [2:0]         out_taken;
+  logic               out_after_grant;
+  logic               out_without_grant;
 
   always_comb begin
     out_event = '0;
@@ -169,6 +190,13 @@ module ge_event_crossbar
   assign out_data = (out_head == 2'd2) ? out_queue[2] : (out_head[0] ? out_queue[1] : out_queue[0]);
   assign out_available = (out_count < 2'd2) | ((out_count == 2'd2) & !out_push);
   assign destination_available = {out_available, tile_available};
+
+  // Entries queued or on their way after this cycle's pop, before this cycle's grant
+  assign out_taken = 3'(out_count) + 3'(out_push) - 3'(out_pop);
+  assign out_after_grant = out_taken < 3'(OUT_QUEUE_DEPTH - 1);
+  assign out_without_grant = out_taken < 3'(OUT_QUEUE_DEPTH);
+  assign available_after_grant = {out_after_grant, tile_after_grant};
+  assign available_without_grant = {out_without_grant, tile_without_grant};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,12 +220,12 @@ module ge_event_crossbar
     end
   end
 
-  // Lane credits, one for every entry read out
-  // The credit leaves from the issue register rather than with the grant, because the grant
-  // settles too late in the cycle to reach the port registers at the tile edge.
+  // Lane credits, one for every grant
+  // The entry is freed only at the end of its read-out cycle, but the credit passes the port
+  // registers and the lane's output register before a write can reach it.
   always_comb begin
     for (int s = 0; s < LANE_SOURCES; s++) begin
-      lane_credit[s] = |source_issue[s];
+      lane_credit[s] = |source_column_grant[s];
     end
   end
 
@@ -228,16 +256,41 @@ module ge_event_crossbar
 
   assign empty = !(|source_holding) & !out_valid;
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // One event a destination and cycle, and never one without room behind it
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_destination_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(destination_issue[d]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(destination_issue[d]));
   end
 
   for (genvar d = 0; d < TILES; d++) begin : g_credit_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tile_valid[d] |-> tile_credits[d] != 4'd0);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tile_credits[d] <= 4'(EVT_IN_CREDITS));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) tile_valid[d] |-> tile_credits[d] != 4'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) tile_credits[d] <= 4'(EVT_IN_CREDITS));
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_push |-> (out_count < 2'(OUT_QUEUE_DEPTH)) || out_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) out_push |-> (out_count < 2'(OUT_QUEUE_DEPTH)) || out_pop);
+
+  // The arbiter's availability register follows the credit counts through the rotation
+  logic [DESTINATIONS-1:0] expected_column_available;
+
+  always_comb begin
+    expected_column_available = '0;
+    for (int c = 0; c < DESTINATIONS; c++) begin
+      for (int r = 0; r < DESTINATIONS; r++) begin
+        expected_column_available[c] = expected_column_available[c] | (rotation[r] & destination_available[(c + r) % DESTINATIONS]);
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) column_available == expected_column_available);
+`endif
 
 endmodule

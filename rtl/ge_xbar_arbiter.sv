@@ -10,7 +10,9 @@ module ge_xbar_arbiter
   input  logic                                 clk,
   input  logic                                 rst_n,
 
-  input  logic [DESTINATIONS-1:0]              available,
+  input  logic [DESTINATIONS-1:0]              available_after_grant,
+  input  logic [DESTINATIONS-1:0]              available_without_grant,
+  output logic [DESTINATIONS-1:0]              column_available,
   output logic [DESTINATIONS-1:0]              rotation,
   input  logic [SOURCES-1:0][DESTINATIONS-1:0] column_request,
   output logic [SOURCES-1:0][DESTINATIONS-1:0] column_grant
@@ -43,16 +45,32 @@ module ge_xbar_arbiter
     end
   end
 
-  // Column c stands for destination (c + r) mod ROWS while rotation[r] is set. The sources
-  // present their requests by column with the same rotation.
-  logic [ROWS-1:0] column_available;
+  // Column c stands for destination (c + r) mod ROWS while rotation[r] is set, and the sources
+  // hold their requests by column with the same rotation. Availability is registered by column
+  // too, so that no logic stands between the flops and the first diagonal. Next cycle's column c
+  // is this cycle's column c + 1.
+  logic [ROWS-1:0] column_after_grant;
+  logic [ROWS-1:0] column_without_grant;
+  logic [ROWS-1:0] column_matched;
+  logic [ROWS-1:0] column_next;
 
   always_comb begin
-    column_available = '0;
+    column_after_grant = '0;
+    column_without_grant = '0;
     for (int c = 0; c < ROWS; c++) begin
       for (int r = 0; r < ROWS; r++) begin
-        column_available[c] = column_available[c] | (rotation[r] & available[(c + r) % ROWS]);
+        column_after_grant[c] = column_after_grant[c] | (rotation[r] & available_after_grant[(c + r) % ROWS]);
+        column_without_grant[c] = column_without_grant[c] | (rotation[r] & available_without_grant[(c + r) % ROWS]);
       end
+    end
+    column_next = (column_matched & column_after_grant) | (~column_matched & column_without_grant);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_available <= '1;
+    end else begin
+      column_available <= {column_next[0], column_next[ROWS-1:1]};
     end
   end
 
@@ -116,22 +134,30 @@ module ge_xbar_arbiter
         column_free[c] = column_free[c] & !(|wants);
       end
     end
+    column_matched = column_available & ~column_free;
   end
 
   // Match checks
-  logic [ROWS-1:0]    column_matched;
   logic [SOURCES-1:0] source_matched;
   logic               match_open;
 
   always_comb begin
-    column_matched = '0;
     match_open = 1'b0;
     for (int s = 0; s < SOURCES; s++) begin
       source_matched[s] = |column_grant[s];
-      column_matched = column_matched | column_grant[s];
     end
     for (int s = 0; s < SOURCES; s++) begin
       match_open = match_open | (!source_matched[s] & |(column_request[s] & column_available & ~column_matched));
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
     end
   end
 
@@ -144,17 +170,18 @@ module ge_xbar_arbiter
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(granted_sources));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |granted_sources |-> column_available[c]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(granted_sources));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) |granted_sources |-> column_available[c]);
   end
 
   for (genvar s = 0; s < SOURCES; s++) begin : g_row_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(column_grant[s]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (column_grant[s] & ~column_request[s]) == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(column_grant[s]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (column_grant[s] & ~column_request[s]) == '0);
   end
 
   // The match is maximal: a destination with a credit is left unmatched only when every source
   // that requests it has a grant of its own.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !match_open);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !match_open);
+`endif
 
 endmodule

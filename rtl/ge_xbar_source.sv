@@ -1,8 +1,9 @@
 // Crossbar source buffer: four entries that issue oldest first per destination.
-// Requests and the oldest entry per destination are formed from the entry flops, less the
-// entry that is being read out in this cycle, so the arbiter never sees a stale request.
-// A grant is registered with the oldest entry for its destination, and that entry is read out
-// and freed in the next cycle.
+// The arbiter's requests come straight from a register that holds them by column. It shifts by one
+// column every cycle to follow the rotation, drops the granted column unless another entry waits
+// for the same destination, and takes the column of a written entry. The grant also picks the
+// oldest available entry for its destination, which is registered and read out and freed in the
+// next cycle.
 module ge_xbar_source
   import ge_pkg::*;
 (
@@ -10,7 +11,7 @@ module ge_xbar_source
   input  logic                    rst_n,
 
   input  logic                    write_valid,
-  input  logic [EVENT_W-1:0]      write_data,
+  input  event_t                  write_data,
   input  logic                    write_remote,
   output logic                    has_space,
 
@@ -39,6 +40,19 @@ module ge_xbar_source
     return !order[j][i];
   endfunction
 
+  // Column c stands for destination (c + r) mod DESTINATIONS while rotation[r] is set
+  function automatic logic [DESTINATIONS-1:0] to_columns(input logic [DESTINATIONS-1:0] by_destination,
+                                                         input logic [DESTINATIONS-1:0] rotation_now);
+    logic [DESTINATIONS-1:0] by_column;
+    by_column = '0;
+    for (int c = 0; c < DESTINATIONS; c++) begin
+      for (int r = 0; r < DESTINATIONS; r++) begin
+        by_column[c] = by_column[c] | (rotation_now[r] & by_destination[(c + r) % DESTINATIONS]);
+      end
+    end
+    return by_column;
+  endfunction
+
   // Write slot
   logic [ENTRIES-1:0] entry_free;
   logic [ENTRIES-1:0] write_slot;
@@ -47,8 +61,9 @@ module ge_xbar_source
   assign write_slot = entry_free & (~entry_free + 1'b1);
   assign has_space = |entry_free;
 
-  // Destination of every entry
+  // Destination of every entry and of the write
   logic [ENTRIES-1:0][DESTINATIONS-1:0] entry_target;
+  logic [DESTINATIONS-1:0]              write_target;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -57,6 +72,13 @@ module ge_xbar_source
       end
       entry_target[e][LINK_DESTINATION] = entry_valid[e] & entry_remote[e];
     end
+  end
+
+  always_comb begin
+    for (int d = 0; d < TILES; d++) begin
+      write_target[d] = write_valid & !write_remote & (write_data.vertex.tile == 3'(d));
+    end
+    write_target[LINK_DESTINATION] = write_valid & write_remote;
   end
 
   // Entries still available, less the one read out this cycle
@@ -69,13 +91,19 @@ module ge_xbar_source
     end
   end
 
+  // Destinations with one available entry and with more than one
   logic [DESTINATIONS-1:0] request;
+  logic [DESTINATIONS-1:0] several;
 
   always_comb begin
     for (int d = 0; d < DESTINATIONS; d++) begin
       request[d] = 1'b0;
+      several[d] = 1'b0;
       for (int e = 0; e < ENTRIES; e++) begin
         request[d] = request[d] | available[e][d];
+        for (int f = e + 1; f < ENTRIES; f++) begin
+          several[d] = several[d] | (available[e][d] & available[f][d]);
+        end
       end
     end
   end
@@ -96,14 +124,21 @@ module ge_xbar_source
     end
   end
 
-  // Column view for the arbiter
-  // Column c stands for destination (c + r) mod DESTINATIONS while rotation[r] is set.
-  always_comb begin
-    column_request = '0;
-    for (int c = 0; c < DESTINATIONS; c++) begin
-      for (int r = 0; r < DESTINATIONS; r++) begin
-        column_request[c] = column_request[c] | (rotation[r] & request[(c + r) % DESTINATIONS]);
-      end
+  // Request register, by column
+  // Next cycle's column c is this cycle's column c + 1, because the rotation advances every cycle.
+  logic [DESTINATIONS-1:0] column_several;
+  logic [DESTINATIONS-1:0] column_written;
+  logic [DESTINATIONS-1:0] column_kept;
+
+  assign column_several = to_columns(several, rotation);
+  assign column_written = to_columns(write_target, rotation);
+  assign column_kept = (column_request & ~(column_grant & ~column_several)) | column_written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_request <= '0;
+    end else begin
+      column_request <= {column_kept[0], column_kept[DESTINATIONS-1:1]};
     end
   end
 
@@ -183,21 +218,35 @@ module ge_xbar_source
 
   assign holding = |entry_valid;
 
-  // The credit goes back in the cycle in which the entry is read out and freed, and it takes at
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // The credit goes back with the grant, one cycle before the entry is freed, and it takes at
   // least the two port registers and the tile's output register to come back as a write.
   // A write therefore always finds a free entry.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_valid |-> has_space);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) write_valid |-> has_space);
+
+  // The request register always equals the requests of the available entries, seen through the rotation
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) column_request == to_columns(request, rotation));
 
   // Every grant takes exactly one entry that is held and not being read out, so no entry is
   // granted twice, and an entry leaves only when it is read out.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(column_grant));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~request) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |column_grant |-> $onehot(grant_slot));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_slot & ~(entry_valid & ~issue_slot)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(issue_slot) && (|issue == |issue_slot));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(column_grant));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (grant & ~request) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) |column_grant |-> $onehot(grant_slot));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (grant_slot & ~(entry_valid & ~issue_slot)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(issue_slot) && (|issue == |issue_slot));
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) entry_valid[e] && !issue_slot[e] |=> entry_valid[e]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) entry_valid[e] && !issue_slot[e] |=> entry_valid[e]);
   end
+`endif
 
 endmodule
