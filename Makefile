@@ -133,6 +133,10 @@ bench_runs = python3 tests/design_info.py designs/$(1).json plusargs
 bench_period = $$(python3 tests/design_info.py designs/$(1).json period)
 bench_verdict = grep -v '^- ' $(1) | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)
 
+# The reset runs are repeated from three random register states and from all ones, as at power-up, because the other
+# runs start from zero, which hides a register that the resets leave out.
+BENCH_STARTS := seed1 seed2 seed3 ones
+
 .PHONY: bench-tile bench-cluster
 bench-tile: bench-ge_tile-verilator bench-ge_tile-four-state
 bench-cluster: bench-ge_cluster-verilator bench-ge_cluster-four-state
@@ -150,6 +154,18 @@ bench-%-verilator:
 	  $(BUILD_DIR)/$*/bench/verilator/bench +verilator+seed+1 $$plusargs +period_ns=$(call bench_period,$*) > $$log 2>&1 || true; \
 	  if $(call bench_verdict,$$log); then echo "pass  $$plusargs"; else echo "FAIL  $$plusargs ($$log)"; failed=1; fi; \
 	done < <($(call bench_runs,$*)); \
+	for start in $(BENCH_STARTS); do \
+	  case $$start in \
+	    ones) start_args=+verilator+rand+reset+1;; \
+	    *) start_args="+verilator+rand+reset+2 +verilator+seed+$${start#seed}";; \
+	  esac; \
+	  while read -r plusargs; do \
+	    run=$$((run + 1)); \
+	    log=$(BUILD_DIR)/$*/bench/verilator/run$$run.log; \
+	    $(BUILD_DIR)/$*/bench/verilator/bench $$plusargs +period_ns=$(call bench_period,$*) $$start_args > $$log 2>&1 || true; \
+	    if $(call bench_verdict,$$log); then echo "pass  $$plusargs from $$start"; else echo "FAIL  $$plusargs from $$start ($$log)"; failed=1; fi; \
+	  done < <($(call bench_runs,$*) | grep -E '^\+test=reset'); \
+	done; \
 	exit $$failed
 
 bench-%-four-state:

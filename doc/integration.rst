@@ -85,16 +85,15 @@ after the tiles release, core registers answer SLVERR.
 ``test_mode`` bypasses both synchronizers, so that the tester drives the
 resets directly. It must be low in functional use.
 
-.. note::
-
-   **Core reset path, subject to change.** In the present RTL the top
-   registers the synchronized core reset once per tile column
-   (``column_rst_n``) and each tile registers it once more, both without
-   asynchronous assertion. ``clk_core`` must therefore run while
-   ``core_rst_n`` is low, for the reset to reach the tiles two cycles after it
-   is asserted. The column register is being changed to take asynchronous
-   assertion through the core reset synchronizer. This paragraph and the
-   minimum lengths above will be updated with that change.
+The core reset reaches the tiles through one register per tile column
+(``column_rst_n``) and the tile's own reset register. ``core_rst_n`` clears
+the column registers at once, so each tile's reset register is low from the
+first ``clk_core`` edge after ``core_rst_n`` falls, also at power-up, and the
+last tile stage releases at the fourth edge after ``core_rst_n`` rises. ``clk_core`` must
+therefore run while ``core_rst_n`` is low. Until its reset arrives a tile
+runs on its power-up state, but the crossbar, the AXI4 read master, the event
+link and the top's tile port registers are cleared at once by the
+synchronizer, so nothing that a tile does before its reset leaves the cluster.
 
 AXI4 read port
 ~~~~~~~~~~~~~~

@@ -653,12 +653,27 @@ Resets
 
 Resets are asserted asynchronously and released through a synchronizer in
 their domain. The core reset reaches the tiles through one more register per
-tile column, and the tile registers it once more. No port accepts a transfer
+tile column, and the tile registers it once more. ``core_rst_n`` also clears
+the column registers directly, so the tile's own reset register is low from
+the first clock edge after the pin falls, and the tile's registers are reset
+at the second edge, also at power-up. No port accepts a transfer
 while the logic behind it is in reset: ``link_in_ready``, ``m_axi_rready``
 and the valids of the link and AXI ports are low from the assertion of
 ``core_rst_n`` until the last core reset stage in the tiles has released, and
 the AXI4-Lite readies are low while ``ctrl_rst_n`` is held. The first access
 may be made in the first cycle after the readies rise.
+
+At power-up a tile runs one cycle on whatever state its registers come up
+in, because its reset reaches the registers only at the second edge. In that
+cycle it may raise a lane valid, an edge request or a done flag, and it may
+write an SRAM. None of this leaves the cluster. The core synchronizer's
+stages are cleared by the pin at once, so the crossbar, the AXI read master,
+the link, the register block and the BIST sequencer are held in reset
+through that cycle and ignore the tiles' outputs. The SRAM writes do no harm,
+because every record is cleared after the release and a bin entry is read
+only where its occupancy bit, which the reset clears, is set. The RTL
+assertions are checked only from the first clock edge at which their
+module's reset is low, so that this cycle does not trip them.
 
 A core reset alone ends the run. After its release each tile writes zero to
 every record, which takes 257 cycles. During that time ``stat_idle`` is low

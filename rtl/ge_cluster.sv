@@ -158,8 +158,14 @@ module ge_cluster
   logic [COLUMNS-1:0]                    column_rsp_last;
   logic [COLUMNS-1:0][3:0]               column_bist_sel;
 
-  always_ff @(posedge clk_core) begin
-    column_rst_n <= {COLUMNS{core_rst_sync_n}};
+  // The raw pin clears the column reset at once, so no tile runs a cycle unreset after power-up. It still
+  // releases one edge after the core synchronizer.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      column_rst_n <= '0;
+    end else begin
+      column_rst_n <= {COLUMNS{core_rst_sync_n}};
+    end
   end
 
   always_ff @(posedge clk_core) begin

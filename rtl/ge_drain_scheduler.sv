@@ -207,24 +207,35 @@ module ge_drain_scheduler
   assign drain_valid = queue_count != 2'd0;
   assign pending = read_pending | drain_valid;
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar s = 0; s < SEARCHES; s++) begin : g_check
     for (genvar p = 0; p < 5; p++) begin : g_stage
-      issue_not_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      issue_not_in_flight: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         issue[s] && pipeline_valid[p] |-> pipeline_bins[8*p +: 8] != candidate_bin[s]);
     end
 
-    issue_occupied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    issue_occupied: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       issue[s] |-> occupancy[{candidate_bin[s], candidate_position[s][1:0]}]);
   end
 
-  single_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  single_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(issue) && $onehot0(clear) && (issue_valid == |clear));
 
-  queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  queue_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     queue_count <= 2'(QUEUE_DEPTH) && !(queue_push && !queue_pop && queue_count == 2'(QUEUE_DEPTH)));
 
-  drain_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  drain_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     drain_valid && !drain_ready |=> drain_valid && $stable(drain_index) && $stable(drain_value));
+`endif
 
 endmodule

@@ -576,30 +576,41 @@ module ge_event_coalescer
     .bist_fail_bit     (bist_bin_fail_bit[42 +: 6])
   );
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // checks
   for (genvar first = 0; first < WAYS; first++) begin : g_check_unique
     for (genvar second = first + 1; second < WAYS; second++) begin : g_pair
-      unique_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      unique_index: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
         compare_valid && way_occupied[first] && way_occupied[second] |-> way_index[first] != way_index[second]);
     end
   end
 
-  merge_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  merge_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     stall |=> merge_valid && merge_evict && $stable(merge_index) && $stable(merge_value) && $stable(merge_way)
               && $stable(merge_bin) && $stable(evict_index) && $stable(evict_value));
 
-  stages_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  stages_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     stall |=> $stable(hash_valid) && $stable(read_valid) && $stable(compare_valid)
               && $stable(hash_index) && $stable(read_index) && $stable(compare_index)
               && $stable(hash_value) && $stable(read_value) && $stable(compare_value));
 
-  no_accept_on_stall: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_accept_on_stall: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     stall |-> !event_ready);
 
-  set_clear_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  set_clear_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     merge_valid |-> !drain_clear[{merge_bin, merge_way}]);
 
-  victim_not_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  victim_not_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     compare_valid && full && !hit |-> !way_pending[victim_way]);
+`endif
 
 endmodule

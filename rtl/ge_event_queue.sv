@@ -71,6 +71,17 @@ module ge_event_queue
   assign popped = pop;
   assign empty = !valid[0];
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push_valid |-> !valid[DEPTH-1] || pop);
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) push_valid |-> !valid[DEPTH-1] || pop);
+`endif
 
 endmodule

@@ -148,23 +148,34 @@ module ge_gen_edge_buffer
 
   assign busy = free_slots != 4'(SLOTS);
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // every beat has a reserved slot and ends its burst where the request did
   property beat_has_slot;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       rsp_valid |-> reserved[fill_pointer] && !filled[fill_pointer];
   endproperty
   assert property (beat_has_slot);
 
   property beat_order;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       rsp_valid |-> rsp_last == burst_end[fill_pointer];
   endproperty
   assert property (beat_order);
 
   property room_for_burst;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       reserve |-> free_slots >= 4'(reserve_length);
   endproperty
   assert property (room_for_burst);
+`endif
 
 endmodule

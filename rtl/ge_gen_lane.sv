@@ -119,36 +119,47 @@ module ge_gen_lane
 
   assign busy = first_valid || second_valid || out_valid;
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credits stay within the crossbar's buffer depth
   property credit_in_range;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       credits <= 3'(LANE_CREDITS) && 4'(credits) + 4'(lane_credit) <= 4'(LANE_CREDITS) + 4'(lane_valid);
   endproperty
   assert property (credit_in_range);
 
   property send_when_ready;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       send |-> send_ready;
   endproperty
   assert property (send_when_ready);
 
   // a held event stays in its stage unchanged until it moves on
   property first_held;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       first_valid && !second_ready |=> first_valid && $stable(first_destination) && $stable(first_weight) && $stable(first_value);
   endproperty
   assert property (first_held);
 
   property second_held;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       second_valid && !out_ready |=> second_valid && $stable(second_destination) && $stable(second_sum) && $stable(second_low) && $stable(second_high);
   endproperty
   assert property (second_held);
 
   property out_held;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       out_valid && !lane_valid |=> out_valid && $stable(lane_data);
   endproperty
   assert property (out_held);
+`endif
 
 endmodule

@@ -113,11 +113,22 @@ module ge_gen_requester
 
   assign busy = current_valid;
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credit bounds
   property credit_in_range;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       3'(credits) + 3'(edge_req_credit) - 3'(issue) <= 3'(EDGE_REQ_CREDITS);
   endproperty
   assert property (credit_in_range);
+`endif
 
 endmodule

@@ -20,6 +20,9 @@ module ge_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Test mode bypass
+  // Written as an OR rather than a multiplexer, which equals it because the raw pin also clears stage2. Synthesis
+  // maps a multiplexer with a consensus term that keeps the raw pin in the output's logic when test_mode is low.
+  assign rst_out_n = stage2 | (test_mode & rst_in_n);
 
 endmodule

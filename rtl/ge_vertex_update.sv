@@ -508,29 +508,40 @@ module ge_vertex_update
     .bist_fail_bit   (bist_rec_fail_bit[21 +: 7])
   );
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   property pending_in_range;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       14'(pending_count) + 14'(set_last) >= 14'(clear_last) && 14'(pending_count) + 14'(set_last) - 14'(clear_last) <= 14'(2048);
   endproperty
   assert property (pending_in_range);
 
   property no_pending_while_clearing;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       clearing |-> pending_count == '0 && set_last == '0 && clear_last == '0;
   endproperty
   assert property (no_pending_while_clearing);
 
   property one_host_done;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       $onehot0(host_done);
   endproperty
   assert property (one_host_done);
 
   property host_done_expected;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       |host_done |-> host_in_flight;
   endproperty
   assert property (host_done_expected);
+`endif
 
 endmodule

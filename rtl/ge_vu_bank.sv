@@ -324,11 +324,21 @@ module ge_vu_bank
 
   assign busy = s1_valid || s2_valid || s3_valid || |(entry_valid & entry_dirty) || ram_enable;
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   for (genvar k = 0; k < ENTRIES; k++) begin : g_distinct
     for (genvar j = k + 1; j < ENTRIES; j++) begin : g_pair
       property distinct_words;
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
           !(entry_valid[k] && entry_valid[j] && entry_word[k] == entry_word[j]);
       endproperty
       assert property (distinct_words);
@@ -336,15 +346,16 @@ module ge_vu_bank
   end
 
   property fill_not_modified;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(s2_valid && s2_fill && changed && s2_entry == s3_entry);
   endproperty
   assert property (fill_not_modified);
 
   property grant_only_candidate;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       grant |-> candidate;
   endproperty
   assert property (grant_only_candidate);
+`endif
 
 endmodule

@@ -113,10 +113,11 @@ what = "constant_output"
 names = ["m_axi_arid[3]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
 reason = "ARID is the tile number, 0 to 7, and a burst has at most four beats"
 
-# The lockup latch where the top's chain passes from the clk_core tree to the clk_ctrl tree
+# The lockup latch where the top's chain passes from the clk_core tree to the clk_ctrl tree. The stitching names it after
+# the flop before it, which moves with the chain order.
 [[allow]]
 what = "latch"
-names = ["scan_lockup_u_pass.u_stage_east.data_out[115]"]
+names = ["scan_lockup_*"]
 reason = "lockup latch inserted by the scan stitching where chain 35 passes from one clock tree to another"
 
 [[allow]]

@@ -38,7 +38,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks tck]
 
 # asynchronous resets
 # core_rst_n is asserted asynchronously and released through its synchronizer, and test mode bypasses the synchronizer, so a
-# bound of one core period replaces a timed path.
+# bound of one core period replaces a timed path. The pin also clears the column reset registers, and timing stops at their
+# clear pins. The assertion then reaches the tiles' reset registers untimed, which they may take in any of the eight cycles
+# that it lasts, while the release leaves the column registers on the clock and is timed.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # No hold check on the asynchronous core reset.
 set_false_path -hold -from [get_ports core_rst_n]
