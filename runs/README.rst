@@ -307,6 +307,50 @@ hold repair. Each run's record is the file named in the first column.
      -
      -
      - 709.8 x 332.6 die
+   * - `crossbar_timing.rst`_ registered arbiter inputs
+     - not committed
+     - top
+     - synthesis
+     - 133 spare (estimate)
+     -
+     -
+     -
+     -
+     - 34,187
+     - 115,620
+   * - `crossbar_timing.rst`_ registered arbiter inputs
+     - not committed
+     - top
+     - placement
+     - 0 (worst +70.3)
+     - 0
+     - -6.1
+     - not routed
+     - not run
+     -
+     - 709.8 x 332.6 die
+   * - `throughput_attempts.rst`_ lane credit with the grant
+     - not committed
+     - top
+     - placement
+     - 0 (worst +67.8)
+     - 0
+     - -5.9
+     - not routed
+     - not run
+     - 33,734
+     - 709.8 x 332.6 die
+   * - `resets.rst`_ column reset cleared by the pin, bypass as an OR, assertions from the first reset
+     - uncommitted
+     - top
+     - placement, structure, crossings and gatesim
+     - +80.3
+     - 0
+     - -6.3
+     - not routed
+     - not run
+     - 32,125
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -318,3 +362,6 @@ hold repair. Each run's record is the file named in the first column.
 .. _handoff_sdc.rst: handoff_sdc.rst
 .. _static_ir.rst: static_ir.rst
 .. _flat_timing.rst: flat_timing.rst
+.. _crossbar_timing.rst: crossbar_timing.rst
+.. _throughput_attempts.rst: throughput_attempts.rst
+.. _resets.rst: resets.rst

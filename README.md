@@ -41,7 +41,7 @@ unless the row names another record in `runs/`.
 | clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes (sign-off) | met |
 | clock, cluster | 800 MHz at SS, hold at FF | sign-off in `make signoff`: setup -31.6 ps at SS on 10 crossbar endpoints, hold -2.4 ps at FF on 3 scan inputs; after the routed-database ECO stage, +21.2 ps and +7.8 ps in every mode (`--only slack`) | open |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
-| cluster throughput | 8 events and 8 edges a cycle | 7.947 events, 7.961 edges (cluster bench workload) | open |
+| cluster throughput | 8 events and 8 edges a cycle | 7.976 events, 8.000 edges (cluster bench workload, `runs/throughput_attempts.rst`) | open for events |
 | tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,161 after synthesis | met |
 | top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 32,014 after synthesis | met |
 | partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
