@@ -90,7 +90,9 @@ def macro_numbering():
     sequencer = rtl_text("ge_bist_sequencer")
     require(r"sel_tile\s*<=[^;]*request_sel\s*/\s*[^;]*TILE_MACROS", sequencer, "ge_bist_sequencer", "the tile of SEL")
     require(r"\bbist_sel\s*<=[^;]*request_sel\s*%\s*[^;]*TILE_MACROS", sequencer, "ge_bist_sequencer", "the macro of SEL")
-    require(r"bist_fail\[\s*TILE_MACROS\s*\*\s*t\s*\+:\s*TILE_MACROS\s*\]", sequencer, "ge_bist_sequencer", "the fail flags of a tile")
+    # the fail flags are registered in the same order before the selection
+    require(r"\bfail_flag\s*<=\s*bist_fail\s*;", sequencer, "ge_bist_sequencer", "the fail flag register")
+    require(r"fail_flag\[\s*TILE_MACROS\s*\*\s*t\s*\+:\s*TILE_MACROS\s*\]", sequencer, "ge_bist_sequencer", "the fail flags of a tile")
 
     # tile instances by the slice of the fail flags that they drive
     cluster = rtl_text("ge_cluster")
