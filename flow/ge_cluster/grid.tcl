@@ -66,13 +66,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # The stacks pass M6 and M7 as small pads, which leaves those layers to the
 # signals. The cut pitches keep the V6 and V8 arrays at the deck's spacing,
-# which the default arrays break.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# which the default arrays break. A stack as tall as the M8 strap left an M6
+# pad 1.536 um tall, over the deck's largest M6 width of 0.64 um, so its rows
+# are limited.
+set stack_rows 4
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
 # tile supply pins are their M5 straps, reached from M8 only
 define_pdn_grid -name tiles -macro -cells $tile_master -voltage_domains CORE -halo 0
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_rows
 
 pdngen
 check_supplies {VDD VSS}
