@@ -275,7 +275,7 @@ hold repair. Each run's record is the file named in the first column.
      - 32,014
      - 709.8 x 332.6 die
    * - `handoff_sdc.rst`_ hand-off constraints read back
-     - 8973607
+     - 50f3c9d
      - tile and top
      - hand-off views
      -
@@ -286,7 +286,7 @@ hold repair. Each run's record is the file named in the first column.
      -
      -
    * - `static_ir.rst`_ M9 pairs every 10 um, from the grid stage at four threads
-     - 8973607 and the grid change
+     - aa0f1d1
      - top
      - final (ECO stage not checked)
      - -147.0 (extracted)
@@ -297,7 +297,7 @@ hold repair. Each run's record is the file named in the first column.
      - 32,014
      - 709.8 x 332.6 die
    * - `flat_timing.rst`_ tile clock pins balanced, flat timing
-     - 8973607
+     - 1c767d8
      - top
      - final, flat with tile netlists
      - -25.9 (mbist)
@@ -308,7 +308,7 @@ hold repair. Each run's record is the file named in the first column.
      -
      - 709.8 x 332.6 die
    * - `crossbar_timing.rst`_ registered arbiter inputs
-     - not committed
+     - d3a0580
      - top
      - synthesis
      - 133 spare (estimate)
@@ -319,7 +319,7 @@ hold repair. Each run's record is the file named in the first column.
      - 34,187
      - 115,620
    * - `crossbar_timing.rst`_ registered arbiter inputs
-     - not committed
+     - d3a0580
      - top
      - placement
      - 0 (worst +70.3)
@@ -330,7 +330,7 @@ hold repair. Each run's record is the file named in the first column.
      -
      - 709.8 x 332.6 die
    * - `throughput_attempts.rst`_ lane credit with the grant
-     - not committed
+     - d3a0580
      - top
      - placement
      - 0 (worst +67.8)
@@ -341,7 +341,7 @@ hold repair. Each run's record is the file named in the first column.
      - 33,734
      - 709.8 x 332.6 die
    * - `resets.rst`_ column reset cleared by the pin, bypass as an OR, assertions from the first reset
-     - uncommitted
+     - 6f905e2
      - top
      - placement, structure, crossings and gatesim
      - +80.3
