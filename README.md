@@ -23,42 +23,43 @@ congestion of a global route of the cluster after its clock tree
 (`doc/images/cluster_congestion.png`). What the chip needs from the cluster,
 and the hand-off views, are described in *Integration notes*.
 
-The design is **not signed off**: the tile gives SIGNOFF PASS, the cluster
-does not. Both levels reach GDS from a clean checkout with `make signoff`, which runs the sign-off command on the tile and then on
-the cluster, in every mode at both corners, and the project's own checks.
-What is still open stands in `signoff/pending` with its figure, and
-`runs/first_signoff.rst` lists every class of violation. The RTL is frozen
-(see below).
+The design is **not signed off**. The tile gives SIGNOFF PASS in every mode
+at both corners. The cluster meets timing, electrical limits, gate-level
+simulation, crossings, mutants, LVS and routing in sign-off, but misses the
+static drop at its bump pattern's corners, one port buffer, a few DRC markers
+and its throughput goals, and the skew across both levels is 7 ps over its
+limit. Everything open stands in `signoff/pending` with its figure and cause,
+and `runs/closure_signoff.rst` records the runs. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures are from the first `make signoff` run of the routed layouts
-(`runs/first_signoff.rst`) and the own checks on the same final files,
+Figures are from the sign-off runs of commit c75d3f4
+(`runs/closure_signoff.rst`) and the own checks on the same final files,
 unless the row names another record in `runs/`.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes (sign-off) | met |
-| clock, cluster | 800 MHz at SS, hold at FF | sign-off in `make signoff`: setup -31.6 ps at SS on 10 crossbar endpoints, hold -2.4 ps at FF on 3 scan inputs; after the routed-database ECO stage, +21.2 ps and +7.8 ps in every mode (`--only slack`) | open |
+| clock, cluster | 800 MHz at SS, hold at FF | setup +30.0 ps at SS (capture; +39.8 ps in func and mbist), hold +11.0 ps at FF, in every mode (sign-off) | met |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
-| cluster throughput | 8 events and 8 edges a cycle | 7.976 events, 8.000 edges (cluster bench workload, `runs/throughput_attempts.rst`) | open for events |
+| cluster throughput | 8 events and 8 edges a cycle | 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload; three attempts in `runs/throughput_attempts.rst`) | open |
 | tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,161 after synthesis | met |
-| top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 32,014 after synthesis | met |
+| top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 33,868 after synthesis | met |
 | partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
 | channels | plain channels at most 12 um | 4.32 um in the tile, 10.8 um between tiles; record channels 16.2 and 21.6 um and bin channels 13.5 um carry their RAMs' pins | met for plain channels |
 | outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
-| SLVT share | at most 35% of cells | tile 0.17%, top 0.23%, cluster 0.18% | met |
-| scan chains | longest at most 5% above the mean | 2,391 against a mean of 2,360.1 (1.3%) | met |
-| skew | 100 ps across the hierarchy | clk_core 84.9 ps at SS and 48.5 ps at FF over both levels' registers and SRAM clock pins, in every mode, once the clock-tree stage balances the tile clock pins (`make flat-timing`, `runs/flat_timing.rst`) | met |
-| flat timing | every mode at both corners | mbist at SS -25.9 ps on 4 paths into the BIST sequencer's fail counters, which the tile views cannot show; func, shift and capture meet at both corners (`runs/flat_timing.rst`) | open |
-| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 6.82%, cluster 3.42% of cell area | met |
-| static IR drop | 3% per rail at 1.25 times the heavier load | tile 0.33% (share 0.75%), top 3.59% (share 2.25%, over only near the die's corners), together 3.88% (`runs/static_ir.rst`) | open |
+| SLVT share | at most 35% of cells | tile 0.17%, top 0.04%, cluster 0.14% | met |
+| scan chains | longest at most 5% above the mean | 2,456 against a mean of 2,367.3 (3.75%) | met |
+| skew | 100 ps across the hierarchy | clk_core 107.1 ps at SS and 51.9 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`) | open |
+| flat timing | every mode at both corners | setup +4.9 ps at SS, hold +8.2 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`) | met |
+| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 5.84%, cluster 3.27% of cell area | met |
+| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the 490 bump points: tile passes, cluster 2.35% on VDD and 2.02% on VSS at u_tile_7; own check: tile 0.33%, top 3.59%, together 3.88% (`runs/static_ir.rst`) | open |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
 | scan capture on the final netlist | load, one capture, unload | 1,955 captured bits whose value follows from the RTL match, the other 83,007 flops are not compared (`make scan-capture-sim`) | met where compared |
 | control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | met |
-| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 29 of 30 and 19 of 20 ([runs/mutants_ci.rst](runs/mutants_ci.rst)) | met |
+| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 28 of 30 and 19 of 20 (sign-off) | met |
 
 ## RTL freeze
 
@@ -67,6 +68,16 @@ full pass: each SRAM wrapper registers its BIST compare inputs, and TRST
 clears the TAP's acknowledge synchronizer. From now on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message. CI runs the coverage check of both levels from the freeze on.
+
+Since the freeze the RTL changed for these reasons, each given in its
+commit: the crossbar's arbiter inputs are registered by column and the lane
+credit returns with the grant (setup misses on the issue path); the column
+resets are cleared by the pin and the synchronizer's test-mode bypass is
+written as one gate (gate-level simulation and crossings); every assertion
+holds only once its module has seen a reset, in code that synthesis leaves
+out (gate-level simulation from random starts); and the BIST sequencer
+registers the tile fail flags before counting them (flat timing in the mbist
+mode). The tile's netlist did not change.
 
 ## Using the repository
 
@@ -85,7 +96,8 @@ each step writes its log to `build/ci`. `make bench-tile` and
 simulators, and `make help` lists the other targets. On this machine CI took
 15.6 minutes on a clean copy with an empty HOME (12 steps passed), against
 26 minutes when the steps ran one after another
-([runs/mutants_ci.rst](runs/mutants_ci.rst)).
+([runs/mutants_ci.rst](runs/mutants_ci.rst)). On commit c75d3f4 it passed
+all 12 steps again, in 37 minutes beside a whole sign-off of the cluster.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
 `signoff run` on the tile and then on the cluster, collects the hand-off views
