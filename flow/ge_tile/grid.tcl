@@ -23,6 +23,34 @@ define_pdn_grid -name srams -macro -cells [list $record_master $bin_master] -vol
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
+
+# A strap that crosses an SRAM's pin edge gets an M4 via cut short at the end
+# of the SRAM's supply bar. Its pad is 96 nm tall and ends 24 nm from the pins,
+# against the deck's 40 nm spacing and its rule on even multiples of the M4
+# width, so those vias are removed and each bar keeps its other straps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set short_vias {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getDX] >= round($m5_width * $dbu)} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M4"} {
+        lappend short_vias $box
+      }
+    }
+  }
+}
+foreach box $short_vias {
+  odb::dbSBox_destroy $box
+}
+puts "removed [llength $short_vias] M4 vias cut short at SRAM pin edges"
 check_supplies {VDD VSS}
 
 # Feed points for the tile's own IR run: every crossing of its M5 straps with
