@@ -416,10 +416,12 @@ Power grid
 ~~~~~~~~~~
 
 The tile's supply pins are its M5 straps, 0.312 um wide at a 4.32 um pitch.
-The top's M8 straps are 1.6 um wide at a 10.88 um pitch, placed so that both
-tile rows see the same crossings. M9 runs in VDD and VSS pairs every 10 um,
-one pair centred under each column of the 50 um bump array, so each 16 um
-bump pad covers two M9 straps of its own net. Via stacks from M8 down to the
+The top's M8 straps are 1.96 um wide at a 10.88 um pitch, placed so that both
+tile rows see the same crossings. M9 straps are 1.96 um wide, with VDD and
+VSS alternating seven pairs to the 50 um bump pitch (a strap every 3.57 um),
+one pair centred under each column of the bump array, so each 16 um bump pad
+covers two M9 straps of its own net. Both widths stay under the kit's 2 um
+limit for M8 and M9. Via stacks from M8 down to the
 tiles' M5 straps sit at fixed points, and the tile's IR analysis is fed only
 at those points, so the drop along the M5 straps between stacks is counted
 in the tile's 0.6%. The top's analysis leaves the tiles' straps out and draws

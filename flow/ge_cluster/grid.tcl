@@ -43,14 +43,14 @@ if {$vss_offset < $m8_offset && $vss_offset >= $m8_width / 2.0} {
   set m8_first GROUND
 }
 
-# M9 straps: a VDD and VSS pair every fifth of the bump pitch, one centred
-# under every bump column, VDD to the west. Each bump pad then covers two
-# straps of its own net. The pairs are laid as two sets at twice that pitch,
-# because one set can't repeat closer than two pairs' width.
-set m9_pitch [expr {$bump_pitch / 2.5}]
+# M9 straps: VDD and VSS evenly alternating, one pair centred under every
+# bump column, VDD to the west. Each bump pad then covers two straps of its
+# own net. The spacing is rounded down to the nanometre, because the grid
+# generator drops a set whose pitch falls short of two straps and two spaces.
+set m9_pitch [expr {$bump_pitch / $m9_pairs_per_bump}]
+set m9_pair_spacing [expr {floor(($m9_pitch / 2.0 - $m9_width) * 1000.0) / 1000.0}]
 set strap_shift [expr {($m9_pair_spacing + $m9_width) / 2.0}]
 set m9_offset [expr {fmod($bump_x0 - $strap_shift - $core_x, $m9_pitch)}]
-set m9_offset_between [expr {fmod($m9_offset + $m9_pitch / 2.0, $m9_pitch)}]
 
 # Only the spine has rows, and the tiles block M1 to M5, so the rails and M5
 # straps stay in the spine while M8 and M9 run over everything.
@@ -60,7 +60,6 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset -starts_with $m8_first
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing $m9_pair_spacing -offset $m9_offset -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing $m9_pair_spacing -offset $m9_offset_between -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

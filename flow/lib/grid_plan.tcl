@@ -14,12 +14,12 @@ set m5_pitch 4.32
 set m5_offset 1.08
 
 # cluster straps on M8, VDD centred on the spine's centre line, VSS half a pitch away
-set m8_width 1.6
+set m8_width 1.96
 set m8_pitch 10.88
 
-# cluster straps on M9, a VDD and a VSS strap under every bump column
-set m9_width 1.6
-set m9_pair_spacing 4.0
+# cluster straps on M9, VDD and VSS alternating, seven pairs to a bump pitch
+set m9_width 1.96
+set m9_pairs_per_bump 7
 
 # flip-chip bumps, checkerboard of VDD and VSS
 set bump_pitch 50.0
