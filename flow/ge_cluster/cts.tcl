@@ -150,7 +150,7 @@ detailed_placement
 # repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

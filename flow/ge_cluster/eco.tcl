@@ -143,7 +143,7 @@ report_scenes $eco_dir/scenes_limits.rpt
 foreach round {1 2} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement
   global_route -end_incremental
