@@ -118,48 +118,96 @@ then linked to layout shapes. The chain order is that map.
 The scan capture simulation (``make scan-capture-sim``) shows the map
 working on the final netlist. It loads all 36 chains with a random pattern
 at 100 MHz, drops ``scan_en`` and gives ``clk_core`` one pulse of the 1.25 ns
-period with ``test_mode`` held high, then unloads and compares. We compare only the
-flops whose captured value follows from the load without simulating the
-logic around them:
+period with ``test_mode`` held high, then unloads. Every scan flop's
+unloaded bit is compared with a reference, which is the synthesized netlist
+of the tile and the cluster before scan insertion. Its registers have the
+same names as the final netlist's, so each flop of the reference is set to
+the state that the load puts into the flop of that name. The reference then
+gets the same pins and one ``clk_core`` pulse, and its flops are read back.
+
+Scan loads only the chains, so the rest of the state is taken from the final
+netlist itself. Its bench records, just before the capture pulse, every flop
+off the chains (the reset synchronizers, ``column_rst_n``, the TAP and the
+BIST handshake, 106 flops) and the read data and every word of the 96 SRAM
+models. The reference is set to that record. An SRAM read in the capture
+cycle therefore returns the same word in both netlists whenever the address
+logic agrees.
 
 .. list-table::
    :header-rows: 1
 
-   * - flops
-     - count
-     - expected after the capture
-   * - pass-through stages (``u_pass``), data and valid
-     - 1,731
-     - the west stage holds the ``pass_in`` pins, the middle and east stages hold the stage before
-   * - flops on ``clk_ctrl``
-     - 224
-     - their own load, because only ``clk_core`` is pulsed
-   * - every other scan flop
-     - 83,007
-     - not compared
+   * - step
+     - script or bench
+     - writes
+   * - load pattern, loaded state of every scan flop
+     - ``scripts/scan_capture_setup.py``
+     - ``scan_capture.svh``, ``scan_capture_load.tsv``
+   * - load, capture and unload of the final netlist
+     - ``tb/ge_scan_capture_tb.sv``
+     - ``scan_capture_record.txt``, ``scan_capture_unload.txt``
+   * - reference set to the load and the record, clocked once
+     - ``scripts/scan_capture_reference.py load``, ``tb/ge_scan_capture_reference_tb.sv``
+     - ``scan_capture_reference.txt``
+   * - comparison
+     - ``scripts/scan_capture_reference.py compare``
+     - ``scan_capture.log``
 
-``scripts/scan_capture_setup.py`` writes the load pattern and the expected
-unload from the chain order, so a wrong ``inverted``, ``unload_cycle`` or
-``unload_inverted`` column fails the simulation. The bench also checks
-``pass_out`` after the load and after the capture. The simulation has no
-delays, so the capture is at speed in its clocking only. The logic of the
-tiles, the crossbar and the registers is left to the tester's ATPG patterns,
-which this project doesn't generate.
+The reference's flops are models of the kit's cells with a named state
+(``sim/reference_flops.v``), and its other cells are the kit's models. The
+expected unload bit is the reference's captured bit, complemented where
+``unload_inverted`` is 1. A wrong ``inverted``, ``unload_cycle`` or
+``unload_inverted`` column, or a broken capture path, therefore shows as a
+miscompare. Before comparing, the script checks the reference against the
+1,955 flops whose capture follows from the load alone (the pass-through
+stages shift by one and the ``clk_ctrl`` flops keep their load), and the
+bench checks ``pass_out`` after the load and after the capture.
+
+A flop whose captured value is unknown in the reference is not compared. The
+script traces its inputs back through the reference's logic and clock gates,
+within one level, and counts it by the unknown sources found there. The SRAM
+models hold unknown words until they are written, and 21 of the 96 read
+ports (14 bin RAMs and 7 record RAMs) hold unknown data after the load of
+seed 1, so the flops fed from them are not comparable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan flops
+     - count
+   * - compared, matched
+     - 84,681
+   * - not comparable, fed from SRAM read data that the models leave unknown
+     - 543
+   * - total
+     - 85,224
+
+The 543 are the vertex update's ``current`` registers behind the record
+RAMs and the coalescer's ``compare_entry``, ``queue_value`` and
+``queue_index`` behind the bin RAMs. The run fails on any miscompare, on a
+line of a record that it can't read, on a missing file, and where the two
+netlists' registers or SRAMs differ. The simulation has no delays, so the
+capture is at speed in its clocking only, and a fault that the reference
+shares (the synthesized logic itself) is not seen here. The equivalence
+checks of the synthesized netlist against the RTL cover that.
 
 Here is a worked example. We tie the ``D`` pin of
-``u_pass.u_stage_middle.data_out[300]`` low in a copy of the final cluster
-netlist (a stuck-at-0 on that pin) and run the same simulation on it. The
-log has one miscompare::
+``u_vertex_update.g_bank[1].u_bank.s3_value[2]`` low in a copy of the final
+tile netlist (a stuck-at-0 on that pin in all eight tiles) and run the same
+simulation on it. The reference captures a 1 there in every tile, so the
+log has eight miscompares::
 
-    MISCOMPARE chain 34 unload cycle 2165: scan_out[34] is 0, expected 1
+    MISCOMPARE chain 1 unload cycle 1379: scan_out[1] is 0, expected 1
+    MISCOMPARE chain 5 unload cycle 1379: scan_out[5] is 0, expected 1
+    ...
+    SCAN CAPTURE FAIL (8 of 84681 compared bits wrong)
 
 ``scripts/locate_fails.py``, which ``make fail-locations`` runs on the
-simulation logs, looks up chain 34 at ``unload_cycle`` 2165 in the chain order
-and finds position 224, ``u_pass.u_stage_middle.data_out[300]``
-(``SDFHx1_ASAP7_75t_R``), centred at (358.587, 149.175) in the spine. The
-planted fault is on that cell's own ``D`` pin, so the back-trace finds it at
-its first step. A real defect may lie further back, on the buffers of that bit
-between the west and middle stages.
+simulation logs, looks up chain 1 at ``unload_cycle`` 1379 in the chain order
+and finds position 976, ``u_tile_0/u_vertex_update.g_bank[1].u_bank.s3_value[2]``
+(``SDFHx2_ASAP7_75t_R``), centred at (59.616, 230.445), and the same cell
+of each other tile on its chain 4t + 1. The planted fault is on that cell's
+own ``D`` pin, so the back-trace finds it at its first step. A real defect
+may lie further back, in the bank's pipeline logic.
 
 A chain that fails its shift test is broken somewhere along its length
 rather than failing in captured logic. Its rows in position order, with their
@@ -309,5 +357,5 @@ the SRAM model planted the fault in.
 
 The views are written from the final layout. ``make test-views
 VIEWS_STAGE=place`` writes them from the placed databases instead. The scan
-capture simulation checks the unload columns only where it compares (1,955 of
-84,962 flops), and the row and column scrambling of the SRAMs is unknown.
+capture simulation checks the unload columns only where it compares (84,681
+of 85,224 flops), and the row and column scrambling of the SRAMs is unknown.

@@ -16,8 +16,8 @@ lockup latch, 96 macros). Every run was made with ``NETSIM_STAGE=final``.
      - pass, all 36 chains
      - 4.9 s, 0.9 GB
    * - ``make scan-capture-sim``
-     - pass, 1,955 captured bits compared
-     - 6.6 s, 0.9 GB
+     - pass, 84,681 of 85,224 scan flops compared, on a later rebuild (below)
+     - 18 s, 1.9 GB
    * - ``make four-state-sim``
      - pass, cluster and tile
      - 6.8 s and 1.3 s
@@ -52,24 +52,79 @@ test views document works through.
 Scan capture
 ------------
 
-A stuck-at-0 tied onto the ``D`` pin of ``u_pass.u_stage_middle.data_out[300]``
-in a copy of the cluster netlist gives one miscompare, which the chain order
-places at that flop::
+The first version of this simulation compared only the 1,955 flops whose
+capture follows from the load alone, and left 83,007 unchecked. An attempt
+to compare the rest with the synthesized netlist simulated beside the final
+one, loading each flop by forcing its ``D`` and clock pins, took 310 s for
+the top's 9,562 flops and reported 1,059 differences that we could not
+explain.
 
-   MISCOMPARE chain 34 unload cycle 2165: scan_out[34] is 0, expected 1
-   SCAN CAPTURE FAIL (1 failures in 1955 compared bits)
+The simulation now runs the synthesized netlist as a reference on its own,
+after the final netlist. Its flops are kit models with a named state, set
+directly to the loaded state, and its unscanned flops and SRAMs are set to
+what the final netlist's bench recorded of them just before the capture.
+We ran it on the rebuild whose cluster layout finished at 19:24, with the
+chain order written again from that layout (85,224 scan flops, longest chain
+2,456), seed 1 and ``NETSIM_STAGE=final``::
 
-The same tie to 1 passes, because the load pattern puts a 1 there.
+   pass  scan_capture_unload (7.21 s, 887724 KB)
+   capture reference: 85224 scan flops loaded from the chain order, 106 flops and 96 SRAMs from the netlist's record
+   pass  scan_capture_reference (5.01 s, 1828232 KB)
+   scan capture: 85224 scan flops, 84681 compared with the reference, 84681 matched, 543 not comparable
+   not comparable: 543 fed from SRAM read data that the models leave unknown, first u_tile_4/u_vertex_update.g_bank[0].u_bank.current[18]$_DFF_P_
+   SCAN CAPTURE PASS
 
-We also tried to compare every flop with the synthesized netlist before scan,
-simulated beside the final one, with each of its flops loaded by forcing its
-``D`` and clock pins. With the 9,562 flops of the top's chains loaded that
-way the run took 310 s against 18 s without them, and it reported 1,059
-differences in those chains. We did not find out how many of those come from
-the tiles' flops, which that run left unloaded, and how many from the method.
-Three other runs were ended by the machine running out of memory, at 3.1 to
-6.3 GB. The comparison is not in the project, and the captured values of the
-other 83,007 flops stay unchecked.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - compared
+     - matched
+     - not comparable
+     - result
+   * - before, load alone
+     - 1,955
+     - 1,955
+     - 83,007 not compared
+     - pass
+   * - reference, clean netlists
+     - 84,681
+     - 84,681
+     - 543, SRAM read data
+     - pass
+   * - reference, clean netlists, ``SCAN_CAPTURE_SEED=2``
+     - 84,547
+     - 84,547
+     - 677, SRAM read data
+     - pass
+   * - ``D`` of ``u_vertex_update.g_bank[1].u_bank.s3_value[2]`` tied low in the tile
+     - 84,681
+     - 84,673
+     - 543
+     - fail, one miscompare in each tile
+   * - ``D`` of every ``u_pass.u_stage_middle.data_out`` flop tied low (``stuck_capture_input``)
+     - 84,681
+     - 84,404
+     - 543
+     - fail, 277 miscompares on chains 33 and 34
+   * - captured value of ``u_tile_3/u_coalescer.compare_entry[0][3]`` flipped in the reference's record
+     - 84,681
+     - 84,680
+     - 543
+     - fail, chain 15 unload cycle 1192
+
+The whole target took 18 s of wall time and 1.9 GB at most, of which the
+two simulations took 12 s on two threads. The include of a new seed is only
+written after ``scan_capture.svh`` is removed, because make does not see a
+change of ``SCAN_CAPTURE_SEED``. A record with a line that the script can't
+read, a missing record, a flop missing from the reference's record, an
+unload of 35 chains and a flipped value among the 1,955 known captures each
+stopped the comparison with an error.
+
+The 543 flops that are not comparable sit behind the 21 SRAM read ports
+whose data is unknown after the load. Their capture is left to the tester's
+patterns. The reference shares the synthesized logic, so a fault that
+synthesis made is not found here but by the equivalence checks.
 
 Planted faults in the sign-off
 ------------------------------
@@ -112,7 +167,7 @@ could not pass with this checkout's script.
      - ``make scan-shift-sim``
      - pass
    * - cluster
-     - ``stuck_capture_input``, the stuck-at-0 of the worked example
+     - ``stuck_capture_input``, ``D`` of every middle pass-through flop tied low
      - ``make scan-capture-sim``
      - pass
    * - cluster
@@ -136,6 +191,7 @@ could not pass with this checkout's script.
      - ``make flat-timing`` in shift at FF
      - error, fails without the fault
 
-The capture fault is caught because the load pattern of seed 1 puts a 1 on
-that flop's input. A new chain order can change the pattern there, and the
-faults check would then show the fault as missed.
+The capture fault covers a whole stage, so any load with a 1 in the west
+stage finds it. With the reference the same fault gives 277 miscompares
+through ``make scan-capture-sim`` (above). The sign-off's faults check was
+not run again after that change.

@@ -148,7 +148,8 @@ name = "stuck_capture_input"
 build = "python3 tests/cases/faults/rewire_pin.py --netlist build/ge_cluster/final/ge_cluster.v --instance 'u_pass.u_stage_middle.data_out[*]' --pin D --value 0"
 command = "make -o build/handoff/ge_cluster.chain_order.tsv scan-capture-sim NETSIM_STAGE=final"
 says = "SCAN CAPTURE FAIL"
-needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v", "build/handoff/ge_cluster.chain_order.tsv"]
+needs = ["build/ge_tile/final/ge_tile.v", "build/ge_cluster/final/ge_cluster.v", "build/handoff/ge_cluster.chain_order.tsv",
+  "build/ge_tile/synth/ge_tile.v", "build/ge_cluster/synth/ge_cluster.v"]
 
 [[fault]]
 name = "unreset_irq"

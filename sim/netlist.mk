@@ -45,6 +45,27 @@ $(NETSIM_CELLS): $(NETSIM_KIT_MODELS) sim/netlist.mk
 	done
 	mv $@.tmp $@
 
+# Cells of the scan capture reference. Its flops come from sim/reference_flops.v, whose state the bench sets and reads,
+# so the kit's flops of the same names are renamed out of the way.
+NETSIM_REFERENCE_CELL_DIR := $(BUILD_DIR)/netsim/reference_cells
+NETSIM_REFERENCE_CELLS := $(NETSIM_REFERENCE_CELL_DIR)/cells.f
+
+$(NETSIM_REFERENCE_CELLS): $(NETSIM_CELLS) sim/reference_flops.v
+	rm -rf $(NETSIM_REFERENCE_CELL_DIR)
+	mkdir -p $(NETSIM_REFERENCE_CELL_DIR)
+	@for flavor in R L SL; do \
+	  mkdir -p $(NETSIM_REFERENCE_CELL_DIR)/$$flavor; \
+	  for model in $$(grep "/$$flavor/" $(NETSIM_CELLS)); do \
+	    copy=$(NETSIM_REFERENCE_CELL_DIR)/$$flavor/$$(basename $$model); \
+	    sed -E 's/^module (DFFHQNx[123]|DFFASRHQNx1)_/module kit_\1_/' $$model > $$copy; \
+	    echo $$copy >> $@.tmp; \
+	  done; \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" sim/reference_flops.v > $(NETSIM_REFERENCE_CELL_DIR)/$$flavor/reference_flops.v; \
+	  echo $(NETSIM_REFERENCE_CELL_DIR)/$$flavor/reference_flops.v >> $@.tmp; \
+	done
+	test $$(grep -c . $@.tmp) -eq $$(($$(grep -c . $(NETSIM_CELLS)) + 3))
+	mv $@.tmp $@
+
 # scan chain lengths and inversions for the scan shift bench
 $(NETSIM_DIR)/scan_chains.svh: $(NETSIM_TILE_CHAINS) $(NETSIM_CLUSTER_CHAINS) scripts/scan_shift_setup.py
 	mkdir -p $(NETSIM_DIR)
@@ -74,21 +95,56 @@ scan-shift-sim: $(NETSIM_CELLS) $(NETSIM_DIR)/scan_chains.svh $(NETSIM_TILE_NETL
 	$(call netlist_sim,scan_shift,ge_scan_shift_tb,$(NETSIM_CLUSTER_FILES) -f tb/ge_scan_shift_tb.f +incdir+$(NETSIM_DIR),,SCAN SHIFT PASS); \
 	exit $$failed
 
-# Scan capture compares the flops whose captured value follows from the load alone. The chain order view must come
-# from the same stage as the netlists (VIEWS_STAGE).
+# Scan capture loads the final netlist through its chains and unloads it after one capture pulse. The reference is the
+# synthesized netlist before scan, which has the same register names. Its flops are set to the loaded state, and its
+# unscanned flops and SRAMs to what the final netlist's bench recorded of them before the capture, and it is clocked
+# once with the same pins. The chain order view must come from the same stage as the netlists (VIEWS_STAGE).
 NETSIM_CHAIN_ORDER ?= $(HANDOFF_DIR)/ge_cluster.chain_order.tsv
+NETSIM_REFERENCE_TILE_NETLIST ?= $(TILE_NETLIST)
+NETSIM_REFERENCE_CLUSTER_NETLIST ?= $(CLUSTER_NETLIST)
+NETSIM_REFERENCE_FILES := -f $(NETSIM_REFERENCE_CELLS) $(NETSIM_REFERENCE_TILE_NETLIST) $(NETSIM_REFERENCE_CLUSTER_NETLIST)
 SCAN_CAPTURE_SEED ?= 1
+SCAN_CAPTURE_RECORD := $(NETSIM_DIR)/scan_capture_record.txt
+SCAN_CAPTURE_UNLOAD := $(NETSIM_DIR)/scan_capture_unload.txt
+SCAN_CAPTURE_CAPTURED := $(NETSIM_DIR)/scan_capture_reference.txt
+SCAN_CAPTURE_NETLISTS := --tile-netlist $(NETSIM_REFERENCE_TILE_NETLIST) --cluster-netlist $(NETSIM_REFERENCE_CLUSTER_NETLIST)
 
-$(NETSIM_DIR)/scan_capture.svh: $(NETSIM_CHAIN_ORDER) scripts/scan_capture_setup.py
+$(NETSIM_DIR)/scan_capture.svh: $(NETSIM_CHAIN_ORDER) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST) \
+  scripts/scan_capture_setup.py
 	mkdir -p $(NETSIM_DIR)
-	python3 scripts/scan_capture_setup.py --chain-order $(NETSIM_CHAIN_ORDER) --seed $(SCAN_CAPTURE_SEED) --output $@ \
-	  > $(NETSIM_DIR)/scan_capture.txt
+	python3 scripts/scan_capture_setup.py --chain-order $(NETSIM_CHAIN_ORDER) --tile-netlist $(NETSIM_TILE_NETLIST) \
+	  --cluster-netlist $(NETSIM_CLUSTER_NETLIST) --seed $(SCAN_CAPTURE_SEED) --output $@ \
+	  --load-output $(NETSIM_DIR)/scan_capture_load.tsv > $(NETSIM_DIR)/scan_capture.txt
 	cat $(NETSIM_DIR)/scan_capture.txt
 
-scan-capture-sim: $(NETSIM_CELLS) $(NETSIM_DIR)/scan_capture.svh $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)
+# Each step runs only after the one before it passed, and every file that a step reads is removed first, so that a
+# step which fails can't leave an older file behind for the next.
+scan-capture-sim: $(NETSIM_CELLS) $(NETSIM_REFERENCE_CELLS) $(NETSIM_DIR)/scan_capture.svh $(NETSIM_TILE_NETLIST) \
+  $(NETSIM_CLUSTER_NETLIST) $(NETSIM_REFERENCE_TILE_NETLIST) $(NETSIM_REFERENCE_CLUSTER_NETLIST) \
+  scripts/scan_capture_reference.py
 	@failed=0; \
-	$(call netlist_sim,scan_capture,ge_scan_capture_tb,$(NETSIM_CLUSTER_FILES) -f tb/ge_scan_capture_tb.f +incdir+$(NETSIM_DIR),,SCAN CAPTURE PASS); \
-	grep -E '^(MISCOMPARE|[0-9]+ captured bits)' $(NETSIM_DIR)/scan_capture.log || true; \
+	rm -f $(SCAN_CAPTURE_RECORD) $(SCAN_CAPTURE_UNLOAD) $(SCAN_CAPTURE_CAPTURED) $(NETSIM_DIR)/scan_capture_reference.svh \
+	  $(NETSIM_DIR)/scan_capture.log; \
+	$(call netlist_sim,scan_capture_unload,ge_scan_capture_tb,$(NETSIM_CLUSTER_FILES) -f tb/ge_scan_capture_tb.f \
+	  +incdir+$(NETSIM_DIR),+capture_record=$(SCAN_CAPTURE_RECORD) +capture_unload=$(SCAN_CAPTURE_UNLOAD),SCAN CAPTURE UNLOAD RECORDED); \
+	if [ $$failed -eq 0 ]; then \
+	  python3 scripts/scan_capture_reference.py load --load $(NETSIM_DIR)/scan_capture_load.tsv \
+	    --record $(SCAN_CAPTURE_RECORD) $(SCAN_CAPTURE_NETLISTS) --output $(NETSIM_DIR)/scan_capture_reference.svh \
+	    || failed=1; \
+	fi; \
+	if [ $$failed -eq 0 ]; then \
+	  $(call netlist_sim,scan_capture_reference,ge_scan_capture_reference_tb,$(NETSIM_REFERENCE_FILES) \
+	    -f tb/ge_scan_capture_reference_tb.f +incdir+$(NETSIM_DIR),+capture_reference=$(SCAN_CAPTURE_CAPTURED),SCAN CAPTURE REFERENCE RECORDED); \
+	fi; \
+	if [ $$failed -eq 0 ]; then \
+	  python3 scripts/scan_capture_reference.py compare --chain-order $(NETSIM_CHAIN_ORDER) \
+	    --load $(NETSIM_DIR)/scan_capture_load.tsv --record $(SCAN_CAPTURE_RECORD) --captured $(SCAN_CAPTURE_CAPTURED) \
+	    --unload $(SCAN_CAPTURE_UNLOAD) $(SCAN_CAPTURE_NETLISTS) --cell-models $(NETSIM_REFERENCE_CELLS) \
+	    > $(NETSIM_DIR)/scan_capture.log || failed=1; \
+	  grep -E '^(MISCOMPARE|ERROR|scan capture|not comparable|[0-9]+ captured bits|SCAN CAPTURE)' \
+	    $(NETSIM_DIR)/scan_capture.log || true; \
+	fi; \
+	if [ $$failed -ne 0 ]; then echo "SCAN CAPTURE FAIL"; fi; \
 	exit $$failed
 
 four-state-sim: $(NETSIM_CELLS) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST)

@@ -1,4 +1,4 @@
-// Scan capture on the cluster netlist: load every chain, pulse one capture, unload and compare the known flops
+// Scan capture on the cluster netlist: load every chain, pulse one capture and record the unload
 `timescale 1ps / 1ps
 
 module ge_scan_capture_tb;
@@ -7,7 +7,6 @@ module ge_scan_capture_tb;
 
   localparam int SHIFT_HALF_PS = 5000;
   localparam int CAPTURE_HALF_PS = 625;
-  localparam int REPORTED_MISCOMPARES = 20;
 
   logic clk_core;
   logic clk_ctrl;
@@ -112,11 +111,15 @@ module ge_scan_capture_tb;
   initial begin
     logic [CHAIN_COUNT-1:0] value;
     logic [LOAD_CYCLES-1:0] observed [CHAIN_COUNT];
-    int compared;
-    int wrong;
-    int reported;
+    string record_path;
+    string unload_path;
+    int record_file;
+    int unload_file;
 
     failures = 0;
+    if (!$value$plusargs("capture_record=%s", record_path) || !$value$plusargs("capture_unload=%s", unload_path)) begin
+      $fatal(1, "ERROR: the bench needs +capture_record=FILE and +capture_unload=FILE");
+    end
     clk_core = 1'b0;
     clk_ctrl = 1'b0;
     scan_en = 1'b1;
@@ -138,6 +141,14 @@ module ge_scan_capture_tb;
       $display("ERROR: pass_out after the load is %h, expected %h", {pass_out_valid, pass_out_data}, PASS_OUT_LOADED);
       failures++;
     end
+
+    // state that scan doesn't load, for the reference
+    record_file = $fopen(record_path, "w");
+    if (record_file == 0) begin
+      $fatal(1, "ERROR: cannot write %s", record_path);
+    end
+    record_unscanned(record_file);
+    $fclose(record_file);
 
     // Capture with one core clock pulse of the 800 MHz period. clk_ctrl stays low, so its flops must keep their load.
     #(SHIFT_HALF_PS);
@@ -164,36 +175,25 @@ module ge_scan_capture_tb;
       shift_edge('0);
     end
 
-    // compare
-    compared = 0;
-    reported = 0;
-    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      wrong = 0;
-      for (int cycle = 0; cycle < LOAD_CYCLES; cycle++) begin
-        if (!UNLOAD_CARE[chain][cycle]) begin
-          continue;
-        end
-        compared++;
-        if (observed[chain][cycle] !== UNLOAD_VALUE[chain][cycle]) begin
-          wrong++;
-          if (reported < REPORTED_MISCOMPARES) begin
-            $display("MISCOMPARE chain %0d unload cycle %0d: scan_out[%0d] is %b, expected %b", chain, cycle, chain,
-                     observed[chain][cycle], UNLOAD_VALUE[chain][cycle]);
-            reported++;
-          end
-        end
-      end
-      if (wrong > 0) begin
-        $display("ERROR: chain %0d: %0d captured bits wrong", chain, wrong);
-        failures++;
-      end
+    // Bit k of a chain's line is scan_out after k shift edges.
+    unload_file = $fopen(unload_path, "w");
+    if (unload_file == 0) begin
+      $fatal(1, "ERROR: cannot write %s", unload_path);
     end
+    for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
+      $fwrite(unload_file, "chain %0d ", chain);
+      for (int cycle = 0; cycle < LOAD_CYCLES; cycle++) begin
+        $fwrite(unload_file, "%b", observed[chain][cycle]);
+      end
+      $fwrite(unload_file, "\n");
+    end
+    $fclose(unload_file);
 
     if (failures == 0) begin
-      $display("%0d captured bits compared", compared);
-      $display("SCAN CAPTURE PASS");
+      $display("scan capture: unload of %0d chains recorded in %s", CHAIN_COUNT, unload_path);
+      $display("SCAN CAPTURE UNLOAD RECORDED");
     end else begin
-      $display("SCAN CAPTURE FAIL (%0d failures in %0d compared bits)", failures, compared);
+      $display("SCAN CAPTURE FAIL (%0d failures at the pass-through outputs)", failures);
       $error("%0d failures", failures);
     end
     $finish;

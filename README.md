@@ -56,7 +56,7 @@ unless the row names another record in `runs/`.
 | static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the 490 bump points: tile passes, cluster 2.35% on VDD and 2.02% on VSS at u_tile_7; own check: tile 0.33%, top 3.59%, together 3.88% (`runs/static_ir.rst`) | open |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
-| scan capture on the final netlist | load, one capture, unload | 1,955 captured bits whose value follows from the RTL match, the other 83,007 flops are not compared (`make scan-capture-sim`) | met where compared |
+| scan capture on the final netlist | load, one capture, unload | all 84,681 comparable scan flops match the synthesized netlist loaded with the same state; 543 fed from unknown SRAM read data are not comparable (`make scan-capture-sim`) | met where compared |
 | control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | met |
 | mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 28 of 30 and 19 of 20 (sign-off) | met |
