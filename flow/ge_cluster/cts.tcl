@@ -115,7 +115,10 @@ file mkdir $cts_dir
 # tile's own insertion delay as clock tree path arcs, which the builder
 # counts, so it reaches the tile pins that much earlier than the top's
 # registers.
-set_wire_rc -clock -layer $clock_wire_layer
+# Clock wires are estimated from the extraction rules. With one layer's
+# values the long trunks to the outer tiles came out 20 to 50 ps faster once
+# extracted, and the crossbar's short ones up to 10 ps slower.
+use_extraction_rules $platform_dir/rcx_patterns.rules
 clock_tree_synthesis {*}[clock_skew_options $clock_max_skew] -apply_ndr $clock_ndr
 buffer_bare_clock_ports $clock_root_buffer
 report_cts -out_file $cts_dir/cts.rpt
@@ -150,7 +153,7 @@ detailed_placement
 # repair
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
