@@ -138,11 +138,50 @@ proc report_scenes {file} {
 
 report_scenes $eco_dir/scenes_limits.rpt
 
+# Input ports whose net reaches anything but one buffer, and output ports
+# not driven by a buffer alone, get a buffer at the port. Unread inputs are
+# left bare.
+proc buffer_bare_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+      continue
+    }
+    set bare [expr {[llength $iterms] != 1}]
+    foreach iterm $iterms {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set port_name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -net [$net getName] -buffer_cell $buffer_cell
+    } else {
+      insert_buffer -load_pins [list [get_ports $port_name]] -buffer_cell $buffer_cell
+    }
+    lappend buffered $port_name
+  }
+  puts "ports given a buffer: [llength $buffered] [lrange $buffered 0 9]"
+}
+
 # Repair rounds on the extracted wires. Every net whose pins change or move
 # loses its wires and is routed again, and the next extraction covers it.
+# Setup repair may take a port's buffer away, so the bare ports get one back
+# and a second setup pass, which leaves buffers in place, follows.
 foreach round {1 2} {
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  buffer_bare_ports $port_buffer_cell
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
   detailed_placement

@@ -25,13 +25,11 @@ foreach region [$block getRegions] {
 }
 global_placement -timing_driven -incremental -density $placement_density
 
-# Every port gets a buffer of its own, as in the tile. Setup repair keeps
-# them from here on, since its buffer removal took the one on m_axi_rvalid
-# in an earlier layout.
+# Every port gets a buffer of its own, as in the tile
 buffer_ports
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.02
 detailed_placement
 check_placement
 check_macros

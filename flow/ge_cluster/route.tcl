@@ -25,7 +25,7 @@ global_route -congestion_report_file $route_dir/congestion.rpt -congestion_itera
 # repair on the global routes, then the touched nets again
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -102,7 +102,6 @@ set kept_regions {pass_west pass_middle pass_east}
 # clock tree
 # The top's own skew is held to 40 ps, which leaves the rest of the 100 ps
 # budget to the tile's tree and to the spread of its insertion delay.
-set clock_wire_layer M5
 set clock_max_skew 40
 set clock_ndr none
 set clock_root_buffer BUFx4_ASAP7_75t_R
@@ -134,5 +133,6 @@ foreach vt $vt_flavors {
 # crossbar's longest paths, and slews up to a fifth over its limit.
 set eco_setup_margin 40
 set eco_hold_margin 5
+set port_buffer_cell BUFx4f_ASAP7_75t_R
 set eco_slew_margin 20
 set eco_route_time_limit 900
