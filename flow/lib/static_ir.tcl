@@ -8,6 +8,7 @@ read_def $::env(IR_DEF)
 # Liberty at the typical corner, after the design, since the platform's don't-use list needs one
 set ::env(CORNER) TT
 source flow/lib/platform.tcl
+source flow/lib/grid_plan.tcl
 foreach liberty $::env(IR_LIBERTY) {
   read_liberty $liberty
 }
@@ -120,6 +121,16 @@ if {$::env(IR_SINK_FILE) ne ""} {
       lassign $point master_name net_name x y
       if {$master_name ne [$master getName]} {
         continue
+      }
+      # A strap line within half an M8 width of the block's edge gets its
+      # stack only where the strap overlaps the block, so the sink moves to
+      # the middle of that overlap.
+      set half [expr {$::m8_width / 2.0}]
+      set edge [expr {$height / double($dbu)}]
+      if {$y - $half < 0} {
+        set y [expr {($y + $half) / 2.0}]
+      } elseif {$y + $half > $edge} {
+        set y [expr {($y - $half + $edge) / 2.0}]
       }
       set x [expr {round($x * $dbu)}]
       set y [expr {round($y * $dbu)}]
