@@ -351,6 +351,28 @@ hold repair. Each run's record is the file named in the first column.
      - not run
      - 32,125
      - 709.8 x 332.6 die
+   * - `closure_fixes.rst`_ short M4 vias removed, M8 and M9 at 1.96 um, port buffers, clock wires from the extraction rules, make signoff
+     - 29191b8
+     - tile
+     - sign-off, PASS
+     - +87.2
+     - 0
+     - +8.0 (FF)
+     - 1,314 (global route)
+     - 0
+     - 35,161
+     - 166.1 x 124.2 core
+   * - `closure_fixes.rst`_ same run
+     - 29191b8
+     - top
+     - sign-off, FAIL on ir (tool row), goals open
+     - +41.2
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 33,868
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -365,3 +387,4 @@ hold repair. Each run's record is the file named in the first column.
 .. _crossbar_timing.rst: crossbar_timing.rst
 .. _throughput_attempts.rst: throughput_attempts.rst
 .. _resets.rst: resets.rst
+.. _closure_fixes.rst: closure_fixes.rst

@@ -24,23 +24,26 @@ congestion of a global route of the cluster after its clock tree
 and the hand-off views, are described in *Integration notes*.
 
 The design is **not signed off**. The tile gives SIGNOFF PASS in every mode
-at both corners. The cluster meets timing, electrical limits, gate-level
-simulation, crossings, mutants, LVS and routing in sign-off, but misses the
-static drop at its bump pattern's corners, one port buffer, a few DRC markers
-and its throughput goals, and the skew across both levels is 7 ps over its
-limit. Everything open stands in `signoff/pending` with its figure and cause,
-and `runs/closure_signoff.rst` records the runs. The RTL is frozen (see below).
+at both corners. The cluster passes every sign-off check in every mode and
+corner, DRC, LVS, port buffers, gate-level simulation and mutants included,
+but two items stay open: its throughput goals (7.969 events and 7.992 edges
+a cycle against 8.0) and its static drop on VDD, 2.06% against 1.8%. The
+sign-off command draws each tile's whole current at the middle of the tile's
+M5 straps, which adds about 11.5 mV that the layout does not have, so that
+item's pending row starts with `tool:` and the project's own static IR check
+stands in for it (`runs/closure_fixes.rst`). Everything open stands in
+`signoff/pending` with its figure and cause. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures are from the sign-off runs of commit c75d3f4
-(`runs/closure_signoff.rst`) and the own checks on the same final files,
+Figures are from `make signoff` on a clean clone of commit 29191b8
+(`runs/closure_fixes.rst`) and the own checks on the same final files,
 unless the row names another record in `runs/`.
 
 | target | specification | measured | status |
 |---|---|---|---|
 | clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes (sign-off) | met |
-| clock, cluster | 800 MHz at SS, hold at FF | setup +30.0 ps at SS (capture; +39.8 ps in func and mbist), hold +11.0 ps at FF, in every mode (sign-off) | met |
+| clock, cluster | 800 MHz at SS, hold at FF | setup +41.2 ps at SS (func, capture and mbist), hold +11.4 ps at FF, in every mode (sign-off) | met |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
 | cluster throughput | 8 events and 8 edges a cycle | 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload; three attempts in `runs/throughput_attempts.rst`) | open |
 | tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,161 after synthesis | met |
@@ -48,12 +51,12 @@ unless the row names another record in `runs/`.
 | partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
 | channels | plain channels at most 12 um | 4.32 um in the tile, 10.8 um between tiles; record channels 16.2 and 21.6 um and bin channels 13.5 um carry their RAMs' pins | met for plain channels |
 | outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
-| SLVT share | at most 35% of cells | tile 0.17%, top 0.04%, cluster 0.14% | met |
+| SLVT share | at most 35% of cells | tile 0.17%, top 0.02%, cluster 0.14% | met |
 | scan chains | longest at most 5% above the mean | 2,456 against a mean of 2,367.3 (3.75%) | met |
-| skew | 100 ps across the hierarchy | clk_core 107.1 ps at SS and 51.9 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`) | open |
-| flat timing | every mode at both corners | setup +4.9 ps at SS, hold +8.2 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`) | met |
-| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 5.84%, cluster 3.27% of cell area | met |
-| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the 490 bump points: tile passes, cluster 2.35% on VDD and 2.02% on VSS at u_tile_7; own check: tile 0.33%, top 3.59%, together 3.88% (`runs/static_ir.rst`) | open |
+| skew | 100 ps across the hierarchy | clk_core 54.6 ps at SS and 40.1 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`) | met |
+| flat timing | every mode at both corners | setup +17.3 ps at SS, hold +8.2 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`) | met |
+| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 5.99%, cluster 3.29% of cell area | met |
+| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the 490 bump points: tile 0.49%, cluster 2.06% on VDD (tool row) and 1.76% on VSS; own check: tile 0.33%, top 2.54% against its 2.25% share, together 2.83% (`runs/closure_fixes.rst`) | open |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
 | scan capture on the final netlist | load, one capture, unload | all 84,681 comparable scan flops match the synthesized netlist loaded with the same state; 543 fed from unknown SRAM read data are not comparable (`make scan-capture-sim`) | met where compared |
