@@ -216,7 +216,8 @@ early-tile: tile-place
 early-cluster: $(CLUSTER)/place/4_place.def
 	$(call signoff_run,ge_cluster) --early $(CLUSTER)/place/4_place.def --out $(SIGNOFF_DIR)/ge_cluster.early
 
-signoff-tile: tile-final tile-views
+# The tile's planted faults simulate and time the tile netlist under the cluster, so its sign-off waits for the cluster.
+signoff-tile: tile-final tile-views cluster-final
 	$(call signoff_run,ge_tile)
 
 signoff-cluster: cluster-final cluster-views
