@@ -122,7 +122,8 @@ def parse_run(folder, log_path):
 
 def run_mode(level, mode, folder, inputs, macro_power):
     os.makedirs(folder, exist_ok=True)
-    workload = mode == "workload"
+    workload = mode.startswith("workload")
+    sinks = inputs.get("sinks") if mode != "workload_at_pins" else None
     for name in ("def", "spef"):
         if inputs.get(name) and not os.path.isfile(inputs[name]):
             raise CheckError(f"{level} {name.upper()} not found: {inputs[name]}")
@@ -141,8 +142,8 @@ def run_mode(level, mode, folder, inputs, macro_power):
                        IR_NETS=f"VDD {SUPPLY} {sources['VDD']} VSS 0.0 {sources['VSS']}",
                        IR_SINK_FILE="",
                        IR_OUT=folder)
-    if inputs.get("sinks"):
-        master, sources_file, size = inputs["sinks"]
+    if sinks:
+        master, sources_file, size = sinks
         environment["IR_SINK_FILE"] = os.path.join(folder, "sinks.txt")
         sink_lef = os.path.join(folder, "sinks.lef")
         write_sink_lef(sink_lef, write_sinks(master, sources_file, environment["IR_SINK_FILE"]), size)
@@ -160,7 +161,7 @@ def run_mode(level, mode, folder, inputs, macro_power):
     expected = inputs["macro_count"] if not workload or inputs.get("sinks") else 0
     if result["macros"] != expected:
         raise CheckError(f"{level} {mode}: macro power set on {result['macros']} instances, expected {expected}")
-    if inputs.get("sinks"):
+    if sinks:
         points = sum(1 for _ in open(environment["IR_SINK_FILE"]))
         if len(result["sinks"]) != expected or any(count != points for _, _, count in result["sinks"]):
             raise CheckError(f"{level} {mode}: not every block draws its current at its {points} feed points, see {log_path}")
@@ -169,7 +170,14 @@ def run_mode(level, mode, folder, inputs, macro_power):
 
 def run_level(level, folder, inputs, macro_power, workers):
     """Both activity settings of one level, and the heavier of the two for each rail, with the workload's run where asked."""
-    modes = list(ACTIVITIES) + (["workload"] if inputs.get("workload_power") else [])
+    modes = list(ACTIVITIES)
+    if inputs.get("workload_power"):
+        modes.append("workload")
+        # The sign-off draws a block's current at the middle of its supply pin
+        # shapes, joined as one node. A second workload run draws it the same
+        # way, so that the cross check compares the two solvers on one model.
+        if inputs.get("sinks"):
+            modes.append("workload_at_pins")
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         futures = {mode: pool.submit(run_mode, level, mode, os.path.join(folder, level, mode), inputs, macro_power.get(mode, {}))
                    for mode in modes}
@@ -289,6 +297,7 @@ def main(argv=None):
         tile_power = {mode: {"ge_tile": run["power_mw"]} for mode, run in tile_runs.items()}
         if cluster_workload:
             tile_power["workload"] = {"ge_tile": reference["ge_tile"]["power_mw"]}
+            tile_power["workload_at_pins"] = tile_power["workload"]
         cluster_inputs = {"def": args.cluster_def, "spef": args.cluster_spef, "sources": args.cluster_sources, "lefs": lefs + [args.tile_lef],
                           "liberty": [args.tile_liberty], "layer_resistance": layer_resistance, "macro_count": count_masters(args.cluster_def, ["ge_tile"]),
                           "sinks": ("ge_tile", args.tile_sources, strap_width), "workload_power": cluster_workload}
@@ -338,10 +347,15 @@ def cross_check(level, runs, figures):
         return rows + [{"check": "static IR cross", "level": level, "figure": f"{workload['power_mw']:.1f} mW", "limit": f"{figures['power_mw']:.1f} mW",
                         "verdict": "FAIL", "detail": "the workload run did not draw the sign-off workload's power"}]
     own = 100.0 * max(workload["drops_v"].values()) / SUPPLY
+    detail = f"own worst rail at the sign-off workload's {workload['power_mw']:.1f} mW against the sign-off figure"
+    if "workload_at_pins" in runs:
+        at_stacks = own
+        own = 100.0 * max(runs["workload_at_pins"]["drops_v"].values()) / SUPPLY
+        detail += f", blocks drawing at their pins as in the sign-off ({at_stacks:.3f}% drawing at their via stacks)"
     gap = abs(own - figures["ir_drop_pct"]) / max(own, figures["ir_drop_pct"])
     rows.append({"check": "static IR cross", "level": level, "figure": f"{own:.3f}%", "limit": f"{figures['ir_drop_pct']:.3f}%",
                  "verdict": "PASS" if gap <= CROSS_CHECK_MARGIN else "FAIL",
-                 "detail": f"own worst rail at the sign-off workload's {workload['power_mw']:.1f} mW against the sign-off figure, {100 * gap:.0f}% apart"})
+                 "detail": f"{detail}, {100 * gap:.0f}% apart"})
     return rows
 
 
