@@ -220,7 +220,8 @@ early-cluster: $(CLUSTER)/place/4_place.def
 signoff-tile: tile-final tile-views cluster-final
 	$(call signoff_run,ge_tile)
 
-signoff-cluster: cluster-final cluster-views
+# The cluster's planted scan capture fault places its fails through the chain order, a test view.
+signoff-cluster: cluster-final cluster-views test-views
 	$(call signoff_run,ge_cluster)
 
 # The project's own checks of what the sign-off command doesn't measure, on the final files of both levels
