@@ -373,6 +373,28 @@ hold repair. Each run's record is the file named in the first column.
      - 0
      - 33,868
      - 709.8 x 332.6 die
+   * - `release_1.0.rst`_ tile's sign-off after the cluster, whole rebuild from an empty build folder, make signoff
+     - 6286820
+     - tile
+     - sign-off, PASS
+     - +87.2
+     - 0
+     - +8.0 (FF)
+     - 1,314 (global route)
+     - 0
+     - 35,161
+     - 166.1 x 124.2 core
+   * - `release_1.0.rst`_ same run, cluster's sign-off after its test views
+     - 6286820
+     - top
+     - sign-off, OPEN on ir (tool row) and goals
+     - +41.2
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 33,868
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -388,3 +410,4 @@ hold repair. Each run's record is the file named in the first column.
 .. _throughput_attempts.rst: throughput_attempts.rst
 .. _resets.rst: resets.rst
 .. _closure_fixes.rst: closure_fixes.rst
+.. _release_1.0.rst: release_1.0.rst

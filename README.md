@@ -23,22 +23,26 @@ congestion of a global route of the cluster after its clock tree
 (`doc/images/cluster_congestion.png`). What the chip needs from the cluster,
 and the hand-off views, are described in *Integration notes*.
 
-The design is **not signed off**. The tile gives SIGNOFF PASS in every mode
-at both corners. The cluster passes every sign-off check in every mode and
-corner, DRC, LVS, port buffers, gate-level simulation and mutants included,
-but two items stay open: its throughput goals (7.969 events and 7.992 edges
-a cycle against 8.0) and its static drop on VDD, 2.06% against 1.8%. The
-sign-off command draws each tile's whole current at the middle of the tile's
-M5 straps, which adds about 11.5 mV that the layout does not have, so that
-item's pending row starts with `tool:` and the project's own static IR check
-stands in for it (`runs/closure_fixes.rst`). Everything open stands in
-`signoff/pending` with its figure and cause. The RTL is frozen (see below).
+The design is **not signed off**. Release 1.0 ([release notes](doc/release_1.0.rst))
+is handed off as it stands. The tile gives SIGNOFF PASS in every mode at
+both corners. The cluster passes every other sign-off check in every mode and
+corner, DRC, LVS, port buffers, gate-level simulation, planted faults and
+mutants included, but two items stay open: its throughput goals (7.969
+events and 7.992 edges a cycle against 8.0) and its static drop on VDD,
+2.06% against 1.8%. The sign-off command draws each tile's whole current at
+the middle of the tile's M5 straps, which adds about 11.5 mV that the layout
+does not have, so that item's pending row starts with `tool:` and the
+project's own static IR check stands in for it. Drawing the current the same
+way, the own check finds the command's worst node within 5%; drawing it at
+the tiles' via stacks, it puts the top at 2.54% against the top's 2.25%
+share, which is open too. Everything open stands in `signoff/pending` with
+its figure and cause. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean clone of commit 29191b8
-(`runs/closure_fixes.rst`) and the own checks on the same final files,
-unless the row names another record in `runs/`.
+Figures are from `make signoff` on a clean clone of commit 6286820, whose
+sign-off and own checks ran on layouts rebuilt from an empty build folder
+(`runs/release_1.0.rst`), unless the row names another record in `runs/`.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -99,11 +103,13 @@ each step writes its log to `build/ci`. `make bench-tile` and
 simulators, and `make help` lists the other targets. On this machine CI took
 15.6 minutes on a clean copy with an empty HOME (12 steps passed), against
 26 minutes when the steps ran one after another
-([runs/mutants_ci.rst](runs/mutants_ci.rst)). On commit c75d3f4 it passed
-all 12 steps again, in 37 minutes beside a whole sign-off of the cluster.
+([runs/mutants_ci.rst](runs/mutants_ci.rst)). On commit 0f7bb69 it passed
+all 12 steps on a new machine with the sign-off command's version 1.6d, in
+38 minutes at low priority beside a whole `make signoff`.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
-`signoff run` on the tile and then on the cluster, collects the hand-off views
+`signoff run` on the tile and then on the cluster (both after the cluster's
+layout and its test views, which the planted faults of the own checks read), collects the hand-off views
 of both levels in `build/handoff` (GDS, LEF, Liberty at three corners,
 netlist, SPEF, SDC by mode, chain order and BIST macro map, explained in
 `doc/test_views.rst`), and runs the own checks (`make own-checks`): layout
