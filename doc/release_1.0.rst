@@ -167,9 +167,10 @@ Each item stands in ``signoff/pending`` with its figure and cause.
 What was not run
 ----------------
 
-- ``signoff run --release`` gave the release verdict on the tile only. At
-  the cluster the release bars cannot pass while items are open, and
-  ``runs/release_1.0.rst`` says which parts were run.
+- ``signoff run --release`` passed on the tile (30 checks, the recorded
+  figures compared). At the cluster the release bars cannot pass while items
+  are open, and its release run had not finished when this release was
+  tagged; ``runs/release_1.0.rst`` says which of its checks ran.
 - The DRC deck runs on a sample of windows (45 of 221 at the tile, 483 of
   2,414 at the cluster), and the SRAMs are black boxes with their LEF pins.
 - The SRAMs have typical timing views only, so paths through them, and their

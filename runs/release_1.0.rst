@@ -193,3 +193,73 @@ The cluster drew 797.7 mW on the bench workload, each tile counted with the
 96.5 mW of its own run. Its clock reaches the registers after 645 ps at SS,
 with 39.2 ps of skew and 17.8 ps at the port registers. It caught 28 of 30
 mutants and 19 of 20 control mutants.
+
+Own checks
+----------
+
+The own-check step of the same run gave ``own checks: 7 passed, 1 failed``
+(``make signoff`` ended ``3 passed, 1 failed``, the failed step being the
+own checks). The one failed row is the top's static IR on VDD, which stands
+in ``signoff/pending``::
+
+  FAIL  static IR VDD    ge_cluster     2.536% against    2.250%
+  PASS  static IR cross  ge_cluster     1.957% against    2.057%  ... blocks drawing at their pins as in the sign-off (2.557% drawing at their via stacks), 5% apart
+  PASS  static IR VDD    tile + top     2.829% against    3.000%
+  FLAT TIMING PASS
+  scan capture: 85224 scan flops, 84681 compared with the reference, 84681 matched, 543 not comparable
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+   * - flat timing, setup at SS, worst mode
+     - +17.3 ps
+     - 0
+   * - flat timing, hold at FF, worst mode
+     - +8.2 ps
+     - 0
+   * - clk_core skew over both levels, SS and FF
+     - 54.6 and 40.1 ps
+     - 100 ps
+   * - static IR, tile VDD and VSS
+     - 0.29% and 0.33%
+     - 0.75%
+   * - static IR, top VDD and VSS
+     - 2.54% and 2.20%
+     - 2.25%
+   * - static IR, both levels, VDD and VSS
+     - 2.83% and 2.53%
+     - 3%
+   * - hold buffers, tile, top and cluster
+     - 2.75%, 5.99% and 3.29% of cell area
+     - 10%
+   * - SLVT share of the cluster's cells
+     - 0.14%
+     - 35%
+   * - longest chain over the mean
+     - 3.75%
+     - 5%
+
+The scan shift, four-state reset and MBIST simulations of the final netlists,
+the test views and the placing of the MBIST and scan capture fails passed.
+
+Release runs
+------------
+
+``signoff run --release`` passed on the tile (above). On the cluster it was
+started beside the end of the ``make signoff`` run, at four threads; a
+release allows no open item, and the cluster has the three above, so its
+verdict cannot be a pass. When this record was written it had passed the
+22 checks that it had finished but ``ir``, which a release counts as failed
+even with its pending row (``FAIL  ir  1 of 2 items passed``, the same
+2.0566% at u_tile_7); gate-level simulation, DRC, mutants, goals and faults
+had not finished, and its verdict is not part of this record.
+
+Not checked
+-----------
+
+The DRC deck ran on 45 of the tile's 221 windows and 483 of the cluster's
+2,414. Current density was not checked. The flat timing and IR figures rest
+on the SRAMs' typical-only views and are estimates where they touch them.

@@ -60,7 +60,7 @@ sign-off and own checks ran on layouts rebuilt from an empty build folder
 | skew | 100 ps across the hierarchy | clk_core 54.6 ps at SS and 40.1 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`) | met |
 | flat timing | every mode at both corners | setup +17.3 ps at SS, hold +8.2 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`) | met |
 | hold buffers | under 10% of cell area in every mode | tile 2.75%, top 5.99%, cluster 3.29% of cell area | met |
-| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the 490 bump points: tile 0.49%, cluster 2.06% on VDD (tool row) and 1.76% on VSS; own check: tile 0.33%, top 2.54% against its 2.25% share, together 2.83% (`runs/closure_fixes.rst`) | open |
+| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the 490 bump points: tile 0.49%, cluster 2.06% on VDD (tool row) and 1.76% on VSS; own check: tile 0.33%, top 2.54% against its 2.25% share, together 2.83% (`runs/release_1.0.rst`) | open |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
 | scan capture on the final netlist | load, one capture, unload | all 84,681 comparable scan flops match the synthesized netlist loaded with the same state; 543 fed from unknown SRAM read data are not comparable (`make scan-capture-sim`) | met where compared |
