@@ -216,13 +216,13 @@ Power
 ~~~~~
 
 The supply nets are ``VDD`` and ``VSS``. The cluster's supply pins are its M9
-straps, 1.96 um wide, with ``VDD`` and ``VSS`` alternating every 3.57 um and a
+straps, 1.96 um wide, with ``VDD`` and ``VSS`` alternating every 3.125 um and a
 pair centred under every column of a 50 um bump array. The array has 14 columns and 7 rows, centred on
 the die, with the first bump at (29.888, 16.32) um and ``VDD`` and ``VSS``
 bumps alternating as a checkerboard. The bump feed points used for the
 cluster's IR analysis are in the hand-off as ``ge_cluster.bump_points.toml``.
 
-The M8 straps are 1.96 um wide at a 10.88 um pitch, with a ``VDD`` strap on
+The M8 straps are 1.96 um wide at a 6.0 um pitch, with a ``VDD`` strap on
 the spine's centre line. The tile's supply pins are its M5 straps, 0.312 um
 wide at a 4.32 um pitch. The cluster reaches them only through M5 to M8 via
 stacks where its M8 straps cross them, and the tile's own IR analysis is fed

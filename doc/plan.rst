@@ -416,17 +416,18 @@ Power grid
 ~~~~~~~~~~
 
 The tile's supply pins are its M5 straps, 0.312 um wide at a 4.32 um pitch.
-The top's M8 straps are 1.96 um wide at a 10.88 um pitch, placed so that both
+The top's M8 straps are 1.96 um wide at a 6.0 um pitch, placed so that both
 tile rows see the same crossings. M9 straps are 1.96 um wide, with VDD and
-VSS alternating seven pairs to the 50 um bump pitch (a strap every 3.57 um),
+VSS alternating eight pairs to the 50 um bump pitch (a strap every 3.125 um),
 one pair centred under each column of the bump array, so each 16 um bump pad
-covers two M9 straps of its own net. Both widths stay under the kit's 2 um
-limit for M8 and M9. Via stacks from M8 down to the
+covers two or three M9 straps of its own net. Both widths stay under the
+kit's 2 um limit for M8 and M9, and both pitches are the densest that keep
+the 1.0 um spacing the kit asks between straps of that width and length. Via stacks from M8 down to the
 tiles' M5 straps sit at fixed points, and the tile's IR analysis is fed only
 at those points, so the drop along the M5 straps between stacks is counted
 in the tile's 0.6%. The top's analysis leaves the tiles' straps out and draws
-each tile's current at the same points, an equal share at each (468 VDD and
-456 VSS stacks a tile).
+each tile's current at the same points, an equal share at each (819 VDD and
+798 VSS stacks a tile).
 
 Clock trees and routing
 -----------------------

@@ -13,13 +13,16 @@ set m5_width 0.312
 set m5_pitch 4.32
 set m5_offset 1.08
 
-# cluster straps on M8, VDD centred on the spine's centre line, VSS half a pitch away
+# cluster straps on M8, VDD centred on the spine's centre line, VSS half a pitch away.
+# Straps 1.96 um wide that run the die's width need 1.0 um between them in the
+# kit's spacing table, so 6.0 um (1.04 um gaps) is the densest pitch at this width.
 set m8_width 1.96
-set m8_pitch 10.88
+set m8_pitch 6.0
 
-# cluster straps on M9, VDD and VSS alternating, seven pairs to a bump pitch
+# cluster straps on M9, VDD and VSS alternating, eight pairs to a bump pitch
+# (6.25 um a pair, 1.165 um gaps, against the same 1.0 um rule)
 set m9_width 1.96
-set m9_pairs_per_bump 7
+set m9_pairs_per_bump 8
 
 # flip-chip bumps, checkerboard of VDD and VSS
 set bump_pitch 50.0
