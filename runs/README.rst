@@ -396,6 +396,29 @@ hold repair. Each run's record is the file named in the first column.
      - 33,868
      - 709.8 x 332.6 die
 
+   * - `static_ir_mesh.rst`_ M8 at 6.0 um and M9 at eight pairs a bump, make signoff
+     - 940e54d
+     - tile
+     - sign-off, PASS
+     - +87.2
+     - 0
+     - +8.0 (FF)
+     - 1,004 (global route)
+     - 0
+     - 35,161
+     - 166.1 x 124.2 core
+   * - `static_ir_mesh.rst`_ same run
+     - 940e54d
+     - top
+     - sign-off, OPEN on goals only
+     - +39.8
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 33,868
+     - 709.8 x 332.6 die
+
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
 .. _tile_global_route_trial.rst: tile_global_route_trial.rst
@@ -411,3 +434,4 @@ hold repair. Each run's record is the file named in the first column.
 .. _resets.rst: resets.rst
 .. _closure_fixes.rst: closure_fixes.rst
 .. _release_1.0.rst: release_1.0.rst
+.. _static_ir_mesh.rst: static_ir_mesh.rst

@@ -5,19 +5,19 @@ ge_cluster,bench_long_trip_edges_per_cycle,6.628
 ge_cluster,bench_long_trip_events_per_cycle,6.62
 ge_cluster,bench_random_edges_per_cycle,7.074
 ge_cluster,bench_random_events_per_cycle,7.062
-ge_cluster,cell_area_um2,10600.9
+ge_cluster,cell_area_um2,10815.4
 ge_cluster,core_area_um2,53332.5
 ge_cluster,die_area_um2,236100
 ge_cluster,excepted_endpoints,6760
 ge_cluster,exceptions,18
-ge_cluster,hold_slack_ns,0.011441
+ge_cluster,hold_slack_ns,0.010331
 ge_cluster,max_delays_ns,13.75
 ge_cluster,period_ns,1.25
-ge_cluster,power_mw,797.693
-ge_cluster,setup_slack_ns,0.041163
+ge_cluster,power_mw,798.835
+ge_cluster,setup_slack_ns,0.039834
 ge_cluster,synth_cells,33868
 ge_cluster,timed_endpoints,98390
-ge_cluster,wire_length_um,1.99863e+06
+ge_cluster,wire_length_um,2.00075e+06
 ge_tile,bench_drains_per_cycle,1
 ge_tile,bench_events_per_cycle,1
 ge_tile,bench_hot_vertex_events_per_cycle,1
