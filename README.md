@@ -103,7 +103,8 @@ simulators, and `make help` lists the other targets. On this machine CI took
 26 minutes when the steps ran one after another
 ([runs/mutants_ci.rst](runs/mutants_ci.rst)). On commit 0f7bb69 it passed
 all 12 steps on a new machine with the sign-off command's version 1.6d, in
-38 minutes at low priority beside a whole `make signoff`.
+38 minutes at low priority beside a whole `make signoff`, and on commit
+940e54d it passed all 12 steps in 34 minutes the same way.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
 `signoff run` on the tile and then on the cluster (both after the cluster's
