@@ -162,3 +162,14 @@ commit 12c1120) and after (final layout of commit 940e54d), on one scale
 .. image:: ../doc/images/ir_top_m8_before.png
 
 .. image:: ../doc/images/ir_top_m8_after.png
+
+Not looked into
+---------------
+
+The cluster's final stage reports timing under the flow's own merged
+constraints as well (``build/ge_cluster/final/corners.rpt``). There the
+worst setup at SS is -95.7 ps on 11 endpoints, paths from ``scan_en`` to
+clock-gate ``SE`` pins under a 1,250 ps ``set_max_delay``, against -24.5 ps
+in the run of commit 6286820. Sign-off, which reads the mode files, passes
+those modes (+39.8 ps at SS), and the ECO stage's mode-file scenes agree.
+Why the flow-mode figure moved with the grid was not looked into.
