@@ -52,6 +52,7 @@ check-tools:
 help:
 	@echo "make synth-tile synth-cluster      synthesis of each level"
 	@echo "make bench-tile bench-cluster      testbench in Verilator and in the four-state simulator"
+	@echo "make bench-crossbar              unit testbench of the event crossbar in both simulators"
 	@echo "make equiv-tile                  synthesized tile netlist against the RTL"
 	@echo "make equiv-tile-place            placed tile netlist against the RTL"
 	@echo "make early-tile early-cluster      constraints and taps before routing"
@@ -256,7 +257,7 @@ signoff:
 # longest. Every step runs even after a failure and writes its own log in build/ci, and the last line counts the steps.
 CI_DIR := $(BUILD_DIR)/ci
 CI_LAYOUT_STEPS := synth-tile tile-place equiv-tile-place early-tile tile-floorplan-check synth-cluster cluster-place \
-  early-cluster cluster-floorplan-check check-tile
+  early-cluster cluster-floorplan-check check-tile bench-crossbar
 CI_FUNCTION_STEPS := check-cluster
 CI_STEPS := check-tools $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 CI_LAYOUT_THREADS := 4
