@@ -120,12 +120,25 @@ set_port_budget $core [expr {$scan_shift ? $shift_budget : 0.25 * $core_period}]
   {scan_in* scan_en test_mode} \
   {scan_out*}
 
-# Synthesis and layout hold test_mode low, since it only bypasses the reset synchronizers, and leave scan_en free so that
-# the shift paths get hold repair. test_mode is a constant in every mode file, so no mode times a path from it, and in
-# shift and capture the raw reset pins that the bypass selects keep the reset bounds above.
-# Every mode file holds scan_en constant too, so layout drops its hold checks rather than pad every scan enable for a
-# full-speed change that the tester never makes, and keeps its setup checks so that the pin still gets a buffer tree.
+# Synthesis and layout hold test_mode low, since it only bypasses the reset synchronizers. test_mode is a constant in every
+# mode file, so no mode times a path from it, and in shift and capture the raw reset pins that the bypass selects keep the
+# reset bounds above.
 if {$mode eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
-  set_false_path -hold -from [get_ports scan_en]
+}
+
+# scan enable
+# The tester changes scan_en within 4 ns of a shift clock edge and then leaves it for at least one shift period before the
+# next edge, which may be the launch pulse of a capture. The shift mode times it at that period and strobe, and the other
+# modes hold it constant. Layout has the functional clocks only, so it times the same paths over the core and control
+# periods that make up one shift period, from the same strobe, with hold at the launch edge as in shift. Sign-off times
+# them in the shift mode without the exception.
+if {$mode eq "flow"} {
+  set shift_period 10000
+  set_input_delay {*}$core -max $shift_budget [get_ports scan_en]
+  foreach {clock period} [list clk_core $core_period clk_ctrl $ctrl_period] {
+    set shift_cycles [expr {$shift_period / $period}]
+    set_multicycle_path -setup $shift_cycles -from [get_ports scan_en] -to [get_clocks $clock]
+    set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en] -to [get_clocks $clock]
+  }
 }

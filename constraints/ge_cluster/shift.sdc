@@ -1,8 +1,7 @@
 # ge_cluster scan shift at 100 MHz
 set mode shift
 
-# Shift mode holds scan enable and test mode high.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds test mode high and times scan enable as an input.
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/ge_cluster/ge_cluster.sdc

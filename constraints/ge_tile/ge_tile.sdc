@@ -40,10 +40,16 @@ set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Synthesis and layout leave scan_en free so that the shift paths through the scan inputs are timed and get hold repair.
-# Every mode file holds scan_en constant, so no mode times a path from the pin itself. The layout drops its hold checks
-# rather than pad every scan enable for a full-speed change that the tester never makes, and keeps its setup checks so
-# that the pin still gets a buffer tree.
+# scan enable
+# The tester changes scan_en within 4 ns of a shift clock edge and then leaves it for at least one shift period before the
+# next edge, which may be the launch pulse of a capture. The shift mode times it at that period from the tile's half of it,
+# and the other modes hold it constant. Layout has only the core clock, so it times the same paths over the eight core
+# periods of one shift period, with hold at the launch edge as in shift. Sign-off times them in the shift mode without
+# the exception.
 if {$mode eq "flow"} {
-  set_false_path -hold -from [get_ports scan_en]
+  set shift_period 10000
+  set shift_cycles [expr {$shift_period / $core_period}]
+  set_input_delay {*}$outside -max [expr {0.5 * $shift_period}] [get_ports scan_en]
+  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
 }

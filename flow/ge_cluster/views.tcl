@@ -5,13 +5,15 @@ read_db $build_dir/final/ge_cluster.odb
 set final_dir $build_dir/final
 
 # The views are written without the boundary driver, because the timing model
-# would count the driving cell into every arc.
+# would count the driving cell into every arc. They also leave out the
+# multicycle paths from scan_en, so that its setup and hold arcs are the plain
+# delays to the scan flops and clock gates, to be timed at the shift period.
 set stream [open $sdc_file]
 set lines [split [read $stream] "\n"]
 close $stream
-set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
-if {[llength $kept] == [llength $lines]} {
-  error "$sdc_file has no set_driving_cell line, so the views SDC is not the one expected"
+set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell\M|set_multicycle_path\M.*scan_en)}]
+if {[llength $lines] - [llength $kept] != 3} {
+  error "$sdc_file lacks its set_driving_cell line or the two scan_en multicycle lines, so the views SDC is not the one expected"
 }
 set views_sdc $final_dir/ge_cluster_views_[string tolower $corner].sdc
 set stream [open $views_sdc w]
