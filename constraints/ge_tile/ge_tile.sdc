@@ -43,13 +43,9 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # scan enable
 # The tester changes scan_en within 4 ns of a shift clock edge and then leaves it for at least one shift period before the
 # next edge, which may be the launch pulse of a capture. The shift mode times it at that period from the tile's half of it,
-# and the other modes hold it constant. Layout has only the core clock, so it times the same paths over the eight core
-# periods of one shift period, with hold at the launch edge as in shift. Sign-off times them in the shift mode without
-# the exception.
+# and the other modes hold it constant. Layout times its setup at the core period, which is stricter, and drops its hold
+# checks, which the shift mode makes at FF with 10 ps to spare on the released layout. The timing views leave this false
+# path out, so that they carry the hold arc for the cluster's shift mode.
 if {$mode eq "flow"} {
-  set shift_period 10000
-  set shift_cycles [expr {$shift_period / $core_period}]
-  set_input_delay {*}$outside -max [expr {0.5 * $shift_period}] [get_ports scan_en]
-  set_multicycle_path -setup $shift_cycles -from [get_ports scan_en]
-  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
 }

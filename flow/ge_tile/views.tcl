@@ -12,9 +12,9 @@ set final_dir $build_dir/final
 set stream [open $sdc_file]
 set lines [split [read $stream] "\n"]
 close $stream
-set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell\M|set_multicycle_path\M.*scan_en)}]
-if {[llength $lines] - [llength $kept] != 3} {
-  error "$sdc_file lacks its set_driving_cell line or the two scan_en multicycle lines, so the views SDC is not the one expected"
+set kept [lsearch -all -inline -not -regexp $lines {^\s*(set_driving_cell\M|set_false_path -hold -from \[get_ports scan_en\])}]
+if {[llength $lines] - [llength $kept] != 2} {
+  error "$sdc_file lacks its set_driving_cell line or the scan_en hold false path, so the views SDC is not the one expected"
 }
 set views_sdc $final_dir/ge_tile_views.sdc
 set stream [open $views_sdc w]
