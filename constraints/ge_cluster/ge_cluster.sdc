@@ -131,14 +131,16 @@ if {$mode eq "flow"} {
 # The tester changes scan_en within 4 ns of a shift clock edge and then leaves it for at least one shift period before the
 # next edge, which may be the launch pulse of a capture. The shift mode times it at that period and strobe, and the other
 # modes hold it constant. Layout has the functional clocks only, so it times the same paths over the core and control
-# periods that make up one shift period, from the same strobe, with hold at the launch edge as in shift. Sign-off times
-# them in the shift mode without the exception.
+# periods that make up one shift period, counted at the capturing clock, from the same strobe, with hold at the launch
+# edge as in shift. The TAP's clock gates take scan_en too, under the shift period's bound in place of the core period's.
+# Sign-off times all of these in the shift mode without the exceptions.
 if {$mode eq "flow"} {
   set shift_period 10000
   set_input_delay {*}$core -max $shift_budget [get_ports scan_en]
   foreach {clock period} [list clk_core $core_period clk_ctrl $ctrl_period] {
     set shift_cycles [expr {$shift_period / $period}]
-    set_multicycle_path -setup $shift_cycles -from [get_ports scan_en] -to [get_clocks $clock]
-    set_multicycle_path -hold [expr {$shift_cycles - 1}] -from [get_ports scan_en] -to [get_clocks $clock]
+    set_multicycle_path -setup -end $shift_cycles -from [get_ports scan_en] -to [get_clocks $clock]
+    set_multicycle_path -hold -end [expr {$shift_cycles - 1}] -from [get_ports scan_en] -to [get_clocks $clock]
   }
+  set_max_delay -ignore_clock_latency $shift_period -from [get_ports scan_en] -to [get_clocks tck]
 }
