@@ -248,6 +248,13 @@ Test
    * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
      - IEEE 1149.1 TAP for IDCODE, BYPASS and MBIST
 
+The tester changes ``scan_en`` only within 4 ns after a shift clock edge, and
+leaves at least one full shift period (10 ns) between that edge and the next
+clock pulse. For at-speed capture this means at least one shift-clock period
+from the edge after which ``scan_en`` falls to the launch pulse. The shift
+mode's constraints time the enable's tree to every scan flop and clock gate
+under exactly this rule, with no other allowance.
+
 Full scan has 36 chains. Chains 0 to 31 are the four chains of each tile
 (tile *t* has chains 4t to 4t+3) and chains 32 to 35 are the top's. Shift runs
 at 100 MHz on both core clocks, and the longest chain has 2,391 cells. Scan

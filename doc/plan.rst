@@ -158,7 +158,7 @@ The top sits in the spine between the tile rows.
      - asynchronous assertion, release after two edges, bypassed in test mode
    * - event crossbar
      - ``u_crossbar``
-     - 16 lanes and the link input to 8 tiles and the link output
+     - 16 lanes and the link input to 8 tiles and the link output, two arbiters, a queue a destination
    * - event link
      - ``u_link``
      - link words in and out, slice check
@@ -206,9 +206,52 @@ from the entries and rotated them ahead of the wavefront. Pushed for speed,
 the crossbar's longest path fell from 615 ps to 502 ps (run record "Crossbar
 issue path timing").
 
+Crossbar column queues
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the match above each destination took at most one grant a cycle, so a
+tile's port never got ahead. Every cycle in which the maximal match left a
+tile column unmatched was a tile cycle lost for good, and the cluster read
+7.969 events a cycle against 8.0 after three attempts at the sources and the
+arbiter (runs/throughput_attempts.rst). Each of the nine destinations now has
+a queue of seven entries in the top that takes up to two events a cycle and
+sends one a cycle over the unchanged port, against the unchanged credits.
+
+The sources are split into two groups, lane 0 of every tile with the link
+input, and lane 1 of every tile. Each group has its own 9 x 9 wavefront of
+single-source cells with the shared rotating priority, so a source still gets
+at most one grant a cycle and the events of one source to one destination
+keep their order. A grant is read out of its source in the next cycle and
+written into its queue at the end of that cycle. A queue is offered to both
+arbiters while it has room for two more events after the grants already on
+their way, and to one arbiter at a time, alternately, while it has room for
+one. The pop in between is not counted, which costs one entry of depth and
+keeps the decision on registers. For example, a queue holding five events
+with one grant in flight and no pop has room for one, so it is offered to
+group A in this cycle and to group B the next time it has room for one.
+
+The availability registers hold by column, as before, and each takes the
+three cases (no grant, one, two) worked out from the queue counts and the
+rotation ahead of the match, and picks one with both arbiters' matches. That
+loop and the grant to ``port_lane_credit`` are the paths read first at
+placement. The link output's old three-entry queue is replaced by the link
+column's queue. A tile's event leaves the queue's entry registers through the
+read multiplexer straight into the tile port register.
+
+The depth was set from the cluster bench at depths 4 to 7, three seeds each
+(runs/crossbar_queues.rst). From depth 5 on the even workload reads 8.000 edges
+a cycle at every seed, and an instrumented run shows every tile port
+delivering in every cycle once the queues are filled. The events figure then
+moves by about 0.01 around 8.0 with the seed, which is the bench's sampling
+of a counter that the lanes' own buffering makes uneven. Random destinations
+gain a little up to depth 7 (7.19 at 5, 7.21 at 6 and 7). Seven entries cost
+45,706 cells after synthesis against the top's 48,000, and eight would pass
+it. While a queue is still empty at the start of a run, a missed match still
+idles its port, so the throughput windows start after the queues fill.
+
 The tile ports use credits because both sides register them. For the event
 input, a credit comes back about six cycles after the crossbar sends (the
-crossbar output register, the column register, the tile's input register,
+port registers between the crossbar and the tile, the tile's input register,
 the queue, the tile's ready register and the top's return register), so the
 tile's queue of 8 entries, and the 8 credits that the crossbar holds for it,
 keep one event a cycle flowing. A lane needs half an event a cycle at the
@@ -271,13 +314,24 @@ Modes
      - ``scan_en`` 0, ``test_mode`` 0
    * - ``shift``
      - core and ctrl 10 ns, tck 40 ns
-     - ``scan_en`` 1, ``test_mode`` 1
+     - ``test_mode`` 1, ``scan_en`` timed as an input
    * - ``capture``
      - core 1.25 ns, ctrl 2.5 ns, tck 40 ns
      - ``scan_en`` 0, ``test_mode`` 1
    * - ``mbist``
      - core 1.25 ns, ctrl 2.5 ns, tck 40 ns
      - ``scan_en`` 0, ``test_mode`` 0, BIST select 1
+
+In shift, ``scan_en`` is timed like every other port: it changes at most 4 ns
+after a shift clock edge at the cluster's pins (half the shift period at a
+tile's pins), setup is checked at SS against the next edge and hold at FF
+against the same edge. The layout's own constraints have only the functional
+clocks, so they time ``scan_en`` over the eight core periods and four control
+periods of one shift period, with hold at the launch edge, and bound its path
+to the TAP's clock gates by the shift period. A tile's layout keeps the
+release's constraints (setup at the core period, no hold check on the pin)
+and its shift mode checks the hold; its timing views carry the pin's hold arc
+for the cluster.
 
 Port budgets
 ------------
