@@ -56,8 +56,7 @@ proc timing_extraction_options {} {
 
 # The run's end check of untimed ends counts inputs that nothing reads, which
 # no constraint can time. It is noted as passed only when the untimed ends are
-# exactly the given ports or there are none, and any other untimed end stops
-# the stage.
+# exactly the given ports, and any other untimed end stops the stage.
 proc accept_unread_inputs {ports report} {
   check_run -allow [list STA-9764:[lindex [lsort $ports] 0]]
   check_setup -unconstrained_endpoints -verbose > $report
@@ -69,10 +68,6 @@ proc accept_unread_inputs {ports report} {
     }
   }
   close $stream
-  if {[llength $untimed] == 0} {
-    check_run -note [list timed pass "no untimed ends"]
-    return
-  }
   if {[lsort $untimed] ne [lsort $ports]} {
     error "untimed ends differ from the unread inputs: [lsort $untimed]"
   }
