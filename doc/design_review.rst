@@ -186,7 +186,9 @@ Crossbar column queues
 ----------------------
 
 The column queues of the crossbar were reviewed from the requirements and the
-plan's change section before the RTL was written.
+plan's change section before the RTL was written. The queues were built and
+simulated, and then taken out because the cluster did not route with them
+(runs/crossbar_queues.rst), so these rows describe that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -200,15 +202,15 @@ plan's change section before the RTL was written.
    * - R12
      - Each scan flop brings an inverter, so 1,728 to 2,592 queue flops are 3,456 to 5,184 cells before the write selects and read multiplexers, 6,500 to 10,000 cells in all, and each further entry of depth about 1,700. A depth of eight reaches the top's 48,000.
      - low
-     - Cost stated as 6,500 to 10,000 cells, less the link's old output queue, and the depth held to seven. Seven entries gave 45,706 cells after synthesis (33,868 before), six gave 44,484.
+     - Cost stated as 6,500 to 10,000 cells, less the link's old output queue, and the depth held to seven. Seven entries gave 45,706 cells after synthesis (33,868 before), six gave 44,484. The cells fitted the limit, but their wires did not route.
      - synthesis of the top, runs/crossbar_queues.rst
    * - R13
      - The plan named the wrong critical path. Each column's availability register now takes both arbiters' matches and the grants in flight and decides none, one or two, and with unregistered inputs that loop failed by 31.6 ps.
      - low
-     - The three cases are worked out from registers ahead of the match, and the loop and the grant to ``port_lane_credit`` are read first at placement.
+     - The three cases are worked out from registers ahead of the match. At placement the loop read +113.4 ps and the grant to ``port_lane_credit`` +259.8 ps at SS with ideal clocks.
      - placed timing at SS of the top, runs/crossbar_queues.rst
    * - R14
      - "Busy in every cycle" is false while a queue is empty. Column 5's queue is empty, source A2 holds events for tiles 5 and 7 and is matched to 7, and no group-B source wants 5, so tile 5 idles.
      - low
-     - The claim holds only once a queue has a backlog, and the throughput windows start after the queues fill.
+     - The claim holds only once a queue has a backlog, and the throughput windows start after the queues fill. The queues reached five entries 55 to 130 cycles into the even workload, about 400 cycles before the bench's window.
      - even, random and long-trip workloads with the queue-fill time, runs/crossbar_queues.rst

@@ -158,7 +158,7 @@ The top sits in the spine between the tile rows.
      - asynchronous assertion, release after two edges, bypassed in test mode
    * - event crossbar
      - ``u_crossbar``
-     - 16 lanes and the link input to 8 tiles and the link output, two arbiters, a queue a destination
+     - 16 lanes and the link input to 8 tiles and the link output
    * - event link
      - ``u_link``
      - link words in and out, slice check
@@ -206,48 +206,29 @@ from the entries and rotated them ahead of the wavefront. Pushed for speed,
 the crossbar's longest path fell from 615 ps to 502 ps (run record "Crossbar
 issue path timing").
 
-Crossbar column queues
-~~~~~~~~~~~~~~~~~~~~~~
+Crossbar column queues, tried and taken out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With the match above each destination took at most one grant a cycle, so a
-tile's port never got ahead. Every cycle in which the maximal match left a
-tile column unmatched was a tile cycle lost for good, and the cluster read
-7.969 events a cycle against 8.0 after three attempts at the sources and the
-arbiter (runs/throughput_attempts.rst). Each of the nine destinations now has
-a queue of seven entries in the top that takes up to two events a cycle and
-sends one a cycle over the unchanged port, against the unchanged credits.
+With the match above each destination takes at most one grant a cycle, so a
+tile's port never gets ahead, and every cycle in which the maximal match
+leaves a tile column unmatched is a tile cycle lost. We tried giving each of
+the nine destinations a queue of seven entries in the top that takes up to two
+events a cycle, from two 9 x 9 wavefronts (lane 0 of every tile with the link
+input, and lane 1 of every tile), and sends one a cycle over the unchanged
+port against the unchanged credits. A queue was offered to both arbiters
+while it had room for two events after the grants on their way, and to each
+in turn while it had room for one.
 
-The sources are split into two groups, lane 0 of every tile with the link
-input, and lane 1 of every tile. Each group has its own 9 x 9 wavefront of
-single-source cells with the shared rotating priority, so a source still gets
-at most one grant a cycle and the events of one source to one destination
-keep their order. A grant is read out of its source in the next cycle and
-written into its queue at the end of that cycle. A queue is offered to both
-arbiters while it has room for two more events after the grants already on
-their way, and to one arbiter at a time, alternately, while it has room for
-one. The pop in between is not counted, which costs one entry of depth and
-keeps the decision on registers. For example, a queue holding five events
-with one grant in flight and no pop has room for one, so it is offered to
-group A in this cycle and to group B the next time it has room for one.
-
-The availability registers hold by column, as before, and each takes the
-three cases (no grant, one, two) worked out from the queue counts and the
-rotation ahead of the match, and picks one with both arbiters' matches. That
-loop and the grant to ``port_lane_credit`` are the paths read first at
-placement. The link output's old three-entry queue is replaced by the link
-column's queue. A tile's event leaves the queue's entry registers through the
-read multiplexer straight into the tile port register.
-
-The depth was set from the cluster bench at depths 4 to 7, three seeds each
-(runs/crossbar_queues.rst). From depth 5 on the even workload reads 8.000 edges
-a cycle at every seed, and an instrumented run shows every tile port
-delivering in every cycle once the queues are filled. The events figure then
-moves by about 0.01 around 8.0 with the seed, which is the bench's sampling
-of a counter that the lanes' own buffering makes uneven. Random destinations
-gain a little up to depth 7 (7.19 at 5, 7.21 at 6 and 7). Seven entries cost
-45,706 cells after synthesis against the top's 48,000, and eight would pass
-it. While a queue is still empty at the start of a run, a missed match still
-idles its port, so the throughput windows start after the queues fill.
+In the cluster bench this reached the port rate. The edges read 8.000 a cycle
+at every seed from a depth of five, and every tile port delivered in every
+cycle once the queues held a backlog. It cost 11,838 cells (45,706 after
+synthesis against the top's 48,000), and the placer spread each queue's
+entries along the spine between the sources in the centre and the tile
+ports. Global routing then asked for more than detailed routing can fill over
+13% of the die and the router could not close, so the queues were taken out
+again and the crossbar is the one described above. The figures, and a
+placement with the queues fenced in the crossbar's centre region, which
+missed setup by 2.4 ns at placement, are in runs/crossbar_queues.rst.
 
 The tile ports use credits because both sides register them. For the event
 input, a credit comes back about six cycles after the crossbar sends (the
