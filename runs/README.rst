@@ -418,6 +418,39 @@ hold repair. Each run's record is the file named in the first column.
      - 0
      - 33,868
      - 709.8 x 332.6 die
+   * - `crossbar_queues.rst`_ column queues, depth 7, placement
+     - 921d6d6
+     - top
+     - placement (ideal clocks)
+     - -104.2 (pass-through); crossbar +83.3
+     - -1,237.8
+     - +27.4
+     - not routed
+     - not run
+     - 45,706
+     - 709.8 x 332.6 die
+   * - `crossbar_queues.rst`_ same layout, routed and ECO
+     - 921d6d6
+     - top
+     - ECO, extraction stopped
+     - -589.4 (capture)
+     -
+     - +3.2 (FF)
+     - 0 (13% of the die over detailed-route capacity)
+     - 755 (router), about 1,000 after the ECO
+     - 45,706
+     - 709.8 x 332.6 die
+   * - `crossbar_queues.rst`_ queues fenced in the crossbar region
+     - not committed
+     - top
+     - placement (ideal clocks)
+     - -2,361.5
+     - -117,324.6
+     - +27.5
+     - not routed
+     - not run
+     - 45,706
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -435,3 +468,4 @@ hold repair. Each run's record is the file named in the first column.
 .. _closure_fixes.rst: closure_fixes.rst
 .. _release_1.0.rst: release_1.0.rst
 .. _static_ir_mesh.rst: static_ir_mesh.rst
+.. _crossbar_queues.rst: crossbar_queues.rst
