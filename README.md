@@ -23,19 +23,24 @@ congestion of a global route of the cluster after its clock tree
 (`doc/images/cluster_congestion.png`). What the chip needs from the cluster,
 and the hand-off views, are described in *Integration notes*.
 
-The design is **not signed off**. Release 1.0 ([release notes](doc/release_1.0.rst))
-is handed off as it stands; the top's power grid has changed since (see
-below). The tile gives SIGNOFF PASS in every mode at both corners. The
-cluster passes every other sign-off check in every mode and corner, static
-IR, DRC, LVS, port buffers, gate-level simulation, planted faults and mutants
-included, and stays open only on its throughput goals (7.969 events and
-7.992 edges a cycle against 8.0, three attempts in
-`runs/throughput_attempts.rst`). Every project's own check passes. Since
-release 1.0 the top's M8 straps run at a 6.0 um pitch and M9 at eight pairs a
-bump, which brought the top's own static IR figure from 2.54% to 1.50%
-against its 2.25% share and the sign-off's cluster drop from 2.06% to 1.24%
-against 1.8% (`runs/static_ir_mesh.rst`). What is open stands in
-`signoff/pending` with its figure and cause. The RTL is frozen (see below).
+The design is **not signed off**. Release 1.1 ([release notes](doc/release_1.1.rst))
+is the latest hand-off. The tile gives SIGNOFF PASS in every mode at both
+corners. The cluster passes every other sign-off check in every mode and
+corner, static IR, DRC, LVS, port buffers, gate-level simulation, planted
+faults and mutants included, and stays open only on its throughput goals
+(7.969 events and 7.992 edges a cycle against 8.0). Every project's own check
+passes.
+
+Since release 1.1, ``scan_en`` is timed in the shift mode at both levels, at
+the shift period with the tester's 4 ns strobe, and the layout's constraints
+of the cluster time it over one shift period instead of one core period. The
+tile's layout is that of the release, and its timing views gain the hold arc
+of ``scan_en``. A fourth throughput attempt, a seven-entry queue for each
+crossbar destination, reached the port rate in simulation but did not route
+in the spine, and was taken out again (`runs/crossbar_queues.rst`). A unit
+testbench of the crossbar (`make bench-crossbar`) runs in CI. What is open
+stands in `signoff/pending` with its figure and cause. The RTL is frozen (see
+below).
 
 ## Targets and results
 
