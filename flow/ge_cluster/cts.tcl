@@ -168,4 +168,9 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_design_area > $cts_dir/area.rpt
 puts [exec cat $cts_dir/corners.rpt]
 
+# The reserved link bits and rresp[0] are read by nothing, so they end no
+# path. The stage passes only when they are the only untimed ends.
+accept_unread_inputs {link_in_data[48] link_in_data[49] link_in_data[50] link_in_data[51] link_in_data[52]
+  link_in_data[53] link_in_data[54] link_in_data[55] m_axi_rresp[0]} $cts_dir/unconstrained.rpt
+
 write_db $cts_dir/5_cts.odb
