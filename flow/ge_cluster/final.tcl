@@ -36,3 +36,8 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > 
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $final_dir/hold.rpt
 report_design_area > $final_dir/area.rpt
 puts [exec cat $final_dir/corners.rpt]
+
+# The reserved link bits and rresp[0] are read by nothing, so they end no
+# path. The stage passes only when they are the only untimed ends.
+accept_unread_inputs {link_in_data[48] link_in_data[49] link_in_data[50] link_in_data[51] link_in_data[52]
+  link_in_data[53] link_in_data[54] link_in_data[55] m_axi_rresp[0]} $final_dir/unconstrained.rpt

@@ -71,6 +71,11 @@ detailed_route -output_drc $route_dir/drc.rpt -drc_report_iter_step $route_repor
 set violations [detailed_route_num_drvs]
 puts "router violations: $violations"
 
+# The reserved link bits and rresp[0] are read by nothing, so they end no
+# path. The stage passes only when they are the only untimed ends.
+accept_unread_inputs {link_in_data[48] link_in_data[49] link_in_data[50] link_in_data[51] link_in_data[52]
+  link_in_data[53] link_in_data[54] link_in_data[55] m_axi_rresp[0]} $route_dir/unconstrained.rpt
+
 # A route that leaves markers goes on to the final files, so that sign-off
 # counts them with everything else. The count is in the log and in drc.rpt.
 write_db $route_dir/6_route.odb
