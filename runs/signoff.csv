@@ -5,19 +5,19 @@ ge_cluster,bench_long_trip_edges_per_cycle,6.628
 ge_cluster,bench_long_trip_events_per_cycle,6.62
 ge_cluster,bench_random_edges_per_cycle,7.074
 ge_cluster,bench_random_events_per_cycle,7.062
-ge_cluster,cell_area_um2,10815.4
+ge_cluster,cell_area_um2,10294.6
 ge_cluster,core_area_um2,53332.5
 ge_cluster,die_area_um2,236100
-ge_cluster,excepted_endpoints,6760
-ge_cluster,exceptions,18
-ge_cluster,hold_slack_ns,0.010331
+ge_cluster,excepted_endpoints,6780
+ge_cluster,exceptions,17
+ge_cluster,hold_slack_ns,0.010981
 ge_cluster,max_delays_ns,13.75
 ge_cluster,period_ns,1.25
-ge_cluster,power_mw,798.835
-ge_cluster,setup_slack_ns,0.039834
+ge_cluster,power_mw,797.157
+ge_cluster,setup_slack_ns,0.048578
 ge_cluster,synth_cells,33868
-ge_cluster,timed_endpoints,98390
-ge_cluster,wire_length_um,2.00075e+06
+ge_cluster,timed_endpoints,108849
+ge_cluster,wire_length_um,1.99627e+06
 ge_tile,bench_drains_per_cycle,1
 ge_tile,bench_events_per_cycle,1
 ge_tile,bench_hot_vertex_events_per_cycle,1
@@ -25,11 +25,11 @@ ge_tile,cell_area_um2,6527.19
 ge_tile,core_area_um2,20630.1
 ge_tile,die_area_um2,21261.8
 ge_tile,excepted_endpoints,0
-ge_tile,exceptions,9
+ge_tile,exceptions,8
 ge_tile,hold_slack_ns,0.007999
 ge_tile,period_ns,1.25
 ge_tile,power_mw,96.4744
 ge_tile,setup_slack_ns,0.087175
 ge_tile,synth_cells,35161
-ge_tile,timed_endpoints,84678
+ge_tile,timed_endpoints,95037
 ge_tile,wire_length_um,388075

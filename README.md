@@ -23,7 +23,7 @@ congestion of a global route of the cluster after its clock tree
 (`doc/images/cluster_congestion.png`). What the chip needs from the cluster,
 and the hand-off views, are described in *Integration notes*.
 
-The design is **not signed off**. Release 1.1 ([release notes](doc/release_1.1.rst))
+The design is **not signed off**. Release 1.2 ([release notes](doc/release_1.2.rst))
 is the latest hand-off. The tile gives SIGNOFF PASS in every mode at both
 corners. The cluster passes every other sign-off check in every mode and
 corner, static IR, DRC, LVS, port buffers, gate-level simulation, planted
@@ -46,11 +46,13 @@ below).
 
 Figures are from `make signoff` on a clean clone of commit 940e54d
 (`runs/static_ir_mesh.rst`), unless the row names another record in `runs/`.
+The clock rows are from `make signoff` of commit 7013345 (release 1.2,
+`doc/release_1.2.rst`), whose own checks are not yet recorded.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes (sign-off) | met |
-| clock, cluster | 800 MHz at SS, hold at FF | setup +39.8 ps at SS (func, capture and mbist), hold +10.3 ps at FF, in every mode (sign-off) | met |
+| clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes, shift with scan_en timed (sign-off, 7013345) | met |
+| clock, cluster | 800 MHz at SS, hold at FF | setup +48.6 ps at SS (func, capture and mbist), hold +11.0 ps at FF, in every mode, shift with scan_en timed (sign-off, 7013345) | met |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
 | cluster throughput | 8 events and 8 edges a cycle | 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload; three attempts in `runs/throughput_attempts.rst`) | open |
 | tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,161 after synthesis | met |
