@@ -109,17 +109,20 @@ SCAN_CAPTURE_UNLOAD := $(NETSIM_DIR)/scan_capture_unload.txt
 SCAN_CAPTURE_CAPTURED := $(NETSIM_DIR)/scan_capture_reference.txt
 SCAN_CAPTURE_NETLISTS := --tile-netlist $(NETSIM_REFERENCE_TILE_NETLIST) --cluster-netlist $(NETSIM_REFERENCE_CLUSTER_NETLIST)
 
-$(NETSIM_DIR)/scan_capture.svh: $(NETSIM_CHAIN_ORDER) $(NETSIM_TILE_NETLIST) $(NETSIM_CLUSTER_NETLIST) \
-  scripts/scan_capture_setup.py
+# The load pattern and its table are written together, so that a missing table
+# (a copy of the build that left out its large files) writes both again.
+$(NETSIM_DIR)/scan_capture.svh $(NETSIM_DIR)/scan_capture_load.tsv &: $(NETSIM_CHAIN_ORDER) $(NETSIM_TILE_NETLIST) \
+  $(NETSIM_CLUSTER_NETLIST) scripts/scan_capture_setup.py
 	mkdir -p $(NETSIM_DIR)
 	python3 scripts/scan_capture_setup.py --chain-order $(NETSIM_CHAIN_ORDER) --tile-netlist $(NETSIM_TILE_NETLIST) \
-	  --cluster-netlist $(NETSIM_CLUSTER_NETLIST) --seed $(SCAN_CAPTURE_SEED) --output $@ \
+	  --cluster-netlist $(NETSIM_CLUSTER_NETLIST) --seed $(SCAN_CAPTURE_SEED) --output $(NETSIM_DIR)/scan_capture.svh \
 	  --load-output $(NETSIM_DIR)/scan_capture_load.tsv > $(NETSIM_DIR)/scan_capture.txt
 	cat $(NETSIM_DIR)/scan_capture.txt
 
 # Each step runs only after the one before it passed, and every file that a step reads is removed first, so that a
 # step which fails can't leave an older file behind for the next.
-scan-capture-sim: $(NETSIM_CELLS) $(NETSIM_REFERENCE_CELLS) $(NETSIM_DIR)/scan_capture.svh $(NETSIM_TILE_NETLIST) \
+scan-capture-sim: $(NETSIM_CELLS) $(NETSIM_REFERENCE_CELLS) $(NETSIM_DIR)/scan_capture.svh $(NETSIM_DIR)/scan_capture_load.tsv \
+  $(NETSIM_TILE_NETLIST) \
   $(NETSIM_CLUSTER_NETLIST) $(NETSIM_REFERENCE_TILE_NETLIST) $(NETSIM_REFERENCE_CLUSTER_NETLIST) \
   scripts/scan_capture_reference.py
 	@failed=0; \
