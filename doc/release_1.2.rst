@@ -42,8 +42,12 @@ For chip integration
   Liberty view gains one ``hold_rising`` arc on ``scan_en`` (about 165 ps at
   FF), so a top that reads the views now checks that pin's hold.
 - The cluster is laid out again from the same RTL under the new constraints,
-  so its GDS, netlist, SPEF and views are new. Its outline and grid are
-  unchanged; its pin positions were not compared with release 1.1.
+  so its GDS, netlist, SPEF, timing views and SDCs are new. Its LEF is byte
+  for byte that of release 1.1, so its outline, pins and blockages are
+  unchanged. The scan chain order of the top (``ge_cluster.chain_order.tsv``)
+  is new, since the top's chains were stitched again in the new placement; the
+  BIST macro map is unchanged. These comparisons are of the SHA-256 sums in
+  the hand-off's ``MANIFEST.sha256`` of both releases, made by hand.
 - The shift mode's SDC of both levels no longer holds ``scan_en`` by case
   analysis. A chip-level shift mode should time it the same way.
 
@@ -87,17 +91,42 @@ register and output paths.
 - the shift mode's setup now ends on ``scan_en`` at the tile (+4,472.1 ps,
   was +4,563.7 on the scan paths alone).
 
-CI (``.ci/run`` on a clean clone of commit 74e9683 with an empty HOME) passed
-13 of 13 steps in 27.3 minutes at low priority beside layout runs. Later
-commits change only the cluster's clock tree, route and final scripts and
-documents, which no CI step reads.
+The project's own checks (``make own-checks``, run on the same clean clone
+after the sign-off) passed 8 of 8:
+
+- layout checks, 50 rows passed or informative: hold buffers tile 2.75%, top
+  6.00%, cluster 3.28% of cell area; chain balance 2,456 against a mean of
+  2,367.3 (3.75% over); own static IR tile 0.29%, top 1.50% against its 2.25%
+  share, tile and top together 1.79% on VDD and 1.65% on VSS against 3%;
+- flat timing, with the tile netlists and SPEF under every instance: setup
+  +11.8 ps at SS, hold +8.2 ps at FF, worst of all modes; ``clk_core`` skew
+  69.7 ps at SS and 42.4 ps at FF against 100 ps (release 1.1: +5.5, +8.2,
+  56.7 ps);
+- scan shift of all 36 chains, scan capture (84,681 of 84,681 comparable flops
+  match, 543 fed from unknown SRAM read data are not comparable), four-state
+  reset of both levels, and MBIST with healthy models and with the four
+  planted RAM faults, each placed at its macro, address and bit.
+
+``signoff run signoff/ge_cluster.toml --release`` on the same layout failed
+first on the goals and on one planted fault, whose clean run found no scan
+capture load table in the sign-off's copy of the project, which leaves out
+built files over 1 MB. The make rule now writes that table as a target of
+its own (commit 09729ed), and the fault check then passed 5 of 5
+(runs/scan_enable_timing.rst, "Release run of the cluster").
+
+Made again on a clean clone of commit 09729ed, the cluster's release run
+ended ``SIGNOFF FAIL ge_cluster (not signed off): 30 passed; failed: goals``:
+every check passes under the release bars but the two open goal rows.
+
+CI (``.ci/run`` on a clean clone with an empty HOME) passed 13 of 13 steps on
+commit 3f28305 in 37.6 minutes at low priority beside the own checks and the
+first cluster release run, and 13 of 13 on commit 09729ed in 94.2 minutes at
+low priority beside the second, which ran at 14 threads. Later commits change
+only documents.
 
 Open and not run
 ----------------
 
-- The cluster's throughput goals, after four attempts.
-- ``signoff run --release`` on the cluster was not run: it cannot pass while
-  the goals are open.
-- The project's own checks of this run (layout checks, flat timing, scan and
-  MBIST simulations, fail locations) and the hand-off collection were still
-  running when these notes were written; their figures are not given here.
+- The cluster's throughput goals, after four attempts, which fail the
+  cluster's release run. A fifth would have to plan the spine's wiring and
+  the top's chains together with the queues; it was not tried.

@@ -451,6 +451,28 @@ hold repair. Each run's record is the file named in the first column.
      - not run
      - 45,706
      - 709.8 x 332.6 die
+   * - `scan_enable_timing.rst`_ scan_en timed in shift, tile layout of release 1.1, make signoff
+     - 7013345
+     - tile
+     - sign-off, PASS
+     - +87.2
+     - 0
+     - +8.0 (FF)
+     - 1,004 (global route, release 1.1's run)
+     - 0
+     - 35,161
+     - 166.1 x 124.2 core
+   * - `scan_enable_timing.rst`_ same run, cluster laid out again
+     - 7013345
+     - top
+     - sign-off, OPEN on goals only
+     - +48.6
+     - 0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - 33,868
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -469,3 +491,4 @@ hold repair. Each run's record is the file named in the first column.
 .. _release_1.0.rst: release_1.0.rst
 .. _static_ir_mesh.rst: static_ir_mesh.rst
 .. _crossbar_queues.rst: crossbar_queues.rst
+.. _scan_enable_timing.rst: scan_enable_timing.rst

@@ -28,8 +28,9 @@ is the latest hand-off. The tile gives SIGNOFF PASS in every mode at both
 corners. The cluster passes every other sign-off check in every mode and
 corner, static IR, DRC, LVS, port buffers, gate-level simulation, planted
 faults and mutants included, and stays open only on its throughput goals
-(7.969 events and 7.992 edges a cycle against 8.0). Every project's own check
-passes.
+(7.969 events and 7.992 edges a cycle against 8.0), so `signoff run --release`
+passes on the tile and fails on the cluster on those two rows alone. Every
+project's own check passes.
 
 Since release 1.1, ``scan_en`` is timed in the shift mode at both levels, at
 the shift period with the tester's 4 ns strobe, and the layout's constraints
@@ -46,15 +47,16 @@ below).
 
 Figures are from `make signoff` on a clean clone of commit 940e54d
 (`runs/static_ir_mesh.rst`), unless the row names another record in `runs/`.
-The clock rows are from `make signoff` of commit 7013345 (release 1.2,
-`doc/release_1.2.rst`), whose own checks are not yet recorded.
+The clock, skew, flat timing and hold buffer rows are from `make signoff`
+and `make own-checks` of commit 7013345 on a clean clone (release 1.2,
+`doc/release_1.2.rst`, `runs/scan_enable_timing.rst`).
 
 | target | specification | measured | status |
 |---|---|---|---|
 | clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes, shift with scan_en timed (sign-off, 7013345) | met |
 | clock, cluster | 800 MHz at SS, hold at FF | setup +48.6 ps at SS (func, capture and mbist), hold +11.0 ps at FF, in every mode, shift with scan_en timed (sign-off, 7013345) | met |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
-| cluster throughput | 8 events and 8 edges a cycle | 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload; three attempts in `runs/throughput_attempts.rst`) | open |
+| cluster throughput | 8 events and 8 edges a cycle | 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload; three attempts in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`) | open |
 | tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,161 after synthesis | met |
 | top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 33,868 after synthesis | met |
 | partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
@@ -62,9 +64,9 @@ The clock rows are from `make signoff` of commit 7013345 (release 1.2,
 | outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
 | SLVT share | at most 35% of cells | tile 0.17%, top 0.02%, cluster 0.14% | met |
 | scan chains | longest at most 5% above the mean | 2,456 against a mean of 2,367.3 (3.75%) | met |
-| skew | 100 ps across the hierarchy | clk_core 56.7 ps at SS and 33.5 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`) | met |
-| flat timing | every mode at both corners | setup +5.5 ps at SS, hold +8.2 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`) | met |
-| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 6.65%, cluster 3.42% of cell area | met |
+| skew | 100 ps across the hierarchy | clk_core 69.7 ps at SS and 42.4 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`, 7013345) | met |
+| flat timing | every mode at both corners | setup +11.8 ps at SS, hold +8.2 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`, 7013345) | met |
+| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 6.00%, cluster 3.28% of cell area (7013345) | met |
 | static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the bump points: tile 0.33%, cluster 1.19% on VDD and 1.24% on VSS; own check: tile 0.29%, top 1.50% against its 2.25% share, together 1.79% on VDD and 1.65% on VSS | met |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
@@ -111,7 +113,11 @@ simulators, and `make help` lists the other targets. On this machine CI took
 ([runs/mutants_ci.rst](runs/mutants_ci.rst)). On commit 0f7bb69 it passed
 all 12 steps on a new machine with the sign-off command's version 1.6d, in
 38 minutes at low priority beside a whole `make signoff`, and on commit
-940e54d it passed all 12 steps in 34 minutes the same way.
+940e54d it passed all 12 steps in 34 minutes the same way. With the
+crossbar's unit bench added, it passed all 13 steps on commit 3f28305 in 37.6
+minutes at low priority beside the project's own checks and a sign-off run,
+and on commit 09729ed in 94.2 minutes at low priority beside a sign-off run
+at 14 threads.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
 `signoff run` on the tile and then on the cluster (both after the cluster's
