@@ -47,7 +47,7 @@ For chip integration
   unchanged. The scan chain order of the top (``ge_cluster.chain_order.tsv``)
   is new, since the top's chains were stitched again in the new placement; the
   BIST macro map is unchanged. These comparisons are of the SHA-256 sums in
-  the hand-off's ``MANIFEST.sha256`` of both releases, made by hand.
+  the hand-off's ``MANIFEST.sha256`` of both releases, made outside the flow.
 - The shift mode's SDC of both levels no longer holds ``scan_en`` by case
   analysis. A chip-level shift mode should time it the same way.
 

@@ -146,7 +146,7 @@ The flat timing rows keep five of the report's columns (times in ps; skew
 is that of ``clk_core`` over both levels' registers and SRAM clock pins).
 
 The hand-off collected by that run differs from release 1.1's, by the SHA-256
-sums of the two ``MANIFEST.sha256`` files (compared by hand), in the cluster's
+sums of the two ``MANIFEST.sha256`` files (compared outside the flow), in the cluster's
 GDS, netlist, SPEF, timing views and SDCs, the tile's GDS (only in its dates: all
 8,495,627 GDS records match once BGNLIB and BGNSTR are left out, read by a
 short Python script, not committed), the tile's timing views and shift SDC,
