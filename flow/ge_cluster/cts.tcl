@@ -209,6 +209,7 @@ puts "lockup latches: $moved moved onto the tile clock pin nets, $removed tree b
 # until both reach their registers together, which keeps hold buffers off
 # the crossings.
 balance_clock_root clk_ctrl clk_core SS $clock_delay_cell $clock_balance_tolerance $clock_delay_limit
+release_repair_cells
 detailed_placement
 
 # repair
@@ -216,6 +217,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+release_repair_cells
 detailed_placement
 check_placement
 
