@@ -102,7 +102,7 @@ include flow/flow.mk
 # lane outputs would be untimed, and the crossbar entries that they load would get no clock gate.
 CLUSTER_SYNTH_DIR := $(BUILD_DIR)/ge_cluster/synth
 CLUSTER_SYNTH_SDC := constraints/ge_cluster/ge_cluster.sdc
-CLUSTER_SYNTH_HASH := $(call content_hash,$(CLUSTER_RTL) $(CLUSTER_SYNTH_SDC) tools/synth.tcl tools/synth.mk tools/synth_cluster.tcl tools/synth_cluster.mk,$(SYNTH_SETTINGS) $(TILE_VIEWS_SS_HASH))
+CLUSTER_SYNTH_HASH := $(call content_hash,$(CLUSTER_RTL) $(CLUSTER_SYNTH_SDC) tools/synth.tcl tools/synth.mk,$(SYNTH_SETTINGS) $(TILE_VIEWS_SS_HASH))
 CLUSTER_SYNTH_STAMP := $(CLUSTER_SYNTH_DIR)/done.$(CLUSTER_SYNTH_HASH)
 CLUSTER_NETLIST := $(CLUSTER_SYNTH_DIR)/ge_cluster.v
 synth-cluster: $(CLUSTER_SYNTH_STAMP)
@@ -114,7 +114,7 @@ $(CLUSTER_SYNTH_STAMP): | $(TILE_VIEWS_SS_STAMP)
 	rm -rf $(CLUSTER_SYNTH_DIR)
 	mkdir -p $(CLUSTER_SYNTH_DIR)
 	@echo "synthesis of ge_cluster in $(CLUSTER_SYNTH_DIR)"
-	@$(call synthesize_cluster,ge_cluster,$(CLUSTER_SYNTH_DIR),$(CLUSTER_SYNTH_SDC),$(CLUSTER_RTL),ge_tile,$(TILE_SS_LIBERTY))
+	@$(call synthesize,ge_cluster,$(CLUSTER_SYNTH_DIR),$(CLUSTER_SYNTH_SDC),$(CLUSTER_RTL),ge_tile,$(TILE_SS_LIBERTY))
 	cp $(CLUSTER_SYNTH_SDC) $(CLUSTER_SYNTH_DIR)/ge_cluster.sdc
 	@$(call synth_summary,$(CLUSTER_SYNTH_DIR))
 	touch $@

@@ -23,7 +23,6 @@
     "rtl/ge_reset_sync.sv",
     "rtl/ge_xbar_arbiter.sv",
     "rtl/ge_xbar_source.sv",
-    "rtl/ge_xbar_column_queue.sv",
     "rtl/ge_event_crossbar.sv",
     "rtl/ge_event_link.sv",
     "rtl/ge_pass_stage.sv",

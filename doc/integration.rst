@@ -256,13 +256,11 @@ mode's constraints time the enable's tree to every scan flop and clock gate
 under exactly this rule, with no other allowance.
 
 Full scan has 36 chains. Chains 0 to 31 are the four chains of each tile
-(tile *t* has chains 4t to 4t+3), each followed by a short segment of top
-flops near its tile, and chains 32 to 35 are the top's own. Shift runs at
-100 MHz on both core clocks. Scan flops have only an inverted output, so the
-polarity alternates along a chain. A chain that passes from one clock tree
-to another does so through a lockup latch, which happens where every tile
-chain enters its segment and where a top chain passes from the ``clk_core``
-tree to the ``clk_ctrl`` tree.
+(tile *t* has chains 4t to 4t+3) and chains 32 to 35 are the top's. Shift runs
+at 100 MHz on both core clocks, and the longest chain has 2,391 cells. Scan
+flops have only an inverted output, so the polarity alternates along a
+chain. A chain that passes from the ``clk_core`` tree to the ``clk_ctrl`` tree
+does so through a lockup latch.
 
 MBIST runs from the TAP. Write BIST_CTRL with RUN set to start the March C-
 test of all 96 SRAMs, read BIST_STATUS until DONE, then write SEL to read each

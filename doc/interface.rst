@@ -454,20 +454,8 @@ Event crossbar
 ~~~~~~~~~~~~~~
 
 Each of the 16 lanes and the link input has a four-entry buffer that may
-issue out of order by destination. Each of the nine destinations (the eight
-tiles and the link output) has a queue of seven entries that can take two
-events a cycle and sends one a cycle, to its tile against the tile's credits
-or to ``link_out``. Events from one source to one destination keep their
-order. Between sources the order is free.
-
-An event accepted from a lane or from the link input is therefore held in its
-source buffer or in its destination queue until it is delivered, and up to
-17 x 4 + 9 x 7 = 131 events can be inside the crossbar. A lane gets its credit
-back when its event is granted a place in a queue, not when the event is
-delivered. ``EVT_ACCEPTED`` counts events as they enter a source buffer and
-``EVT_DELIVERED`` as they leave a queue, so the two differ by the events
-inside. The crossbar counts as empty for ``STATUS.IDLE`` only when every source
-buffer and every queue is empty.
+issue out of order by destination. Events from one source to one destination
+keep their order. Between sources the order is free.
 
 AXI4 read master
 ~~~~~~~~~~~~~~~~

@@ -410,16 +410,7 @@ Scan and MBIST
 --------------
 
 Full scan uses 36 chains, four in each tile and four in the top, each with
-its own pins. The tile's chains are equal in length. Each tile chain goes on
-after the tile's ``scan_out`` pin through a segment of top flops placed near
-that tile, and the top's remaining flops make its own four chains. The
-segment of a tile chain holds as many flops as bring that chain up to the
-mean of all 36, rounded up, so the top can grow without its own chains
-passing the specification's limit of 5% over the mean. The segment starts on
-a lockup latch, because the tile's flops and the segment's hang on different
-clock trees even though both trace back to ``clk_core``. The latch is clocked
-from the net on the tile's ``clk_core`` pin and is open while that clock is
-low. The chain order, with
+its own pins. The tile's chains are equal in length. The chain order, with
 each cell's instance, position, location and inversion (ASAP7's scan flop has
 only QN), is written for diagnosis, as is the BIST macro map with each
 macro's number, tile, instance and placement. Macro *m* is in tile *m* / 12 at

@@ -22,25 +22,20 @@ Production Test* describes in section "Logic Diagnostics and Bitmapping".
 Chain order
 -----------
 
-Chains 0 to 31 start in the tiles. Tile *t* carries chains 4t to 4t+3 on its
-own scan ports 0 to 3. The top buffers ``scan_in[4t+b]`` to the tile, and the
-tile's output runs on through a segment of top flops placed near the tile to
-``scan_out[4t+b]``. Chains 32 to 35 are the top's own. A chain that passes
-from one clock tree to another does so through a lockup latch on the first
-tree's clock. The latch is open while that clock is low, so the bit reaches
-the second tree half a cycle late and the skew between the trees cannot break
-hold. Every tile chain has one at the start of its segment
-(``scan_lockup_u_tile_T_B``), clocked from the net on the tile's ``clk_core``
-pin, and chain 35 has one where it passes from ``clk_core`` to ``clk_ctrl``.
+Chains 0 to 31 belong to the tiles. Tile *t* carries chains 4t to 4t+3 on its
+own scan ports 0 to 3, and the top only buffers ``scan_in[4t+b]`` to the
+tile and the tile's output to ``scan_out[4t+b]``. Chains 32 to 35 are the
+top's own. A chain that passes from one clock tree to another does so through
+a lockup latch on the first tree's clock. The latch is open while that clock
+is low, so the bit reaches the second tree half a cycle late and the skew
+between the trees cannot break hold. At present only chain 35 has one, where
+it passes from ``clk_core`` to ``clk_ctrl``.
 
 ``scripts/write_chain_order.py`` takes the order from the chain files that the
 scan stitching writes at each level and follows every link through the DEF of
 that level, across the buffers and inverters that placement and routing add,
-so a lockup latch or an inverter in the path shows up in the view. The top's
-chain file lists each tile chain's segment under the chain's own number, its
-lockup latch first, and the script joins it to the tile part. It stops on a
-segment that does not start on a latch clocked from its tile's clock pin net.
-Cell locations come from the DEF, because the chain files are written after a first
+so a lockup latch or an inverter in the path shows up in the view. Cell
+locations come from the DEF, because the chain files are written after a first
 global placement and cells move afterwards.
 
 .. list-table::
@@ -351,8 +346,7 @@ Each script stops with an error and writes nothing when its inputs disagree.
 The chain order is refused for a chain count other than 36, a missing or
 repeated position, a scan flop on no chain, a path that does not run from
 ``scan_in`` through every cell in order to ``scan_out``, a change of clock
-without a lockup latch, a tile segment that does not start on a latch clocked
-from its tile's clock pin net, a missing tile instance, an unknown orientation, or a
+without a lockup latch, a missing tile instance, an unknown orientation, or a
 tile DEF whose die differs from the tile LEF given with it.
 The BIST map is refused for a missing macro, a number used twice, an SRAM
 without a number, a count other than 96, or RTL wiring that it cannot follow.

@@ -1,14 +1,11 @@
 // Event crossbar from the generator lanes and the link input to the tiles and the link output.
-// Every source buffers four events and may issue any of them, oldest first per destination. Two
-// wavefront arbiters, one over lane 0 of every tile and the link input and one over lane 1 of
-// every tile, each match the destination queues to their sources in one cycle, so a queue can take
-// two events a cycle and sends one a cycle over its port against the port's credits. A queue is
-// offered to an arbiter only while it has room for every grant that may still arrive.
+// Every source buffers four events and may issue any of them, oldest first per destination.
+// A wavefront arbiter matches destinations that have a credit to requesting sources in one cycle,
+// with rotating priority. Requests and credits reach it from registers. A lane gets its credit
+// back with the grant, and the granted entries are registered and read out towards their
+// destinations in the next cycle.
 module ge_event_crossbar
   import ge_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 7
-)
 (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -39,8 +36,7 @@ module ge_event_crossbar
   localparam int LANE_SOURCES = TILES * LANES;
   localparam int LINK_SOURCE = LANE_SOURCES;
   localparam int LINK_DESTINATION = TILES;
-  localparam int GROUPS = 2;
-  localparam int ROWS = DESTINATIONS;
+  localparam int OUT_QUEUE_DEPTH = 3;
 
   logic [DESTINATIONS-1:0]              rotation;
   logic [SOURCES-1:0][DESTINATIONS-1:0] source_column_request;
@@ -52,6 +48,13 @@ module ge_event_crossbar
   event_t [SOURCES-1:0]                 source_write_data;
   logic [SOURCES-1:0]                   source_write_remote;
   logic [SOURCES-1:0]                   source_has_space;
+
+  logic [DESTINATIONS-1:0][SOURCES-1:0] destination_issue;
+  logic [DESTINATIONS-1:0]              destination_available;
+  logic [DESTINATIONS-1:0]              destination_issued;
+  logic [DESTINATIONS-1:0]              available_after_grant;
+  logic [DESTINATIONS-1:0]              available_without_grant;
+  logic [DESTINATIONS-1:0]              column_available;
 
   // Source inputs, routed on the cluster field
   // A link event always goes to its tile, whatever its cluster field.
@@ -86,191 +89,134 @@ module ge_event_crossbar
     );
   end
 
-  // Arbiter rows
-  // Group 0 holds lane 0 of every tile and the link input, group 1 lane 1 of every tile and an empty row.
-  function automatic int row_source(input int group, input int row);
-    if (row < TILES) begin
-      return row * LANES + group;
-    end
-    if (group == 0) begin
-      return LINK_SOURCE;
-    end
-    return SOURCES;
-  endfunction
+  // Match of destinations to sources
+  ge_xbar_arbiter u_arbiter (
+    .clk,
+    .rst_n,
+    .available_after_grant,
+    .available_without_grant,
+    .column_available,
+    .rotation      (rotation),
+    .column_request(source_column_request),
+    .column_grant  (source_column_grant)
+  );
 
-  logic [GROUPS-1:0][ROWS-1:0][DESTINATIONS-1:0] group_request;
-  logic [GROUPS-1:0][ROWS-1:0][DESTINATIONS-1:0] group_grant;
-  logic [GROUPS-1:0][DESTINATIONS-1:0]           group_available;
-  logic [GROUPS-1:0][DESTINATIONS-1:0]           group_matched;
-
+  // Entries read out, by destination
   always_comb begin
-    group_request = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (row_source(g, r) < SOURCES) begin
-          group_request[g][r] = source_column_request[row_source(g, r)];
-        end
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        destination_issue[d][s] = source_issue[s][d];
       end
     end
-  end
-
-  always_comb begin
-    source_column_grant = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int r = 0; r < ROWS; r++) begin
-        if (row_source(g, r) < SOURCES) begin
-          source_column_grant[row_source(g, r)] = group_grant[g][r];
-        end
-      end
+    for (int d = 0; d < DESTINATIONS; d++) begin
+      destination_issued[d] = |destination_issue[d];
     end
   end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_arbiter
-    ge_xbar_arbiter u_arbiter (
-      .clk,
-      .rst_n,
-      .column_available(group_available[g]),
-      .column_request  (group_request[g]),
-      .column_grant    (group_grant[g]),
-      .column_matched  (group_matched[g])
-    );
-  end
+  // Tile credits
+  // The count is charged one cycle after the grant, so a destination with its last credit
+  // already issued in this cycle must not be granted again.
+  logic [TILES-1:0][3:0] tile_credits;
+  logic [TILES-1:0][3:0] tile_spare;
+  logic [TILES-1:0]      tile_available;
+  logic [TILES-1:0]      tile_after_grant;
+  logic [TILES-1:0]      tile_without_grant;
 
-  // Rotation
-  // Column c stands for destination (c + r) mod ROWS while rotation[r] is set, for the sources'
-  // request registers and the availability registers alike.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotation <= ROWS'(1);
+      for (int d = 0; d < TILES; d++) begin
+        tile_credits[d] <= 4'(EVT_IN_CREDITS);
+      end
     end else begin
-      rotation <= (rotation << 1) | (rotation >> (ROWS - 1));
-    end
-  end
-
-  // Write selects, by destination
-  // The granted entries are read out of the sources one cycle after the grant, at most one a group.
-  // The selects stay here beside the arbiters, where every source bus arrives, and each queue gets
-  // only the two selected buses.
-  logic [DESTINATIONS-1:0][GROUPS-1:0]              write_valid;
-  logic [DESTINATIONS-1:0][GROUPS-1:0][EVENT_W-1:0] write_data;
-
-  always_comb begin
-    write_valid = '0;
-    write_data = '0;
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        for (int r = 0; r < ROWS; r++) begin
-          if (row_source(g, r) < SOURCES) begin
-            write_valid[d][g] = write_valid[d][g] | source_issue[row_source(g, r)][d];
-            write_data[d][g] = write_data[d][g] | ({EVENT_W{source_issue[row_source(g, r)][d]}} & source_issue_data[row_source(g, r)]);
-          end
-        end
+      for (int d = 0; d < TILES; d++) begin
+        tile_credits[d] <= tile_credits[d] - 4'(destination_issued[d]) + 4'(tile_credit[d]);
       end
     end
   end
 
-  // Destination queues
-  // Each queue is a module of its own and is kept as hierarchy through synthesis, so that the
-  // layout can place all of its cells as one group beside the write selects.
-  localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
-
-  logic [DESTINATIONS-1:0][COUNT_W-1:0] queue_count_next;
-  logic [DESTINATIONS-1:0]              queue_valid;
-  logic [DESTINATIONS-1:0][EVENT_W-1:0] queue_data;
-  logic [DESTINATIONS-1:0]              queue_ready;
-  logic [DESTINATIONS-1:0]              queue_holding;
-
-  assign queue_ready = {out_ready, tile_credit};
-
-  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_queue
-    ge_xbar_column_queue #(
-      .DEPTH    (QUEUE_DEPTH),
-      .TILE_PORT(d != LINK_DESTINATION)
-    ) u_queue (
-      .clk,
-      .rst_n,
-      .write_valid(write_valid[d]),
-      .write_data (write_data[d]),
-      .count_next (queue_count_next[d]),
-      .read_valid (queue_valid[d]),
-      .read_data  (queue_data[d]),
-      .read_ready (queue_ready[d]),
-      .holding    (queue_holding[d])
-    );
-  end
-
-  // Outputs
   always_comb begin
     for (int d = 0; d < TILES; d++) begin
-      tile_data[d*EVENT_W +: EVENT_W] = queue_data[d];
+      tile_available[d] = (tile_credits[d] > 4'd1) | ((tile_credits[d] == 4'd1) & !destination_issued[d]);
     end
   end
 
-  assign tile_valid = queue_valid[TILES-1:0];
-  assign out_valid = queue_valid[LINK_DESTINATION];
-  assign out_data = queue_data[LINK_DESTINATION];
+  // Credits left for the next cycle before this cycle's grant, for the arbiter's availability register
+  always_comb begin
+    for (int d = 0; d < TILES; d++) begin
+      tile_spare[d] = tile_credits[d] + 4'(tile_credit[d]) - 4'(destination_issued[d]);
+      tile_after_grant[d] = tile_spare[d] > 4'd1;
+      tile_without_grant[d] = tile_spare[d] != 4'd0;
+    end
+  end
 
-  // Queue availability
-  // A grant made in this cycle is written into its queue at the end of the next, and no pop in
-  // between is counted. With n grants in this cycle, the room left for the next cycle's grants is
-  // QUEUE_DEPTH - queue_count_next - n. A queue with room for two is offered to both arbiters; with
-  // room for one it is offered to each in turn, so neither group is shut out while it stays full.
-  // The three cases are worked out from registers, by column, and the arbiters' matches then pick one.
-  logic [DESTINATIONS-1:0][COUNT_W-1:0] column_count;
-  logic [DESTINATIONS-1:0]              single_turn;
-  logic [2:0][DESTINATIONS-1:0]         room_two;
-  logic [2:0][DESTINATIONS-1:0]         room_one;
-  logic [GROUPS-1:0][DESTINATIONS-1:0]  available_next;
-  logic [DESTINATIONS-1:0]              single_turn_next;
+  // Tile outputs
+  // They leave the issue flops through the read and destination multiplexers only, and the
+  // tile port registers at the tile edge capture them.
+  always_comb begin
+    for (int d = 0; d < TILES; d++) begin
+      tile_data[d*EVENT_W +: EVENT_W] = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        tile_data[d*EVENT_W +: EVENT_W] = tile_data[d*EVENT_W +: EVENT_W] | ({EVENT_W{source_issue[s][d]}} & source_issue_data[s]);
+      end
+    end
+  end
+
+  assign tile_valid = destination_issued[TILES-1:0];
+
+  // Link output queue
+  // Three entries cover the loop from grant to pop, so the link output can take an event every cycle.
+  logic [EVENT_W-1:0] out_event;
+  logic [EVENT_W-1:0] out_queue [OUT_QUEUE_DEPTH];
+  logic [1:0]         out_head;
+  logic [1:0]         out_tail;
+  logic [1:0]         out_count;
+  logic               out_push;
+  logic               out_pop;
+  logic               out_available;
+  logic [2:0]         out_taken;
+  logic               out_after_grant;
+  logic               out_without_grant;
 
   always_comb begin
-    column_count = '0;
-    for (int c = 0; c < ROWS; c++) begin
-      for (int r = 0; r < ROWS; r++) begin
-        column_count[c] = column_count[c] | ({COUNT_W{rotation[r]}} & queue_count_next[(c + r) % ROWS]);
-      end
-    end
-
-    for (int n = 0; n < 3; n++) begin
-      for (int c = 0; c < ROWS; c++) begin
-        room_two[n][c] = column_count[c] <= COUNT_W'(QUEUE_DEPTH - 2 - n);
-        room_one[n][c] = column_count[c] == COUNT_W'(QUEUE_DEPTH - 1 - n);
-      end
-    end
-
-    for (int c = 0; c < ROWS; c++) begin
-      case ({group_matched[0][c], group_matched[1][c]})
-        2'b00: begin
-          available_next[0][c] = room_two[0][c] | (room_one[0][c] & !single_turn[c]);
-          available_next[1][c] = room_two[0][c] | (room_one[0][c] & single_turn[c]);
-          single_turn_next[c] = single_turn[c] ^ room_one[0][c];
-        end
-        2'b11: begin
-          available_next[0][c] = room_two[2][c] | (room_one[2][c] & !single_turn[c]);
-          available_next[1][c] = room_two[2][c] | (room_one[2][c] & single_turn[c]);
-          single_turn_next[c] = single_turn[c] ^ room_one[2][c];
-        end
-        default: begin
-          available_next[0][c] = room_two[1][c] | (room_one[1][c] & !single_turn[c]);
-          available_next[1][c] = room_two[1][c] | (room_one[1][c] & single_turn[c]);
-          single_turn_next[c] = single_turn[c] ^ room_one[1][c];
-        end
-      endcase
+    out_event = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      out_event = out_event | ({EVENT_W{source_issue[s][LINK_DESTINATION]}} & source_issue_data[s]);
     end
   end
 
-  // Next cycle's column c is this cycle's column c + 1.
+  assign out_push = destination_issued[LINK_DESTINATION];
+  assign out_pop = out_valid & out_ready;
+  assign out_valid = out_count != 2'd0;
+  assign out_data = (out_head == 2'd2) ? out_queue[2] : (out_head[0] ? out_queue[1] : out_queue[0]);
+  assign out_available = (out_count < 2'd2) | ((out_count == 2'd2) & !out_push);
+  assign destination_available = {out_available, tile_available};
+
+  // Entries queued or on their way after this cycle's pop, before this cycle's grant
+  assign out_taken = 3'(out_count) + 3'(out_push) - 3'(out_pop);
+  assign out_after_grant = out_taken < 3'(OUT_QUEUE_DEPTH - 1);
+  assign out_without_grant = out_taken < 3'(OUT_QUEUE_DEPTH);
+  assign available_after_grant = {out_after_grant, tile_after_grant};
+  assign available_without_grant = {out_without_grant, tile_without_grant};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_available[g] <= '1;
-      end
-      single_turn <= '0;
+      out_head <= '0;
+      out_tail <= '0;
+      out_count <= '0;
     end else begin
-      for (int g = 0; g < GROUPS; g++) begin
-        group_available[g] <= {available_next[g][0], available_next[g][ROWS-1:1]};
+      if (out_push) begin
+        out_tail <= (out_tail == 2'(OUT_QUEUE_DEPTH - 1)) ? 2'd0 : out_tail + 2'd1;
       end
-      single_turn <= {single_turn_next[0], single_turn_next[ROWS-1:1]};
+      if (out_pop) begin
+        out_head <= (out_head == 2'(OUT_QUEUE_DEPTH - 1)) ? 2'd0 : out_head + 2'd1;
+      end
+      out_count <= out_count + 2'(out_push) - 2'(out_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_push) begin
+      out_queue[out_tail] <= out_event;
     end
   end
 
@@ -292,7 +238,7 @@ module ge_event_crossbar
     for (int s = 0; s < SOURCES; s++) begin
       accepted_now = accepted_now + 5'(source_write[s]);
     end
-    delivered_now = 4'(out_valid & out_ready);
+    delivered_now = 4'(out_pop);
     for (int d = 0; d < TILES; d++) begin
       delivered_now = delivered_now + 4'(tile_valid[d]);
     end
@@ -308,7 +254,7 @@ module ge_event_crossbar
     end
   end
 
-  assign empty = !(|source_holding) & !(|queue_holding);
+  assign empty = !(|source_holding) & !out_valid;
 
 `ifndef SYNTHESIS
   // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
@@ -320,27 +266,31 @@ module ge_event_crossbar
     end
   end
 
-  // Grants of this cycle, by destination
-  logic [DESTINATIONS-1:0][1:0] granted;
+  // One event a destination and cycle, and never one without room behind it
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_destination_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) $onehot0(destination_issue[d]));
+  end
+
+  for (genvar d = 0; d < TILES; d++) begin : g_credit_check
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) tile_valid[d] |-> tile_credits[d] != 4'd0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) tile_credits[d] <= 4'(EVT_IN_CREDITS));
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) out_push |-> (out_count < 2'(OUT_QUEUE_DEPTH)) || out_pop);
+
+  // The arbiter's availability register follows the credit counts through the rotation
+  logic [DESTINATIONS-1:0] expected_column_available;
 
   always_comb begin
-    granted = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int c = 0; c < ROWS; c++) begin
-        for (int r = 0; r < ROWS; r++) begin
-          if (rotation[r] && group_matched[g][c]) begin
-            granted[(c + r) % ROWS] = granted[(c + r) % ROWS] + 2'd1;
-          end
-        end
+    expected_column_available = '0;
+    for (int c = 0; c < DESTINATIONS; c++) begin
+      for (int r = 0; r < DESTINATIONS; r++) begin
+        expected_column_available[c] = expected_column_available[c] | (rotation[r] & destination_available[(c + r) % DESTINATIONS]);
       end
     end
   end
 
-  // A queue never takes more events than it holds, counting the grants still on their way
-  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_queue_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-      32'(queue_count_next[d]) + 32'(granted[d]) <= QUEUE_DEPTH);
-  end
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) column_available == expected_column_available);
 `endif
 
 endmodule

@@ -7,10 +7,9 @@ of the target, because placement repair adds buffers after the outline is
 sized. At the cluster, the tiles must form a north row in R0 and a south row
 in MX (DEF orientations N and FS), west to east, with their pins facing the
 spine and plain channels of at most 12 um between neighbours, and the eight
-tile chains, each with the segment of top flops that follows it behind a
-lockup latch, and the top's own chains are judged together. No chain holds the
-first stage of a synchronizer or a tck flop, and none ends on a synchronizer.
-Every check must find what it needs, or it fails.
+tiles' chains and the top's are judged together. No chain holds the first
+stage of a synchronizer or a tck flop, and none ends on a synchronizer. Every
+check must find what it needs, or it fails.
 """
 
 import argparse
@@ -56,7 +55,6 @@ UTILIZATION_BELOW = 0.03
 UTILIZATION_ABOVE = 0.05
 CHAIN_SPREAD = 0.05
 FILL_PATTERN = re.compile(r"^(FILLER|DECAP)")
-LATCH_PATTERN = re.compile(r"^(DLL|DHL)x")
 
 
 class CheckError(Exception):
@@ -182,11 +180,6 @@ def read_chains(path):
     return chains
 
 
-def flop_count(chain):
-    """Shift cycles of a chain: its flops, since a lockup latch adds none."""
-    return sum(1 for entry in chain if not LATCH_PATTERN.match(entry[2]))
-
-
 def glob_match(pattern, name):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
@@ -297,17 +290,12 @@ def run_checks(design_name, design, masters, settings, chains, tile_chains=None,
         record("pin groups", bool(spans) and not out_of_order, f"{len(spans)} groups west to east {out_of_order[:3]}")
 
     # scan chains
-    # At the cluster, chains below the top's own are the segments that follow
-    # the tile chains of the same number.
-    first_own = rules.get("tile_count", 0) * rules.get("tile_chains", 0)
-    own = {number: chain for number, chain in chains.items() if number >= first_own}
-    segments = {number: chain for number, chain in chains.items() if number < first_own}
-    lengths = [flop_count(chain) for _, chain in sorted(own.items())]
+    lengths = [len(chain) for _, chain in sorted(chains.items())]
     scan_cells = {c["name"]: c["master"] for c in cells if c["master"].startswith("SDFH")}
-    listed = [entry[1] for chain in chains.values() for entry in chain if not LATCH_PATTERN.match(entry[2])]
+    listed = [entry[1] for chain in chains.values() for entry in chain]
     problems = []
-    if len(own) != rules["chains"] or int(settings.get("scan_chains", -1)) != rules["chains"]:
-        problems.append(f"{len(own)} chains, setting {settings.get('scan_chains')}, wanted {rules['chains']}")
+    if len(chains) != rules["chains"] or int(settings.get("scan_chains", -1)) != rules["chains"]:
+        problems.append(f"{len(chains)} chains, setting {settings.get('scan_chains')}, wanted {rules['chains']}")
     if lengths and (max(lengths) - min(lengths) > 1 or max(lengths) > (1 + CHAIN_SPREAD) * sum(lengths) / len(lengths)):
         problems.append(f"unequal lengths {lengths}")
     if sorted(listed) != sorted(scan_cells):
@@ -315,23 +303,7 @@ def run_checks(design_name, design, masters, settings, chains, tile_chains=None,
     for number, chain in chains.items():
         if [entry[0] for entry in chain] != list(range(len(chain))):
             problems.append(f"chain {number} positions are not 0 to {len(chain) - 1}")
-    detail = f"lengths {lengths}"
-    if segments:
-        detail += f", {len(segments)} segments of {min(map(flop_count, segments.values()))} to {max(map(flop_count, segments.values()))} flops"
-    record("scan chains", bool(lengths) and not problems, f"{detail} {problems[:3]}")
-
-    # A segment leaves its tile's clock tree, so it starts on a lockup latch.
-    if "tile_chains" in rules:
-        latches = {c["name"] for c in cells if LATCH_PATTERN.match(c["master"])}
-        crossings = []
-        for number, chain in sorted(segments.items()):
-            if not chain or not LATCH_PATTERN.match(chain[0][2]):
-                crossings.append(f"chain {number} leaves its tile without a lockup latch")
-            for _, name, cell, _ in chain:
-                if LATCH_PATTERN.match(cell) and name not in latches:
-                    crossings.append(f"latch {name} of chain {number} not in the DEF")
-        record("lockup latches", bool(segments) and not crossings,
-               f"{sum(1 for chain in segments.values() if chain and LATCH_PATTERN.match(chain[0][2]))} of {len(segments)} segments start on a latch {crossings[:3]}")
+    record("scan chains", bool(lengths) and not problems, f"lengths {lengths} {problems[:3]}")
 
     # synchronizers and tck flops off the chains, and no chain ending on a synchronizer
     misplaced = []
@@ -341,29 +313,22 @@ def run_checks(design_name, design, masters, settings, chains, tile_chains=None,
                 misplaced.append(f"{name} in chain {number}")
         if chain and any(glob_match(pattern, chain[-1][1]) for pattern in rules["not_last"]):
             misplaced.append(f"chain {number} ends on {chain[-1][1]}")
-    record("scan exclusions", bool(chains) and not misplaced, f"{len(listed)} scan flops {misplaced[:3]}")
+    record("scan exclusions", bool(chains) and not misplaced, f"{sum(lengths)} cells {misplaced[:3]}")
 
-    # every tile chain with its segment, and the top's own chains
+    # every tile's chains with the top's
     if "tile_chains" in rules:
-        tile_lengths = [flop_count(chain) for _, chain in sorted((tile_chains or {}).items())]
+        tile_lengths = [len(chain) for _, chain in sorted((tile_chains or {}).items())]
+        all_lengths = tile_lengths * rules["tile_count"] + lengths
         balance = []
-        if sorted(tile_chains or {}) != list(range(rules["tile_chains"])):
-            balance.append(f"tile chains {sorted(tile_chains or {})}, wanted 0 to {rules['tile_chains'] - 1}")
-            tile_lengths = []
+        if len(tile_lengths) != rules["tile_chains"]:
+            balance.append(f"{len(tile_lengths)} tile chains, wanted {rules['tile_chains']}")
         elif max(tile_lengths) - min(tile_lengths) > 1:
             balance.append(f"unequal tile chains {tile_lengths}")
-        joined = [tile_lengths[bit] + flop_count(segments.get(tile * len(tile_lengths) + bit, []))
-                  for tile in range(rules["tile_count"]) for bit in range(len(tile_lengths))]
-        all_lengths = joined + lengths
         mean = sum(all_lengths) / len(all_lengths) if all_lengths else 0.0
-        longest = max(all_lengths, default=0)
-        if all_lengths and longest > (1 + CHAIN_SPREAD) * mean:
-            balance.append(f"longest {longest} over {1 + CHAIN_SPREAD:.2f} times the mean {mean:.1f}")
-        share = 100 * (longest / mean - 1) if mean else 0.0
-        record("chain balance", bool(lengths) and bool(tile_lengths) and not balance,
-               f"{len(all_lengths)} chains, tile {tile_lengths}, with segments {min(joined, default=0)} to "
-               f"{max(joined, default=0)}, top {lengths}, longest {longest} against a mean of {mean:.1f} "
-               f"({share:.2f}% over) {balance[:3]}")
+        if all_lengths and max(all_lengths) > (1 + CHAIN_SPREAD) * mean:
+            balance.append(f"longest {max(all_lengths)} over {1 + CHAIN_SPREAD:.2f} times the mean {mean:.1f}")
+        record("chain balance", bool(lengths) and not balance,
+               f"{len(all_lengths)} chains, tile {tile_lengths}, top {lengths}, longest {max(all_lengths, default=0)} against a mean of {mean:.1f} {balance[:3]}")
 
     # routing layers
     top = rules["signal_top"]

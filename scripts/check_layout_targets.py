@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import (CheckError, UTILIZATION_ABOVE, UTILIZATION_BELOW, component_box, parse_def,  # noqa: E402
-                             flop_count, parse_lefs, parse_settings, placed_side, read_chains)
+                             parse_lefs, parse_settings, placed_side, read_chains)
 
 # Fill and decap cells carry no logic and their number follows the free area,
 # and taps are placed by rule, so none of them counts as a cell of the design.
@@ -145,15 +145,14 @@ def channel_rows(level, census, masters, planned):
 
 
 def chain_rows(tile_chains, top_chains):
-    """The 36 chains of the cluster: each tile's four, eight times, with the
-    segment of top flops that follows each, and the top's own. Lockup latches
-    add no shift cycle, so only flops count."""
+    """The 36 chains of the cluster: each tile's four, eight times, with any top
+    flops that the top appends to them, and the top's own."""
     lengths = {}
     for tile in range(TILE_COUNT):
         for chain, members in tile_chains.items():
-            lengths[TILE_CHAINS * tile + chain] = flop_count(members)
+            lengths[TILE_CHAINS * tile + chain] = len(members)
     for chain, members in top_chains.items():
-        lengths[chain] = lengths.get(chain, 0) + flop_count(members)
+        lengths[chain] = lengths.get(chain, 0) + len(members)
     wanted = TILE_COUNT * TILE_CHAINS + TOP_CHAINS
     if sorted(lengths) != list(range(wanted)) or min(lengths.values()) == 0:
         return [row("chain balance", "cluster", f"{len(lengths)} chains", f"{wanted} chains", False, f"chains {sorted(lengths)[:40]}")]

@@ -7,10 +7,8 @@ import sys
 
 COLUMNS = ["chain", "position", "instance", "cell", "x_um", "y_um", "inverted", "clock"]
 
-# Scan flops of the kit have only QN, so every one of them inverts. A lockup
-# latch passes its bit on in the same shift cycle and without inverting.
+# Scan flops of the kit have only QN, so every one of them inverts.
 INVERTING_CELLS = ("SDFH", "SDFL")
-LATCH_CELLS = ("DLL", "DHL")
 
 
 class ChainError(Exception):
@@ -45,24 +43,21 @@ def read_chains(path):
     return chains
 
 
-# Flops and inversion at the scan output, after checking that positions run
+# Length and inversion at the scan output, after checking that positions run
 # from 0 without gaps and that the inversion column follows the cells.
 def summarize(path, chain, cells):
     cells.sort()
     inverted = 0
-    flops = 0
     for expected_position, (position, instance, cell, listed) in enumerate(cells):
         if position != expected_position:
             raise ChainError(f"{path}: chain {chain} has position {position} where {expected_position} belongs")
-        if cell.startswith(INVERTING_CELLS):
-            inverted ^= 1
-            flops += 1
-        elif not cell.startswith(LATCH_CELLS):
-            raise ChainError(f"{path}: chain {chain} position {position} is a {cell}, not a scan flop or lockup latch")
+        if not cell.startswith(INVERTING_CELLS):
+            raise ChainError(f"{path}: chain {chain} position {position} is a {cell}, not a scan flop")
+        inverted ^= 1
         if listed != inverted:
             raise ChainError(f"{path}: chain {chain} position {position} ({instance}) is listed with inversion {listed}, "
                              f"the cells before it give {inverted}")
-    return flops, inverted
+    return len(cells), inverted
 
 
 def cluster_chains(tile_path, cluster_path, tiles, first_top_chain):
@@ -74,21 +69,12 @@ def cluster_chains(tile_path, cluster_path, tiles, first_top_chain):
     if tiles * tile_chain_count != first_top_chain:
         raise ChainError(f"{tiles} tiles of {tile_chain_count} chains do not end where the top's chains start "
                          f"({first_top_chain})")
-    own = sorted(chain for chain in top if chain >= first_top_chain)
-    if not own or own != list(range(first_top_chain, first_top_chain + len(own))) or min(top) < 0:
-        raise ChainError(f"{cluster_path}: chains {sorted(top)}, expected {first_top_chain} and up, and segments below")
+    if min(top) != first_top_chain or sorted(top) != list(range(first_top_chain, first_top_chain + len(top))):
+        raise ChainError(f"{cluster_path}: chains {sorted(top)}, expected {first_top_chain} and up")
 
-    # A tile chain goes on through the top's segment of the same number, if it has one.
     tile_summary = [summarize(tile_path, chain, tile[chain]) for chain in range(tile_chain_count)]
-    summary = []
-    for chain in range(first_top_chain):
-        length, inverted = tile_summary[chain % tile_chain_count]
-        if chain in top:
-            segment_length, segment_inverted = summarize(cluster_path, chain, top[chain])
-            length += segment_length
-            inverted ^= segment_inverted
-        summary.append((length, inverted))
-    summary += [summarize(cluster_path, chain, top[chain]) for chain in own]
+    summary = [tile_summary[chain % tile_chain_count] for chain in range(first_top_chain)]
+    summary += [summarize(cluster_path, chain, top[chain]) for chain in sorted(top)]
     return summary
 
 
@@ -107,7 +93,7 @@ def write_include(path, summary, sources):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--tile-chains", required=True, help="chain order of the tile (scan_chains.tsv)")
-    parser.add_argument("--cluster-chains", required=True, help="chain order of the top's chains and segments")
+    parser.add_argument("--cluster-chains", required=True, help="chain order of the top's own chains")
     parser.add_argument("--tiles", type=int, default=8)
     parser.add_argument("--first-top-chain", type=int, default=32)
     parser.add_argument("--output", required=True, help="SystemVerilog include to write")
@@ -120,7 +106,7 @@ def main():
         sys.exit(f"scan_shift_setup: {error}")
     write_include(arguments.output, summary, [arguments.tile_chains, arguments.cluster_chains])
     for chain, (length, inverted) in enumerate(summary):
-        print(f"chain {chain:2d}: {length} scan flops, output {'inverted' if inverted else 'not inverted'}")
+        print(f"chain {chain:2d}: {length} cells, output {'inverted' if inverted else 'not inverted'}")
 
 
 if __name__ == "__main__":

@@ -224,9 +224,8 @@ def tile_placements(cluster_def, tile_def, width, height):
     return placements
 
 
-def read_chains(path, expected, optional=()):
-    """Chain file rows by chain, in position order. Every expected chain must be
-    there, and no chain that is neither expected nor optional."""
+def read_chains(path, expected):
+    """Chain file rows by chain, in position order."""
     lines = read_lines(path, "chain file")
     if not lines or lines[0].split("\t") != CHAIN_COLUMNS:
         raise ViewError(f"{path}: header is not {' '.join(CHAIN_COLUMNS)}")
@@ -246,7 +245,7 @@ def read_chains(path, expected, optional=()):
         if position in chains[chain]:
             raise ViewError(f"{path}:{number}: chain {chain} position {position} is duplicated")
         chains[chain][position] = row
-    if not set(expected) <= set(chains) <= set(expected) | set(optional):
+    if sorted(chains) != sorted(expected):
         raise ViewError(f"{path}: chains {sorted(chains)}, expected {sorted(expected)}")
     ordered = {}
     for chain, rows in chains.items():
@@ -313,14 +312,8 @@ class Tracer:
             instance = row["instance"]
             if instance not in self.design.components:
                 raise ViewError(f"{self.design.path}: chain {row['chain']} position {row['position']}: instance {instance} missing")
-            master = self.design.master(instance)
-            if LATCH.match(master) and LATCH.match(row["cell"]):
-                reach((instance, "D"), f"{instance} D")
-                cells.append({"instance": instance, "kind": "latch", "inverted": inversion})
-                source = (instance, "Q")
-                continue
-            if not SCAN_FLOP.match(master):
-                raise ViewError(f"{self.design.path}: {instance} is a {master}, not a scan flop")
+            if not SCAN_FLOP.match(self.design.master(instance)):
+                raise ViewError(f"{self.design.path}: {instance} is a {self.design.master(instance)}, not a scan flop")
             reach((instance, "SI"), f"{instance} SI")
             inversion ^= 1
             cells.append({"instance": instance, "kind": "flop", "inverted": inversion, "row": row})
@@ -350,31 +343,29 @@ def check_pins(design, count):
             raise ViewError(f"{design.path}: {len(found)} {name} pins, expected {name}[0] to {name}[{count - 1}]")
 
 
-def chain_rows(chain, parts, end, lef):
-    """Output rows of one chain from its parts in order, each as (cells, head, design, placement, prefix). Cell
-    inversions count from where the part starts, head is the inversion there from the cluster's scan_in, and end is the
-    inversion at the cluster's scan_out. placement maps the part's coordinates into the cluster."""
-    flop_count = sum(1 for cells, *_ in parts for cell in cells if cell["kind"] == "flop")
+def chain_rows(chain, cells, head, end, design, lef, placement=None, prefix=""):
+    """Output rows of one chain. Cell inversions and end count from the design's own scan_in, and head is the
+    inversion between the cluster's scan_in and it. placement maps the design's coordinates into the cluster."""
+    flop_count = sum(1 for cell in cells if cell["kind"] == "flop")
     rows = []
     flop_index = 0
     clock = ""
-    for cells, head, design, placement, prefix in parts:
-        for cell in cells:
-            instance = cell["instance"]
-            x, y = cell_center(design, lef, instance)
-            if placement is not None:
-                x, y = placement.point(x, y)
-            inverted = head ^ cell["inverted"]
-            if cell["kind"] == "flop":
-                clock = cell["row"]["clock"]
-                unload_cycle = str(flop_count - 1 - flop_index)
-                unload_inverted = str(1 ^ end ^ inverted)
-                flop_index += 1
-            else:
-                unload_cycle = "-"
-                unload_inverted = "-"
-            rows.append([str(chain), str(len(rows)), prefix + instance, design.master(instance),
-                         f"{x:.3f}", f"{y:.3f}", str(inverted), clock, unload_cycle, unload_inverted])
+    for position, cell in enumerate(cells):
+        instance = cell["instance"]
+        x, y = cell_center(design, lef, instance)
+        if placement is not None:
+            x, y = placement.point(x, y)
+        inverted = head ^ cell["inverted"]
+        if cell["kind"] == "flop":
+            clock = cell["row"]["clock"]
+            unload_cycle = str(flop_count - 1 - flop_index)
+            unload_inverted = str(1 ^ end ^ cell["inverted"])
+            flop_index += 1
+        else:
+            unload_cycle = "-"
+            unload_inverted = "-"
+        rows.append([str(chain), str(position), prefix + instance, design.master(instance),
+                     f"{x:.3f}", f"{y:.3f}", str(inverted), clock, unload_cycle, unload_inverted])
     return rows
 
 
@@ -390,16 +381,6 @@ def check_lockups(chain, cells):
                 raise ViewError(f"chain {chain}: {cells[previous[0]]['instance']} ({previous[1]}) feeds "
                                 f"{cell['instance']} ({clock}) without a lockup latch")
         previous = (index, clock)
-
-
-def check_crossing(design, chain, tile, segment):
-    """A segment leaves the tile's clock tree, so it starts on a lockup latch clocked from the tile's clock pin net."""
-    if not segment or segment[0]["kind"] != "latch":
-        raise ViewError(f"{design.path}: chain {chain} leaves {tile} without a lockup latch")
-    latch = segment[0]["instance"]
-    clock_net = design.terminal_net.get((tile, "clk_core"))
-    if clock_net is None or design.terminal_net.get((latch, "CLK")) != clock_net:
-        raise ViewError(f"{design.path}: lockup latch {latch} of chain {chain} is not clocked from the net on {tile} clk_core")
 
 
 def check_coverage(design, chains):
@@ -418,11 +399,11 @@ def write_order(arguments):
     check_pins(tile_def, TILE_CHAINS)
     check_pins(cluster_def, CHAIN_COUNT)
 
-    # The cluster's chain file holds the top's own chains and, under the tile
-    # chains' numbers, the segments of top flops that follow them.
     first_top_chain = TILE_COUNT * TILE_CHAINS
     tile_chains = read_chains(arguments.tile_chains, range(TILE_CHAINS))
-    top_chains = read_chains(arguments.cluster_chains, range(first_top_chain, CHAIN_COUNT), range(first_top_chain))
+    top_chains = read_chains(arguments.cluster_chains, range(first_top_chain, CHAIN_COUNT))
+    if len(tile_chains) * TILE_COUNT + len(top_chains) != CHAIN_COUNT:
+        raise ViewError(f"{len(tile_chains) * TILE_COUNT + len(top_chains)} chains, expected {CHAIN_COUNT}")
 
     check_coverage(tile_def, tile_chains)
     check_coverage(cluster_def, top_chains)
@@ -445,26 +426,17 @@ def write_order(arguments):
             if found is None or found[1]:
                 raise ViewError(f"{cluster_def.path}: chain {chain} does not start at scan_in[{chain}] into {instance} scan_in[{bit}]")
             head = found[0]
+            found = cluster_tracer.path((instance, f"scan_out[{bit}]"), pin_terminal("scan_out", chain))
+            if found is None or found[1]:
+                raise ViewError(f"{cluster_def.path}: chain {chain} does not end at scan_out[{chain}] from {instance} scan_out[{bit}]")
             cells, inversion = traced_tile[bit]
-            parts = [(cells, head, tile_def, placements[tile][0], f"{instance}/")]
-            tile_out = (instance, f"scan_out[{bit}]")
-            head ^= inversion
-            if chain in top_chains:
-                segment, tail = cluster_tracer.chain(tile_out, top_chains[chain], pin_terminal("scan_out", chain))
-                check_crossing(cluster_def, chain, instance, segment)
-                check_lockups(chain, segment)
-                parts.append((segment, head, cluster_def, None, ""))
-            else:
-                found = cluster_tracer.path(tile_out, pin_terminal("scan_out", chain))
-                if found is None or found[1]:
-                    raise ViewError(f"{cluster_def.path}: chain {chain} does not end at scan_out[{chain}] from {instance} scan_out[{bit}]")
-                tail = found[0]
-            output.extend(chain_rows(chain, parts, head ^ tail, lef))
+            tail = found[0]
+            output.extend(chain_rows(chain, cells, head, inversion ^ tail, tile_def, lef, placements[tile][0], f"{instance}/"))
 
-    for chain in range(first_top_chain, CHAIN_COUNT):
-        cells, inversion = cluster_tracer.chain(pin_terminal("scan_in", chain), top_chains[chain], pin_terminal("scan_out", chain))
+    for chain, rows in sorted(top_chains.items()):
+        cells, inversion = cluster_tracer.chain(pin_terminal("scan_in", chain), rows, pin_terminal("scan_out", chain))
         check_lockups(chain, cells)
-        output.extend(chain_rows(chain, [(cells, 0, cluster_def, None, "")], inversion, lef))
+        output.extend(chain_rows(chain, cells, 0, inversion, cluster_def, lef))
 
     header = [
         f"# Generated by scripts/write_chain_order.py from {arguments.cluster_def}, {arguments.cluster_chains}, "

@@ -113,13 +113,12 @@ what = "constant_output"
 names = ["m_axi_arid[3]", "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
 reason = "ARID is the tile number, 0 to 7, and a burst has at most four beats"
 
-# The lockup latches where each tile chain enters its segment of top flops, and where the top's chain passes from the
-# clk_core tree to the clk_ctrl tree. The stitching names the second after the flop before it, which moves with the chain
-# order.
+# The lockup latch where the top's chain passes from the clk_core tree to the clk_ctrl tree. The stitching names it after
+# the flop before it, which moves with the chain order.
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches inserted by the scan stitching where a chain passes from one clock tree to another: each tile chain at the start of its top segment, and chain 35 from clk_core to clk_ctrl"
+reason = "lockup latch inserted by the scan stitching where chain 35 passes from one clock tree to another"
 
 [[allow]]
 what = "unread_input"

@@ -21,7 +21,6 @@ rtl/ge_sync_async_reset.sv
 rtl/ge_reset_sync.sv
 rtl/ge_xbar_arbiter.sv
 rtl/ge_xbar_source.sv
-rtl/ge_xbar_column_queue.sv
 rtl/ge_event_crossbar.sv
 rtl/ge_event_link.sv
 rtl/ge_pass_stage.sv

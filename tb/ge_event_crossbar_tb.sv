@@ -15,16 +15,6 @@ module ge_event_crossbar_tb;
   localparam int REPORT_LIMIT = 30;
   localparam int WATCHDOG_CYCLES = 400000;
 
-  // Every source buffers four events and every destination queues seven, so at most 131 are inside.
-  localparam int SOURCE_DEPTH = 4;
-  localparam int QUEUE_DEPTH = 7;
-  localparam int CROSSBAR_CAPACITY = SOURCES * SOURCE_DEPTH + DESTINATIONS * QUEUE_DEPTH;
-
-  // With every destination backlogged, a port must deliver in every cycle from this many cycles after
-  // its first delivery. The queues fill within a few cycles, and the margin covers the sources' start.
-  localparam int BACKLOG_LIMIT = 48;
-  localparam int BACKLOG_WINDOW = 200;
-
   // A lane credit seen in cycle t is spent in cycle t + 3 at the earliest, as in the cluster,
   // where it passes the port register, the tile's input register and the lane's output register.
   localparam int LANE_CREDIT_LOOP = 3;
@@ -128,7 +118,6 @@ module ge_event_crossbar_tb;
   int previous_delivered;
   logic previous_counted;
   int lane_credits_now;
-  logic [LANE_SOURCES-1:0] lane_credit_now;
   int link_accepted_now;
   logic [TILES-1:0] tile_delivered_now;
   logic out_delivered_now;
@@ -142,13 +131,6 @@ module ge_event_crossbar_tb;
   longint total_sent;
   longint total_received;
   int cases_run;
-
-  // column watch, by destination
-  int column_lane [DESTINATIONS][2];
-  int column_granted [DESTINATIONS];
-  int column_delivered [DESTINATIONS];
-  int column_peak [DESTINATIONS];
-  int column_doubles [DESTINATIONS];
 
   // Expected events stand in one queue in the order taken in. An array of queues would be simpler, but
   // the two-state simulator pushed onto an empty copy of an element whose index it could not bound.
@@ -331,7 +313,6 @@ module ge_event_crossbar_tb;
     accepted_now = 0;
     delivered_now = 0;
     lane_credits_now = 0;
-    lane_credit_now = '0;
     link_accepted_now = 0;
     tile_delivered_now = '0;
     out_delivered_now = 1'b0;
@@ -378,7 +359,6 @@ module ge_event_crossbar_tb;
       if (lane_credit[s] === 1'b1) begin
         lane_returned[s]++;
         lane_credits_now++;
-        lane_credit_now[s] = 1'b1;
         if (lane_returned[s] > lane_sent[s]) begin
           fail($sformatf("lane %0d got credit %0d back for %0d events sent", s, lane_returned[s], lane_sent[s]));
         end else begin
@@ -434,10 +414,6 @@ module ge_event_crossbar_tb;
     out_waiting_data = out_data;
 
     events_inside += accepted_now - delivered_now;
-    if (events_inside > CROSSBAR_CAPACITY) begin
-      fail($sformatf("%0d events inside, more than the %0d that the buffers and queues hold", events_inside,
-                     CROSSBAR_CAPACITY));
-    end
     previous_accepted = accepted_now;
     previous_delivered = delivered_now;
     previous_counted = 1'b1;
@@ -914,282 +890,6 @@ module ge_event_crossbar_tb;
                        real'(delivered) / real'(length)));
   endtask
 
-  // Column watch
-  // A lane gets its credit back when its event is granted a place in a queue, so with one lane of each group
-  // sending to a column and no other source, grants less deliveries is the column's queue occupancy.
-  task automatic clear_columns();
-    for (int c = 0; c < DESTINATIONS; c++) begin
-      column_lane[c][0] = -1;
-      column_lane[c][1] = -1;
-      column_granted[c] = 0;
-      column_delivered[c] = 0;
-      column_peak[c] = 0;
-      column_doubles[c] = 0;
-    end
-  endtask
-
-  task automatic watch_columns(input int length);
-    int occupancy;
-    logic first_credit;
-    logic second_credit;
-    logic delivered;
-    repeat (length) begin
-      tick();
-      for (int c = 0; c < DESTINATIONS; c++) begin
-        if (column_lane[c][0] >= 0) begin
-          first_credit = lane_credit_now[column_lane[c][0]];
-          second_credit = lane_credit_now[column_lane[c][1]];
-          column_granted[c] += int'(first_credit) + int'(second_credit);
-          column_doubles[c] += int'(first_credit && second_credit);
-          delivered = c == LINK_DESTINATION ? out_delivered_now : tile_delivered_now[c];
-          column_delivered[c] += int'(delivered);
-          occupancy = column_granted[c] - column_delivered[c];
-          if (occupancy > QUEUE_DEPTH) begin
-            fail($sformatf("destination %0d holds %0d events, %0d granted and %0d delivered, more than its queue's %0d",
-                           c, occupancy, column_granted[c], column_delivered[c], QUEUE_DEPTH));
-          end
-          column_peak[c] = occupancy > column_peak[c] ? occupancy : column_peak[c];
-        end
-      end
-    end
-  endtask
-
-  // Fill every watched column with its port held, lane A sending count_a events and lane B count_b
-  task automatic fill_columns(input int count_a, input int count_b, input int length);
-    for (int c = 0; c < DESTINATIONS; c++) begin
-      if (column_lane[c][0] >= 0) begin
-        queue_events(column_lane[c][0], c, count_a);
-        queue_events(column_lane[c][1], c, count_b);
-      end
-    end
-    credit_hold = '1;
-    out_hold = 1'b1;
-    watch_columns(length);
-    for (int c = 0; c < DESTINATIONS; c++) begin
-      if (column_lane[c][0] >= 0 && column_peak[c] != QUEUE_DEPTH) begin
-        fail($sformatf("destination %0d queued at most %0d events with its port held, expected %0d", c, column_peak[c],
-                       QUEUE_DEPTH));
-      end
-      if (column_lane[c][0] >= 0 && column_doubles[c] == 0) begin
-        fail($sformatf("destination %0d never took events from lanes %0d and %0d in one cycle", c, column_lane[c][0],
-                       column_lane[c][1]));
-      end
-    end
-  endtask
-
-  function automatic int least_peak(input int peak);
-    int least;
-    least = peak;
-    for (int c = 0; c < DESTINATIONS; c++) begin
-      if (column_lane[c][0] >= 0 && column_peak[c] < least) begin
-        least = column_peak[c];
-      end
-    end
-    return least;
-  endfunction
-
-  function automatic int sum_doubles();
-    int count;
-    count = 0;
-    for (int c = 0; c < DESTINATIONS; c++) begin
-      count += column_doubles[c];
-    end
-    return count;
-  endfunction
-
-  // Every lane must have all its credits back, so no source holds an event
-  task automatic check_sources_free();
-    for (int s = 0; s < LANE_SOURCES; s++) begin
-      if (lane_credits[s] + lane_credit_due[s].size() != LANE_CREDITS) begin
-        fail($sformatf("lane %0d holds %0d of %0d credits with its events sent", s,
-                       lane_credits[s] + lane_credit_due[s].size(), LANE_CREDITS));
-      end
-    end
-  endtask
-
-  task automatic check_tiles_full();
-    for (int d = 0; d < TILES; d++) begin
-      if (tile_held[d] != EVT_IN_CREDITS) begin
-        fail($sformatf("tile %0d got %0d events before its credits ran out, expected %0d", d, tile_held[d],
-                       EVT_IN_CREDITS));
-      end
-    end
-  endtask
-
-  task automatic hold_queues_only(input int length);
-    repeat (length) begin
-      tick();
-      if (empty !== 1'b0) begin
-        fail($sformatf("empty high with %0d events held in the queues alone", events_inside));
-      end
-    end
-  endtask
-
-  // Case 6: every column's queue filled from one lane of each group with its port held
-  // Overfilled columns must stop at the queue depth with the sources full behind them. Columns given exactly the
-  // tile's credits and one queue more must free every source and keep empty low.
-  task automatic case_queue_fill();
-    int shift_a;
-    int shift_b;
-    int link_a;
-    int link_b;
-    int tile_doubles;
-    int link_doubles;
-    int peak;
-
-    start_case("queue_fill");
-    shift_a = $urandom_range(TILES - 1, 0);
-    shift_b = $urandom_range(TILES - 1, 0);
-    link_a = $urandom_range(TILES - 1, 0) * LANES;
-    link_b = $urandom_range(TILES - 1, 0) * LANES + 1;
-
-    // tile columns overfilled
-    clear_columns();
-    for (int d = 0; d < TILES; d++) begin
-      column_lane[d][0] = ((d + shift_a) % TILES) * LANES;
-      column_lane[d][1] = ((d + shift_b) % TILES) * LANES + 1;
-    end
-    fill_columns(12, 12, 100);
-    check_tiles_full();
-    if (events_inside != TILES * QUEUE_DEPTH + LANE_SOURCES * SOURCE_DEPTH) begin
-      fail($sformatf("%0d events inside with every tile column and lane source full, expected %0d", events_inside,
-                     TILES * QUEUE_DEPTH + LANE_SOURCES * SOURCE_DEPTH));
-    end
-    tile_doubles = sum_doubles();
-    peak = least_peak(QUEUE_DEPTH);
-    drain();
-
-    // tile columns, events in the queues only
-    clear_columns();
-    for (int d = 0; d < TILES; d++) begin
-      column_lane[d][0] = ((d + shift_b) % TILES) * LANES;
-      column_lane[d][1] = ((d + shift_a + 1) % TILES) * LANES + 1;
-    end
-    fill_columns((EVT_IN_CREDITS + QUEUE_DEPTH + 1) / 2, (EVT_IN_CREDITS + QUEUE_DEPTH) / 2, 60);
-    check_tiles_full();
-    check_sources_free();
-    hold_queues_only(100);
-    tile_doubles += sum_doubles();
-    peak = least_peak(peak);
-    drain();
-
-    // link column overfilled
-    clear_columns();
-    column_lane[LINK_DESTINATION][0] = link_a;
-    column_lane[LINK_DESTINATION][1] = link_b;
-    fill_columns(10, 10, 60);
-    if (events_inside != QUEUE_DEPTH + 2 * SOURCE_DEPTH) begin
-      fail($sformatf("%0d events inside with the link column and its two sources full, expected %0d", events_inside,
-                     QUEUE_DEPTH + 2 * SOURCE_DEPTH));
-    end
-    link_doubles = sum_doubles();
-    peak = least_peak(peak);
-    drain();
-
-    // link column, events in its queue only
-    clear_columns();
-    column_lane[LINK_DESTINATION][0] = link_b - 1;
-    column_lane[LINK_DESTINATION][1] = link_a + 1;
-    fill_columns((QUEUE_DEPTH + 1) / 2, QUEUE_DEPTH / 2, 40);
-    check_sources_free();
-    hold_queues_only(50);
-    link_doubles += sum_doubles();
-    peak = least_peak(peak);
-    drain();
-    end_case($sformatf("every queue filled twice to at least %0d of %0d, tile columns took two in one cycle %0d times, the link column %0d times",
-                       peak, QUEUE_DEPTH, tile_doubles, link_doubles));
-  endtask
-
-  // Case 7: a steady backlog for every destination, with every tile's credits back at once and out_ready high
-  // Once its queue holds a backlog, every port must deliver in every cycle, whatever the arbiters match.
-  task automatic case_backlog();
-    longint first_delivery [DESTINATIONS];
-    longint last_idle [DESTINATIONS];
-    int late_idle [DESTINATIONS];
-    longint start_cycle;
-    longint window_end;
-    int fill_cycles;
-    int fill_max;
-    int fill_min;
-    int fill_worst;
-    longint first_min;
-    int shift;
-    int tile;
-    logic delivered;
-    logic all_busy;
-
-    start_case("backlog");
-    shift = $urandom_range(TILES - 1, 0);
-    for (int s = 0; s < LANE_SOURCES; s++) begin
-      tile = s + shift;
-      for (int n = 0; n < 240; n++) begin
-        if ((n + s) % 17 == 0 || (n + s) % 17 == 8) begin
-          queue_events(s, LINK_DESTINATION, 1);
-        end else begin
-          queue_events(s, tile % TILES, 1);
-          tile++;
-        end
-      end
-    end
-    for (int n = 0; n < 240; n++) begin
-      queue_events(LINK_SOURCE, (shift + n) % TILES, 1);
-    end
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      first_delivery[d] = -1;
-      last_idle[d] = -1;
-      late_idle[d] = 0;
-    end
-
-    start_cycle = cycle;
-    all_busy = 1'b1;
-    while (all_busy) begin
-      tick();
-      for (int d = 0; d < DESTINATIONS; d++) begin
-        delivered = d == LINK_DESTINATION ? out_delivered_now : tile_delivered_now[d];
-        if (first_delivery[d] < 0 && delivered) begin
-          first_delivery[d] = cycle;
-        end else if (first_delivery[d] >= 0 && !delivered) begin
-          last_idle[d] = cycle;
-          late_idle[d] += int'(cycle > first_delivery[d] + BACKLOG_LIMIT);
-        end
-      end
-      all_busy = link_pending.size() > 0;
-      for (int s = 0; s < LANE_SOURCES; s++) begin
-        all_busy = all_busy & (lane_pending[s].size() > 0);
-      end
-    end
-    window_end = cycle;
-
-    // backlog forms after the last idle cycle
-    fill_max = 0;
-    fill_min = BACKLOG_WINDOW;
-    fill_worst = 0;
-    first_min = window_end;
-    for (int d = 0; d < DESTINATIONS; d++) begin
-      fill_cycles = last_idle[d] < 0 ? 0 : int'(last_idle[d] + 1 - first_delivery[d]);
-      if (first_delivery[d] < 0) begin
-        fail($sformatf("destination %0d got nothing in %0d cycles of backlog", d, window_end - start_cycle));
-      end else if (late_idle[d] > 0) begin
-        fail($sformatf("destination %0d idle in %0d cycles once its backlog had %0d cycles to form, the last %0d cycles after its first delivery",
-                       d, late_idle[d], BACKLOG_LIMIT, fill_cycles - 1));
-      end else if (window_end - first_delivery[d] - fill_cycles < BACKLOG_WINDOW) begin
-        fail($sformatf("destination %0d delivered every cycle over only %0d cycles", d,
-                       window_end - first_delivery[d] - fill_cycles));
-      end
-      if (fill_cycles > fill_max) begin
-        fill_max = fill_cycles;
-        fill_worst = d;
-      end
-      fill_min = fill_cycles < fill_min ? fill_cycles : fill_min;
-      if (first_delivery[d] >= 0 && first_delivery[d] < first_min) begin
-        first_min = first_delivery[d];
-      end
-    end
-    drain();
-    end_case($sformatf("first delivery %0d cycles after the reset, ports idle last %0d to %0d cycles after their first delivery (longest at destination %0d), %0d cycles of backlog",
-                       first_min - start_cycle, fill_min, fill_max, fill_worst, window_end - start_cycle));
-  endtask
-
   // watchdog
   initial begin
     repeat (WATCHDOG_CYCLES) @(posedge clk);
@@ -1250,12 +950,6 @@ module ge_event_crossbar_tb;
     end
     if (test == "all" || test == "random") begin
       case_random();
-    end
-    if (test == "all" || test == "queue_fill") begin
-      case_queue_fill();
-    end
-    if (test == "all" || test == "backlog") begin
-      case_backlog();
     end
     if (cases_run == 0) begin
       case_name = "start";

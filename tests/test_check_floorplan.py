@@ -17,10 +17,6 @@ MACRO SDFHx1_ASAP7_75t_R
   CLASS CORE ;
   SIZE 1.35 BY 0.27 ;
 END SDFHx1_ASAP7_75t_R
-MACRO DLLx1_ASAP7_75t_R
-  CLASS CORE ;
-  SIZE 1.08 BY 0.27 ;
-END DLLx1_ASAP7_75t_R
 MACRO RAM
   CLASS BLOCK ;
   SIZE 10.0 BY 20.0 ;
@@ -147,9 +143,7 @@ END ge_tile
 def build_cluster(folder, **broken):
     """Writes a cluster of 48 x 60 um: four columns of 10 x 20 um tiles with
     channels of 2 um, a north row in N and a south row in FS, and a spine of
-    10 um between them. Each of the 32 tile chains of two flops goes on
-    through a lockup latch and one top flop, and the top's own four chains
-    have three flops each, with one fault where asked."""
+    10 um between them with four scan chains, with one fault where asked."""
     build_case(folder)
     with open(os.path.join(folder, "tile.lef"), "w") as stream:
         stream.write(TILE_LEF)
@@ -162,29 +156,18 @@ def build_cluster(folder, **broken):
         south_orient = "N" if broken.get("south_unflipped") and column == 2 else "FS"
         components.append(f"- u_tile_{column + 4} ge_tile + FIXED ( {x} 5000 ) {south_orient} ;")
 
-    # top chains of three flops, one of them a synchronizer's second stage
-    names = [f"flop_{k}" for k in range(12)]
-    names[3] = "u_seq.u_request_sync.stage2"
+    # top chains of two flops, one of them a synchronizer's second stage
+    names = [f"flop_{k}" for k in range(8)]
+    names[2] = "u_seq.u_request_sync.stage2"
     if broken.get("first_stage_on_chain"):
-        names[7] = "u_seq.u_request_sync.stage1"
+        names[5] = "u_seq.u_request_sync.stage1"
     if broken.get("chain_ends_on_synchronizer"):
-        names[3], names[5] = names[5], names[3]
-    clocks = ["clk_core"] * 12
+        names[2], names[3] = names[3], names[2]
+    clocks = ["clk_core"] * 8
     if broken.get("tck_on_chain"):
-        clocks[9] = "tck"
+        clocks[6] = "tck"
     for k, name in enumerate(names):
         components.append(f"- {name} SDFHx1_ASAP7_75t_R + PLACED ( {2000 + 1350 * k} 29000 ) N ;")
-
-    # segments: a latch and one flop each, or five flops on chain 0
-    segments = {chain: [f"scan_lockup_u_tile_{chain // 4}_{chain % 4}", f"segment_flop_{chain}"] for chain in range(32)}
-    if broken.get("long_segment"):
-        segments[0] += [f"segment_flop_0_{k}" for k in range(4)]
-    if broken.get("no_latch"):
-        segments[5].pop(0)
-    for chain, members in segments.items():
-        for k, name in enumerate(members):
-            master = "DLLx1_ASAP7_75t_R" if name.startswith("scan_lockup") else "SDFHx1_ASAP7_75t_R"
-            components.append(f"- {name} {master} + PLACED ( {2000 + 1350 * chain} {30000 + 270 * k} ) N ;")
     if broken.get("channel_cell"):
         components.append("- stray SDFHx1_ASAP7_75t_R + PLACED ( 11200 40000 ) N ;")
     rows = [f"ROW ROW_{k} site 1000 {25500 + 270 * k} N DO 900 BY 1 STEP 54 0 ;" for k in range(30)]
@@ -208,17 +191,11 @@ def build_cluster(folder, **broken):
 
     with open(os.path.join(folder, "chains.tsv"), "w") as stream:
         stream.write("chain\tposition\tinstance\tcell\tx_um\ty_um\tinverted\tclock\n")
-        for chain, members in segments.items():
-            inverted = 0
-            for position, name in enumerate(members):
-                cell = "DLLx1_ASAP7_75t_R" if name.startswith("scan_lockup") else "SDFHx1_ASAP7_75t_R"
-                inverted ^= cell.startswith("SDFH")
-                stream.write(f"{chain}\t{position}\t{name}\t{cell}\t0\t0\t{inverted}\tclk_core\n")
         for k, name in enumerate(names):
-            stream.write(f"{32 + k // 3}\t{k % 3}\t{name}\tSDFHx1_ASAP7_75t_R\t0\t0\t{(k + 1) % 2}\t{clocks[k]}\n")
+            stream.write(f"{32 + k // 2}\t{k % 2}\t{name}\tSDFHx1_ASAP7_75t_R\t0\t0\t{(k + 1) % 2}\t{clocks[k]}\n")
 
-    # tile chains of two flops, or six where the tiles outweigh the top
-    tile_length = 6 if broken.get("long_tile_chains") else 2
+    # tile chains of two flops, or four where the tiles outweigh the top
+    tile_length = 4 if broken.get("long_tile_chains") else 2
     if not broken.get("no_tile_chains"):
         with open(os.path.join(folder, "tile_chains.tsv"), "w") as stream:
             stream.write("chain\tposition\tinstance\tcell\tx_um\ty_um\tinverted\tclock\n")
@@ -323,12 +300,6 @@ class CheckClusterFloorplanTest(unittest.TestCase):
 
     def test_tile_chains_over_the_mean_fail(self):
         self.check(False, "chain balance", long_tile_chains=True)
-
-    def test_long_segment_fails(self):
-        self.check(False, "chain balance", long_segment=True)
-
-    def test_segment_without_latch_fails(self):
-        self.check(False, "lockup latches", no_latch=True)
 
     def test_missing_tile_chain_order_fails(self):
         self.check(False, "ge_cluster: scan chain order not found", no_tile_chains=True)

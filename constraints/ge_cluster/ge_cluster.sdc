@@ -117,18 +117,14 @@ set_port_budget [list -clock tck] $reset_budget trst_n {}
 # Scan pins outside shift get a quarter of the period, because scan_in reaches the tile chains without a top register and the
 # tile takes half the period behind its pin.
 set_port_budget $core [expr {$scan_shift ? $shift_budget : 0.25 * $core_period}] \
-  {scan_in* scan_en} \
+  {scan_in* scan_en test_mode} \
   {scan_out*}
 
-# test_mode only bypasses the reset synchronizers and is a constant in every mode file, so no mode times a path from it.
-# In capture the bypass passes the raw reset pins to the reset flops under the reset bounds above. Layout leaves test_mode
-# free, so that it times those paths as well as the synchronized ones, because holding it low hid the capture reset paths
-# until sign-off. In layout test_mode itself counts from clk_ctrl under the reset pins' budget. Every clk_ctrl edge is
-# also a clk_core edge, so its paths get the same window as those of the reset pin beside it in the bypass gate.
+# Synthesis and layout hold test_mode low, since it only bypasses the reset synchronizers. test_mode is a constant in every
+# mode file, so no mode times a path from it, and in shift and capture the raw reset pins that the bypass selects keep the
+# reset bounds above.
 if {$mode eq "flow"} {
-  set_port_budget [list -clock clk_ctrl] $reset_budget test_mode {}
-} else {
-  set_port_budget $core [expr {$scan_shift ? $shift_budget : 0.25 * $core_period}] test_mode {}
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # scan enable

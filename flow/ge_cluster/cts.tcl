@@ -101,29 +101,6 @@ proc balance_block_clock_pins {master port clock corner liberty delay_cell toler
   return $gaps
 }
 
-# Lockup latch that a tile's scan output reaches, through buffers
-proc lockup_after {iterm} {
-  set nets [list [$iterm getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$load getMTerm] getName]
-      if {[string match DLL* $master] && $pin eq "D"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  error "no lockup latch after [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
-}
-
 read_db $build_dir/place/4_place.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
@@ -166,50 +143,11 @@ set tile_clock_delay_limit 4
 balance_block_clock_pins $tile_master clk_core clk_core SS $::env(TILE_LIBERTY_SS) $tile_clock_delay_cell \
   $tile_clock_tolerance $tile_clock_delay_limit
 
-# tile chains' lockup latches
-# Each latch must take its clock from the net on its tile's clock pin. The
-# tree builder made the latch a sink of a leaf in front of the delay cells,
-# so it is moved onto the net that now drives the pin.
-set tiles [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] getName] eq $tile_master ? $inst : [continue]}}]
-set moved 0
-set removed 0
-foreach tile $tiles {
-  set tile_clock [[$tile findITerm clk_core] getNet]
-  if {$tile_clock eq "NULL"} {
-    error "no net on [$tile getName] clk_core"
-  }
-  foreach iterm [$tile getITerms] {
-    if {![string match {scan_out\[*} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set clock_pin [[lockup_after $iterm] findITerm CLK]
-    set leaf [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $tile_clock
-    incr moved
-
-    # A tree buffer that clocked only this latch is removed, and so on up the tree.
-    while {$leaf ne "NULL" && [llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
-      set driver [[lindex [$leaf getITerms] 0] getInst]
-      if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-        break
-      }
-      set input [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $leaf
-      set leaf $input
-      incr removed
-    }
-  }
-}
-puts "lockup latches: $moved moved onto the tile clock pin nets, $removed tree buffers left without a sink removed"
-
 # clk_ctrl is clk_core divided by two outside the cluster and is timed as
 # synchronous with it. Its own tree is far shorter, so its root is delayed
 # until both reach their registers together, which keeps hold buffers off
 # the crossings.
 balance_clock_root clk_ctrl clk_core SS $clock_delay_cell $clock_balance_tolerance $clock_delay_limit
-release_repair_cells
 detailed_placement
 
 # repair
@@ -217,7 +155,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-release_repair_cells
 detailed_placement
 check_placement
 
@@ -228,10 +165,6 @@ report_hold_buffers $cts_dir/hold_buffers.rpt
 report_clock_corners $timing_corners $cts_dir
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $cts_dir/timing.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $cts_dir/hold.rpt
-set tile_lockups [get_cells scan_lockup_u_tile_*]
-report_checks -path_delay min -corner FF -to [get_pins scan_lockup_u_tile_*/D] -group_path_count 64 -format end > $cts_dir/lockup_hold.rpt
-report_checks -path_delay min -corner FF -from $tile_lockups -group_path_count 64 -format end >> $cts_dir/lockup_hold.rpt
-report_checks -path_delay min -corner FF -from $tile_lockups -format full_clock_expanded >> $cts_dir/lockup_hold.rpt
 report_design_area > $cts_dir/area.rpt
 puts [exec cat $cts_dir/corners.rpt]
 

@@ -184,7 +184,6 @@ foreach round {1 2} {
   buffer_bare_ports $port_buffer_cell
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
-  release_repair_cells
   detailed_placement
   global_route -end_incremental
   detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \

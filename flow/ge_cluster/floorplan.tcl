@@ -67,10 +67,6 @@ proc anchor_x {anchor} {
     centre {
       return [expr {$::die_width / 2.0}]
     }
-    queues_west -
-    queues_east {
-      return [dict get $::queue_stack_end [string range $anchor 7 end]]
-    }
     column* {
       set column [string range $anchor 6 end]
       return [expr {$::edge_margin + $column * $::column_pitch + $::tile_width / 2.0}]
@@ -83,85 +79,33 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-proc make_region {name boxes} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType $::region_type
-  foreach box $boxes {
-    lassign $box x_begin y_begin x_end y_end
-    odb::dbBox_create $region [expr {round($x_begin * $dbu)}] [expr {round($y_begin * $dbu)}] [expr {round($x_end * $dbu)}] [expr {round($y_end * $dbu)}]
-  }
-  return [odb::dbGroup_create $region $name]
-}
-
-proc band_range {band} {
-  switch -- $band {
-    full {
-      return [list $::spine_bottom $::spine_top]
-    }
-    north {
-      return [list $::spine_centre $::spine_top]
-    }
-    south {
-      return [list $::spine_bottom $::spine_centre]
-    }
-  }
-  error "unknown band $band"
-}
-
-# column queue regions, each sized from its cells' area after the scan swap
-set queue_stack_end [dict create west [anchor_x centre] east [anchor_x centre]]
-foreach {side band queues} $queue_stacks {
-  set direction [expr {$side eq "west" ? -1 : 1}]
-  set x [snap [expr {[anchor_x centre] + $direction * $queue_stack_start}] 0.054]
-  lassign [band_range $band] y_begin y_end
-  if {$band eq "north"} {
-    set y_end [expr {$y_end - $queue_edge_clearance}]
-  } else {
-    set y_begin [expr {$y_begin + $queue_edge_clearance}]
-  }
-  foreach queue $queues {
-    set prefix [format $queue_instance_prefix [string range $queue [string length queue_] end]]
-    set members {}
-    set area 0.0
-    foreach inst [$block getInsts] {
-      if {[string equal -length [string length $prefix] $prefix [$inst getName]]} {
-        lappend members $inst
-        set master [$inst getMaster]
-        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-      }
-    }
-    if {[llength $members] == 0} {
-      error "queue $queue matches no instance"
-    }
-    set width [expr {ceil($area / $queue_density / ($y_end - $y_begin) / 0.054) * 0.054}]
-    set x_next [expr {$x + $direction * $width}]
-    set group [make_region $queue [list [list [tcl::mathfunc::min $x $x_next] $y_begin [tcl::mathfunc::max $x $x_next] $y_end]]]
-    foreach inst $members {
-      $group addInst $inst
-    }
-    puts [format "region %s: %d cells, %.1f um2, %.3f to %.3f um" $queue [llength $members] $area [tcl::mathfunc::min $x $x_next] [tcl::mathfunc::max $x $x_next]]
-    set x $x_next
-  }
-  set far [expr {$side eq "west" ? min($x, [dict get $queue_stack_end west]) : max($x, [dict get $queue_stack_end east])}]
-  dict set queue_stack_end $side $far
-}
-
 # unit regions, each holding the registers named after its unit
 foreach {unit patterns boxes} $spine_units {
-  set ranges {}
+  set region [odb::dbRegion_create $block $unit]
+  $region setRegionType $region_type
   foreach box $boxes {
     lassign $box anchor begin end band
-    lassign [band_range $band] y_begin y_end
-    lappend ranges [list [snap [expr {[anchor_x $anchor] + $begin}] 0.054] $y_begin [snap [expr {[anchor_x $anchor] + $end}] 0.054] $y_end]
+    set x_begin [snap [expr {[anchor_x $anchor] + $begin}] 0.054]
+    set x_end [snap [expr {[anchor_x $anchor] + $end}] 0.054]
+    switch -- $band {
+      full {
+        set y_begin $spine_bottom
+        set y_end $spine_top
+      }
+      north {
+        set y_begin $spine_centre
+        set y_end $spine_top
+      }
+      south {
+        set y_begin $spine_bottom
+        set y_end $spine_centre
+      }
+    }
+    odb::dbBox_create $region [expr {round($x_begin * $dbu)}] [expr {round($y_begin * $dbu)}] [expr {round($x_end * $dbu)}] [expr {round($y_end * $dbu)}]
   }
-  set group [make_region $unit $ranges]
+  set group [odb::dbGroup_create $region $unit]
   set members 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL"} {
-      continue
-    }
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
         $group addInst $inst

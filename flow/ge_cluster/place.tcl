@@ -30,44 +30,7 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.02
-
-# Legalization moves, kept to tell the spine's cells from the buffers that
-# repair put over the tiles, where there are no rows
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
-}
-release_repair_cells
 detailed_placement
-set moves {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]]} {
-    continue
-  }
-  lassign [dict get $before [$inst getName]] x y
-  lassign [$inst getLocation] new_x new_y
-  set group [$inst getGroup]
-  lappend moves [list [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}] [$inst getName] [expr {$group eq "NULL" ? "-" : [$group getName]}]]
-}
-set moves [lsort -real -decreasing -index 0 $moves]
-set stream [open $build_dir/place/moves.rpt w]
-puts $stream "largest legalization moves (um, instance, region)"
-foreach move [lrange $moves 0 19] {
-  puts $stream [format "%8.1f %s %s" {*}$move]
-}
-foreach region [$block getRegions] {
-  set worst 0.0
-  foreach move $moves {
-    if {[lindex $move 2] eq [$region getName]} {
-      set worst [lindex $move 0]
-      break
-    }
-  }
-  puts $stream [format "region %s: largest move %.1f um" [$region getName] $worst]
-}
-close $stream
 check_placement
 check_macros
 check_supplies {VDD VSS}
@@ -82,43 +45,6 @@ report_tns >> $build_dir/place/summary.rpt
 report_design_area >> $build_dir/place/summary.rpt
 report_wns
 report_tns
-
-# each kept region's cells, and the paths named for the crossbar
-set stream [open $build_dir/place/regions.rpt w]
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    set xs {}
-    set ys {}
-    foreach inst [$group getInsts] {
-      set box [$inst getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    puts $stream [format "%s: %d cells, x %.1f to %.1f um, y %.1f to %.1f um" [$region getName] [llength [$group getInsts]] \
-      [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] \
-      [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
-  }
-}
-foreach {name pattern} {
-  "availability loop" u_crossbar.group_available*
-  "single-slot turn" u_crossbar.single_turn*
-  "grant to the lane credit" port_lane_credit*
-  "source issue slot" u_crossbar.g_source*issue_slot*
-  "column queues" u_crossbar.g_queue*
-} {
-  set pins [get_pins $pattern/D]
-  set path [lindex [find_timing_paths -to $pins -sort_by_slack -group_path_count 1] 0]
-  puts $stream [format "%s: %d ends, worst setup slack %.1f ps" $name [llength $pins] [get_property $path slack]]
-}
-close $stream
-puts [exec cat $build_dir/place/moves.rpt $build_dir/place/regions.rpt]
-
-# The reset pins reach their registers and the ports through the synchronizers' test bypass as well, which capture times.
-report_checks -from [get_ports {core_rst_n ctrl_rst_n test_mode}] -group_path_count 5 -format full > $build_dir/place/reset.rpt
-
-# The constraint check above runs before the first timing update, when the
-# timer lists no unconstrained end at all, so it is made again here.
-check_constraints $build_dir/place/constraints_timed.rpt
 
 write_db $build_dir/place/4_place.odb
 write_def $build_dir/place/4_place.def

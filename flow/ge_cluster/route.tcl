@@ -27,7 +27,6 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
-release_repair_cells
 detailed_placement
 check_placement
 file delete -force $route_dir/congestion.rpt

@@ -28,40 +28,19 @@ set edge_margin 2.16
 set macro_halo 1.08
 set region_type INCLUSIVE
 
-# Column queues of the crossbar, one box each on either side of the pass-through's middle stage, where the two
-# arbiters and the write selects sit. Synthesis keeps each queue as a module, so all of its cells carry its instance
-# name and its box holds its logic as well as its registers. The queues of the north-row tiles take the north half of
-# the spine and those of the south row the south half, west or east of the centre as their tiles lie, so that their
-# read buses leave without crossing. Each list runs outward from the centre, and the link output's queue goes
-# outermost in the north-west, towards the link unit. A box holds its queue's cells after the scan swap at 40% of its
-# area and keeps 5.4 um off the spine's edges, where the tiles' pins come in and the rows' wires are already 93% used
-# at global route.
-set queue_density 0.4
-set queue_edge_clearance 5.4
-set queue_stacks {
-  west north {queue_1 queue_0 queue_8}
-  west south {queue_5 queue_4}
-  east north {queue_2 queue_3}
-  east south {queue_6 queue_7}
-}
-set queue_stack_start 5.4
-# Instance names keep the netlist's escaped brackets, so a queue's cells are found by their name's beginning.
-set queue_instance_prefix {u_crossbar.g_queue\[%d\].u_queue.}
-
 # Spine units by instance name, as boxes along the spine. An x range counts
-# from the spine's west end, centre or east end, or outward from the far end
-# of the queue stacks on that side, and a band is the whole spine height or
-# its north or south half. Only registers keep their unit's name after
-# synthesis, so a box holds its unit's registers alone.
+# from the spine's west end, centre or east end, and a band is the whole
+# spine height or its north or south half. Only registers keep their unit's
+# name after synthesis, so a box holds its unit's registers alone.
 set spine_units {
   pass_west   {u_pass.u_stage_west.*}        {{west 0 10.8 full}}
   pass_middle {u_pass.u_stage_middle.*}      {{centre -5.4 5.4 full}}
   pass_east   {u_pass.u_stage_east.*}        {{east -10.8 0 full}}
-  crossbar    {u_crossbar.*}                 {{queues_west -59.4 0 full} {queues_east 0 59.4 full}}
-  axi         {u_axi.*}                      {{queues_west -189.0 -59.4 south}}
-  link        {u_link.*}                     {{queues_west -124.2 -59.4 north}}
-  regs        {u_regs.*}                     {{queues_east 59.4 124.2 north}}
-  tap         {u_tap.* u_bist_seq.*}         {{queues_east 124.2 156.6 north}}
+  crossbar    {u_crossbar.*}                 {{centre -64.8 -5.4 full} {centre 5.4 64.8 full}}
+  axi         {u_axi.*}                      {{centre -194.4 -64.8 south}}
+  link        {u_link.*}                     {{centre -129.6 -64.8 north}}
+  regs        {u_regs.*}                     {{centre 64.8 129.6 north}}
+  tap         {u_tap.* u_bist_seq.*}         {{centre 129.6 162.0 north}}
 }
 
 # Pin groups as stretches of an edge, placed over or under the unit that each
@@ -73,17 +52,17 @@ set spine_units {
 set pin_stretches {
   pass_in    {pass_in_*}                                          {left spine -36.0 36.0}
   pass_out   {pass_out_*}                                         {right spine -36.0 36.0}
-  axi        {m_axi_*}                                            {bottom queues_west -189.0 -59.4}
+  axi        {m_axi_*}                                            {bottom centre -194.4 -64.8}
   scan_west  {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[16] scan_in[17] scan_in[18] scan_in[19]
               scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
                                                                   {top column0 -21.6 21.6}
   scan_east  {scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[28] scan_in[29] scan_in[30] scan_in[31]
               scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[28] scan_out[29] scan_out[30] scan_out[31]}
                                                                   {top column3 -21.6 21.6}
-  link       {link_*}                                             {top queues_west -124.2 -59.4}
+  link       {link_*}                                             {top centre -129.6 -64.8}
   control    {clk_* *_rst_n scan_en test_mode scan_in* scan_out*} {top centre -43.2 43.2}
-  regs       {s_axil_* irq}                                       {top queues_east 59.4 124.2}
-  tap        {tck tms tdi tdo trst_n}                             {top queues_east 124.2 156.6}
+  regs       {s_axil_* irq}                                       {top centre 64.8 129.6}
+  tap        {tck tms tdi tdo trst_n}                             {top centre 129.6 162.0}
 }
 set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M7}
@@ -119,43 +98,6 @@ set scan_not_last {*_sync.*}
 # not spread over the whole spine.
 set placement_density 0.55
 set kept_regions {pass_west pass_middle pass_east}
-foreach {side band queues} $queue_stacks {
-  lappend kept_regions {*}$queues
-}
-
-# Repair puts the buffers that it adds on a net into the group of the net's
-# driver, and legalization then pulls them back into the group's region. The
-# buffers that repair spread along the pass-through between its stages were
-# moved up to 260 um back into the west stage's box. Before each legalization
-# a group keeps only the cells of its own unit.
-proc release_repair_cells {} {
-  set released 0
-  foreach region [[ord::get_db_block] getRegions] {
-    set name [$region getName]
-    set prefix ""
-    if {[string match queue_* $name]} {
-      set prefix [format $::queue_instance_prefix [string range $name [string length queue_] end]]
-    } else {
-      foreach {unit patterns boxes} $::spine_units {
-        if {$unit eq $name} {
-          set prefix [string trimright [lindex $patterns 0] *]
-        }
-      }
-    }
-    if {$prefix eq ""} {
-      error "region $name belongs to no unit"
-    }
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        if {![string equal -length [string length $prefix] $prefix [$inst getName]]} {
-          $group removeInst $inst
-          incr released
-        }
-      }
-    }
-  }
-  puts "repair cells released from unit regions: $released"
-}
 
 # clock tree
 # The top's own skew is held to 40 ps, which leaves the rest of the 100 ps
