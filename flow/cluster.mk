@@ -204,3 +204,10 @@ doc-pictures-cluster: $(CLUSTER_FINAL_STAMP) $(CLUSTER)/cts/5_cts.def flow/lib/p
 	  HEATMAP=Routing HEATMAP_LAYER=M6 ROUTING_LAYERS=M2-M7 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -threads $(THREADS) -exit flow/lib/picture.tcl > $(CLUSTER)/cts/doc_picture.log 2>&1 \
 	  || (tail -20 $(CLUSTER)/cts/doc_picture.log; exit 1)
+
+# Track use by gcell after a global route of the clock tree stage, read by scripts/gcell_use.py
+.PHONY: cluster-gcell-use
+cluster-gcell-use: $(CLUSTER_CTS_STAMP) flow/ge_cluster/gcell_use.tcl
+	$(cluster_views_env); $(PNR) flow/ge_cluster/gcell_use.tcl > $(CLUSTER)/cts/gcell_use.log 2>&1 \
+	  || { tail -20 $(CLUSTER)/cts/gcell_use.log; exit 1; }
+	python3 scripts/gcell_use.py $(CLUSTER)/cts/gcell_use.tsv
