@@ -188,7 +188,10 @@ Crossbar column queues
 The column queues of the crossbar were reviewed from the requirements and the
 plan's change section before the RTL was written. The queues were built and
 simulated, and then taken out because the cluster did not route with them
-(runs/crossbar_queues.rst), so these rows describe that RTL.
+(runs/crossbar_queues.rst), so these rows describe that RTL. The plan for
+placing, wiring and stitching them was reviewed the same way before the fifth
+attempt (rows R15 to R19). That attempt was taken out too
+(runs/column_queues_placed.rst).
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +217,28 @@ simulated, and then taken out because the cluster did not route with them
      - low
      - The claim holds only once a queue has a backlog, and the throughput windows start after the queues fill. The queues reached five entries 55 to 130 cycles into the even workload, about 400 cycles before the bench's window.
      - even, random and long-trip workloads with the queue-fill time, runs/crossbar_queues.rst
+   * - R15
+     - Only registers keep their unit's name after synthesis, so about 965 of a queue's 1,315 cells had no name to group by, and the flow drops register-only regions before timing-driven placement. That is how the fourth attempt's entries spread over 360 um, and fencing them instead moved cells 191 um and missed setup by 2,361.5 ps.
+     - high
+     - The queue is the module ``ge_xbar_column_queue``, kept through synthesis and written flat with its path in its cells' names, and its box holds all of its cells through timing-driven placement. The largest move of a queue cell was then 1.0 um, and each queue stayed in its box.
+     - placement of trials 1 to 5, runs/column_queues_placed.rst
+   * - R16
+     - A write select placed with its queue pulls every source bus of its group after it (17 x 49 wires a column), and the link column's group beside the link unit would have taken 833 wires west through the spine's north half, where the fourth attempt read 137%.
+     - medium
+     - Every write select stays with the arbiters and every queue, the link column's included, sits in a stack beside the crossbar's centre. The first global route still read 121 to 169% (119% in release 1.2), and the route after repair overflowed, so the goal stays open.
+     - global route of trials 1 to 5 and the track use by gcell, runs/column_queues_placed.rst
+   * - R17
+     - M7 is vertical and carries the pin groups, so only M6 can run east-west over the tiles, and the M6 map read about 80% there.
+     - low
+     - The 80% is the picture's router halving M6 over the tiles' M5 obstruction and counting the via-stack pads as use. The layout's router finds about 1,530 of 1,974 M6 tracks free across a tile row, and the trials' routes already used them.
+     - analysis of release 1.2's routed cluster, runs/column_queues_placed.rst
+   * - R18
+     - The stitching put a lockup latch only where a flop's clock port changed, and both levels trace back to ``clk_core``, so a tile chain continuing into top flops would have had none.
+     - low
+     - A crossing is found by the clock tree that clocks each element, and the latch is clocked from the net on the tile's ``clk_core`` pin. The 32 latches are in the chain order, and scan shift and capture passed on release 1.2's placed netlist. Taken out with the queues.
+     - scan shift and capture at placement, hold at FF after the clock tree, runs/column_queues_placed.rst
+   * - R19
+     - The fourth attempt's capture miss (-589.4 ps after the first ECO round) was first seen after routing, because the layout held ``test_mode`` low and so never timed the reset paths through the synchronizers' bypass.
+     - low
+     - The layout's constraints left ``test_mode`` free, and the bypass paths showed from placement on (``core_rst_n`` to ``link_out_valid`` -11.1 ps). Taken out with the queues, since release 1.2's layout is kept.
+     - placement and clock tree timing of trials 1 to 5, runs/column_queues_placed.rst

@@ -230,6 +230,17 @@ again and the crossbar is the one described above. The figures, and a
 placement with the queues fenced in the crossbar's centre region, which
 missed setup by 2.4 ns at placement, are in runs/crossbar_queues.rst.
 
+A second try kept each queue as a module through synthesis, so that all of its
+cells could be held in a box of its own beside the crossbar's centre, with the
+write selects left at the arbiters, and continued every tile chain through a
+segment of top flops near its tile so that the top's chains stayed balanced.
+The queues stayed compact and the chains came within one flop of their mean,
+but the queues' write fan-out and read multiplexers doubled the use of the
+vertical tracks in the spine's centre. The repair on the global routes then
+added more than twice the release's buffers, and the global route after it
+overflowed in all five placements, so the queues were taken out again
+(runs/column_queues_placed.rst).
+
 The tile ports use credits because both sides register them. For the event
 input, a credit comes back about six cycles after the crossbar sends (the
 port registers between the crossbar and the tile, the tile's input register,

@@ -473,6 +473,61 @@ hold repair. Each run's record is the file named in the first column.
      - 0
      - 33,868
      - 709.8 x 332.6 die
+   * - `column_queues_placed.rst`_ trial 1, queue boxes outside the crossbar
+     - not committed
+     - top
+     - global route (timing after the clock tree)
+     - +2.3
+     - 0
+     - +9.6 (FF)
+     - 155% at first route; overflow after repair
+     - not run
+     - 43,552
+     - 709.8 x 332.6 die
+   * - `column_queues_placed.rst`_ trial 2, boxes beside the middle pass stage
+     - not committed
+     - top
+     - global route (timing after the clock tree)
+     - 0.0 (latch ends)
+     - 0
+     - +10.0 (FF)
+     - 142% at first route; overflow after repair
+     - not run
+     - 43,552
+     - 709.8 x 332.6 die
+   * - `column_queues_placed.rst`_ trial 3, boxes at 30% density
+     - not committed
+     - top
+     - global route (timing after the clock tree)
+     - 0.0 (latch ends)
+     - 0
+     - +10.0 (FF)
+     - 169%; overflow at first route
+     - not run
+     - 43,077
+     - 709.8 x 332.6 die
+   * - `column_queues_placed.rst`_ trial 4, boxes at 40%, off the spine's edges
+     - not committed
+     - top
+     - global route (timing after the clock tree)
+     - -141.4 (pass-through)
+     - -5,057.7
+     - +9.9 (FF)
+     - 121% at first route; overflow after repair
+     - not run
+     - 43,077
+     - 709.8 x 332.6 die
+   * - `column_queues_placed.rst`_ trial 5, repair buffers released from unit boxes
+     - 1beca6b
+     - top
+     - global route (timing after the clock tree)
+     - -175.9
+     - -666.0
+     - +7.0 (FF)
+     - 141% at first route; overflow after repair
+     - not run
+     - 43,077
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -492,3 +547,4 @@ hold repair. Each run's record is the file named in the first column.
 .. _static_ir_mesh.rst: static_ir_mesh.rst
 .. _crossbar_queues.rst: crossbar_queues.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
+.. _column_queues_placed.rst: column_queues_placed.rst

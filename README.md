@@ -38,8 +38,14 @@ of the cluster time it over one shift period instead of one core period. The
 tile's layout is that of the release, and its timing views gain the hold arc
 of ``scan_en``. A fourth throughput attempt, a seven-entry queue for each
 crossbar destination, reached the port rate in simulation but did not route
-in the spine, and was taken out again (`runs/crossbar_queues.rst`). A unit
-testbench of the crossbar (`make bench-crossbar`) runs in CI. What is open
+in the spine, and was taken out again (`runs/crossbar_queues.rst`). A fifth
+attempt kept each queue as a module in a box of its own beside the crossbar's
+centre and continued the tile chains through top segments. The queues stayed
+compact and the chains balanced, but global routing overflowed after the
+repair on the global routes in all five placements, so the queues were taken
+out once more and release 1.2's layout is still the released one
+(`runs/column_queues_placed.rst`). A unit testbench of the crossbar
+(`make bench-crossbar`) runs in CI. What is open
 stands in `signoff/pending` with its figure and cause. The RTL is frozen (see
 below).
 
@@ -56,7 +62,7 @@ and `make own-checks` of commit 7013345 on a clean clone (release 1.2,
 | clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes, shift with scan_en timed (sign-off, 7013345) | met |
 | clock, cluster | 800 MHz at SS, hold at FF | setup +48.6 ps at SS (func, capture and mbist), hold +11.0 ps at FF, in every mode, shift with scan_en timed (sign-off, 7013345) | met |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
-| cluster throughput | 8 events and 8 edges a cycle | 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload; three attempts in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`) | open |
+| cluster throughput | 8 events and 8 edges a cycle | 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload; three attempts in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`, a fifth in `runs/column_queues_placed.rst`) | open |
 | tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,161 after synthesis | met |
 | top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 33,868 after synthesis | met |
 | partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
