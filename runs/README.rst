@@ -528,6 +528,17 @@ hold repair. Each run's record is the file named in the first column.
      - not run
      - 43,077
      - 709.8 x 332.6 die
+   * - `column_queues_placed.rst`_ trial 5 routed without repair_design on the global routes
+     - not committed
+     - top
+     - global route, trial detailed route does not close
+     - -545.4
+     - -7,555.6
+     - -144.8 (FF)
+     - 3 (144% of detailed-route capacity over 8% of the die)
+     - not run
+     - 43,077
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst

@@ -9,7 +9,8 @@ time each queue was a module kept through synthesis and held in a box of its
 own beside the crossbar's centre, the tile chains were continued through top
 segments, and the capture mode's reset paths were timed from placement on.
 The queues stayed compact and the chains balanced, but global routing still
-overflowed after the repair on the global routes in every trial, so the queues
+overflowed after the repair on the global routes in every trial, and without
+that repair the router's trial detailed route did not close, so the queues
 were taken out again (commit 101f07e) and release 1.2's layout stays the
 released one. The work is in commits 6a50815 to 1beca6b.
 
@@ -110,6 +111,18 @@ queue logic (43,552 cells), the first of them with the release's chains.
      - +23.5 ps, +10.1 ps, 3.50%
      -
      - 28,964 buffers, 539 failing ends; 119% at (419.5, 207.5) um over 4.5%, routed
+
+A sixth run took trial 5's clock tree database through the route stage
+without ``repair_design`` on the global routes, to see whether that repair
+alone made the second route overflow. It found 269 failing ends instead of
+6,146, and the route after setup and hold repair asked up to 144% at (302.1,
+159.6) um over 8% of the die with 3 tracks of overflow, so its timing was no
+guide (-545.4 ps at SS, hold -144.8 ps at FF with slews unrepaired). The
+router's trial detailed route did not close: 56% of its 136,700 estimated
+violations lay at the queue stacks' x, and the largest groups sat at their
+outer edges (1,657 at x = 301 to 306 um on queue 8's west side, about 1,000
+each at x = 388 to 397 um on the east stack), where each queue's write buses
+come in and its read bus leaves among the crossbar's other wires.
 
 The queues stayed where they were put. In trial 5 the largest legalization
 move of a queue cell was 1.0 um, each queue's cells filled only its own box
@@ -222,7 +235,7 @@ What was not done
 
 No trial reached detailed routing, so there is no routed timing, DRC or
 sign-off of the queues, and no run of the capture mode's own constraints on a
-trial. The repair on the global routes was not changed, and how many of its
-buffers serve the slew and capacitance limits and how many its own margins
-was not looked into. Splitting each queue into two single-write banks, one per
+trial. Apart from the sixth run, which left it out, the repair on the global
+routes was not changed, and how many of its buffers serve the slew and
+capacitance limits and how many its own margins was not looked into. Splitting each queue into two single-write banks, one per
 arbiter group, was not tried.
