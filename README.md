@@ -123,7 +123,9 @@ all 12 steps on a new machine with the sign-off command's version 1.6d, in
 crossbar's unit bench added, it passed all 13 steps on commit 3f28305 in 37.6
 minutes at low priority beside the project's own checks and a sign-off run,
 and on commit 09729ed in 94.2 minutes at low priority beside a sign-off run
-at 14 threads.
+at 14 threads. On commit 7d57701, after the fifth throughput attempt was
+taken out, it passed all 13 steps in 28.3 minutes, with one layout run at low priority
+beside it for its first ten minutes.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
 `signoff run` on the tile and then on the cluster (both after the cluster's
