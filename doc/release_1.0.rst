@@ -125,7 +125,7 @@ the modes named.
      - 100% and 100%
    * - throughput
      - 1.000 events and 1.000 drains a cycle
-     - 7.969 events and 7.992 edges a cycle (open)
+     - 7.969 events and 7.992 edges a cycle with even destinations (open)
 
 Across the hierarchy, flat timing of the tile netlists and SPEF under every
 instance gave +17.3 ps of setup at SS and +8.2 ps of hold at FF, and the
@@ -150,7 +150,8 @@ Each item stands in ``signoff/pending`` with its figure and cause.
      - figure
      - cause
    * - cluster throughput goals
-     - 7.969 events and 7.992 edges a cycle against 8.0
+     - 7.969 events and 7.992 edges a cycle against 8.0, with even
+       destinations
      - eight tile inputs of one event a cycle make 8.0 the ceiling, and the
        wavefront match still leaves a tile idle in a few cycles; three
        attempts are recorded in ``runs/throughput_attempts.rst``

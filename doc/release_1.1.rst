@@ -6,7 +6,7 @@ change to the cluster's power grid. The RTL, the constraints, the tile's
 layout and the outlines are unchanged. The release is **not signed off**:
 the tile gives SIGNOFF PASS, and the cluster passes every sign-off check
 but its two throughput goals (7.969 events and 7.992 edges a cycle against
-8.0), which stand in ``signoff/pending`` with their three attempts.
+8.0, with even destinations), which stand in ``signoff/pending`` with their three attempts.
 
 Change
 ------

@@ -7,7 +7,7 @@ to match, and adds a unit testbench of the crossbar. The RTL, the tile's
 layout and the outlines are those of release 1.1. The release is **not
 signed off**: the tile gives SIGNOFF PASS, also with ``--release``, and the
 cluster passes every sign-off check but its two throughput goals (7.969 events
-and 7.992 edges a cycle against 8.0), which stand in ``signoff/pending`` with
+and 7.992 edges a cycle against 8.0, with even destinations), which stand in ``signoff/pending`` with
 four attempts.
 
 Changes

@@ -93,6 +93,15 @@ min = 8.0
 figure = "bench_edges_per_cycle"
 min = 8.0
 
+# the same with every edge's destination tile drawn uniformly
+[[goal]]
+figure = "bench_random_events_per_cycle"
+min = 8.0
+
+[[goal]]
+figure = "bench_random_edges_per_cycle"
+min = 8.0
+
 # outline at RTL freeze: eight tiles at 53% partition utilization, the channels and the spine
 [[goal]]
 figure = "die_area_um2"

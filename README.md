@@ -62,7 +62,7 @@ and `make own-checks` of commit 7013345 on a clean clone (release 1.2,
 | clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes, shift with scan_en timed (sign-off, 7013345) | met |
 | clock, cluster | 800 MHz at SS, hold at FF | setup +48.6 ps at SS (func, capture and mbist), hold +11.0 ps at FF, in every mode, shift with scan_en timed (sign-off, 7013345) | met |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
-| cluster throughput | 8 events and 8 edges a cycle | 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload; three attempts in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`, a fifth in `runs/column_queues_placed.rst`) | open |
+| cluster throughput | 8 events and 8 edges a cycle | even destinations: 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload); uniform destinations: 7.062 events and 7.074 edges a cycle (its random_dest run). Attempts at 8.0: three in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`, a fifth in `runs/column_queues_placed.rst` | open |
 | tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,161 after synthesis | met |
 | top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 33,868 after synthesis | met |
 | partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
