@@ -121,6 +121,8 @@ module ge_cluster
 
   // Tile outputs
   logic [TILES-1:0]               tiles_idle;
+  logic [TILES-1:0]               tiles_drained;
+  logic                           records_ready;
   logic [TILES*LANES-1:0]         lane_valid;
   logic [TILES*LANES*EVENT_W-1:0] lane_data;
   logic [TILES-1:0]               tile_credit;
@@ -174,7 +176,8 @@ module ge_cluster
       column_cfg_mode <= '0;
       column_bist_sel <= '0;
     end else begin
-      column_cfg_run <= {COLUMNS{cfg_run}};
+      // The tiles see the engine stopped until the record fence opens after a core reset
+      column_cfg_run <= {COLUMNS{cfg_run & records_ready}};
       column_cfg_mode <= {COLUMNS{cfg_mode}};
       column_bist_sel <= {COLUMNS{bist_sel}};
     end
@@ -231,6 +234,7 @@ module ge_cluster
     .cfg_mode      (column_cfg_mode[0]),
     .cfg_edge_base (column_cfg_edge_base[0]),
     .stat_idle     (tiles_idle[0]),
+    .stat_drained  (tiles_drained[0]),
     .stat_pending  (),
     .vacc_valid    (port_vacc_valid[0]),
     .vacc_write    (column_vacc_write[0]),
@@ -271,6 +275,7 @@ module ge_cluster
     .cfg_mode      (column_cfg_mode[1]),
     .cfg_edge_base (column_cfg_edge_base[1]),
     .stat_idle     (tiles_idle[1]),
+    .stat_drained  (tiles_drained[1]),
     .stat_pending  (),
     .vacc_valid    (port_vacc_valid[1]),
     .vacc_write    (column_vacc_write[1]),
@@ -311,6 +316,7 @@ module ge_cluster
     .cfg_mode      (column_cfg_mode[2]),
     .cfg_edge_base (column_cfg_edge_base[2]),
     .stat_idle     (tiles_idle[2]),
+    .stat_drained  (tiles_drained[2]),
     .stat_pending  (),
     .vacc_valid    (port_vacc_valid[2]),
     .vacc_write    (column_vacc_write[2]),
@@ -351,6 +357,7 @@ module ge_cluster
     .cfg_mode      (column_cfg_mode[3]),
     .cfg_edge_base (column_cfg_edge_base[3]),
     .stat_idle     (tiles_idle[3]),
+    .stat_drained  (tiles_drained[3]),
     .stat_pending  (),
     .vacc_valid    (port_vacc_valid[3]),
     .vacc_write    (column_vacc_write[3]),
@@ -391,6 +398,7 @@ module ge_cluster
     .cfg_mode      (column_cfg_mode[0]),
     .cfg_edge_base (column_cfg_edge_base[0]),
     .stat_idle     (tiles_idle[4]),
+    .stat_drained  (tiles_drained[4]),
     .stat_pending  (),
     .vacc_valid    (port_vacc_valid[4]),
     .vacc_write    (column_vacc_write[0]),
@@ -431,6 +439,7 @@ module ge_cluster
     .cfg_mode      (column_cfg_mode[1]),
     .cfg_edge_base (column_cfg_edge_base[1]),
     .stat_idle     (tiles_idle[5]),
+    .stat_drained  (tiles_drained[5]),
     .stat_pending  (),
     .vacc_valid    (port_vacc_valid[5]),
     .vacc_write    (column_vacc_write[1]),
@@ -471,6 +480,7 @@ module ge_cluster
     .cfg_mode      (column_cfg_mode[2]),
     .cfg_edge_base (column_cfg_edge_base[2]),
     .stat_idle     (tiles_idle[6]),
+    .stat_drained  (tiles_drained[6]),
     .stat_pending  (),
     .vacc_valid    (port_vacc_valid[6]),
     .vacc_write    (column_vacc_write[2]),
@@ -511,6 +521,7 @@ module ge_cluster
     .cfg_mode      (column_cfg_mode[3]),
     .cfg_edge_base (column_cfg_edge_base[3]),
     .stat_idle     (tiles_idle[7]),
+    .stat_drained  (tiles_drained[7]),
     .stat_pending  (),
     .vacc_valid    (port_vacc_valid[7]),
     .vacc_write    (column_vacc_write[3]),
@@ -588,12 +599,15 @@ module ge_cluster
   logic link_received;
   logic link_dropped;
   logic link_empty;
+  // Closed by the register block's record fence after a core reset
+  logic link_hold;
 
   ge_event_link u_link (
     .clk               (clk_core),
     .rst_n             (core_rst_sync_n),
     .cfg_slice,
     .ports_released,
+    .in_hold           (link_hold),
     .link_in_valid,
     .link_in_ready,
     .link_in_data,
@@ -652,6 +666,9 @@ module ge_cluster
     .clk_core,
     .core_rst_n         (core_rst_sync_n),
     .core_ports_released(ports_released),
+    .bist_active        (|bist_run),
+    .link_hold,
+    .records_ready,
     .s_axil_awvalid,
     .s_axil_awready,
     .s_axil_awaddr,
@@ -688,6 +705,7 @@ module ge_cluster
     .link_dropped,
     .axi_error_beat,
     .tiles_idle,
+    .tiles_drained,
     .crossbar_empty     (crossbar_idle),
     .link_empty,
     .axi_idle

@@ -12,6 +12,9 @@ module ge_ctrl_regs
   input  logic                      clk_core,
   input  logic                      core_rst_n,
   input  logic                      core_ports_released,
+  input  logic                      bist_active,
+  output logic                      link_hold,
+  output logic                      records_ready,
 
   input  logic                      s_axil_awvalid,
   output logic                      s_axil_awready,
@@ -53,6 +56,7 @@ module ge_ctrl_regs
   input  logic                      axi_error_beat,
 
   input  logic [TILES-1:0]          tiles_idle,
+  input  logic [TILES-1:0]          tiles_drained,
   input  logic                      crossbar_empty,
   input  logic                      link_empty,
   input  logic                      axi_idle
@@ -121,6 +125,7 @@ module ge_ctrl_regs
   logic [RECORD_W-1:0] vacc_result;
   logic                axi_error;
   logic                idle;
+  logic                fence_open;
   logic [31:0]         accepted_total;
   logic [31:0]         delivered_total;
   logic [31:0]         link_sent_total;
@@ -530,25 +535,88 @@ module ge_ctrl_regs
     end
   end
 
+  // Record fence
+  // After a core reset each tile clears its records, 257 cycles from the release of its ports or
+  // from the last cycle in which BIST held its RAMs, and the events that the link takes until then
+  // wait for the clear. FENCE_CLOSE cycles after that point, later than any tile's clear can end,
+  // the link input closes. Until the fence opens the tiles see the engine stopped, so their
+  // generators send no event, and the only events in the cluster are those that the link took.
+  // The fence opens once the link, the crossbar and every tile's input queue, coalescer, bins and
+  // update queues have held no event for eight cycles. Every event taken before the clear ended
+  // has then been applied to its cleared record, before any record access, which is started only
+  // from then on. The link input opens again and the tiles see RUNNING as it is.
+  localparam int FENCE_CLOSE = 288;
+
+  logic [8:0] fence_count;
+  logic       clear_over;
+  logic [1:0] hold_age;
+  logic       fence_quiet;
+  logic [3:0] fence_quiet_cycles;
+
+  assign clear_over = fence_count == 9'(FENCE_CLOSE);
+  assign link_hold = clear_over && !fence_open;
+  assign records_ready = fence_open;
+  // The balance flag and the tiles' flags come from registers, and an event moving between units
+  // can show in none of the flags for a cycle, so they must hold for eight cycles.
+  assign fence_quiet = &tiles_drained && crossbar_empty && link_empty && balanced && !activity;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      fence_count <= '0;
+      hold_age <= '0;
+      fence_quiet_cycles <= '0;
+      fence_open <= 1'b0;
+    end else begin
+      if (!core_ports_released || bist_active) begin
+        fence_count <= '0;
+      end else if (!clear_over) begin
+        fence_count <= fence_count + 1'b1;
+      end
+      // A word taken in the first held cycle shows in the link one cycle later, so the
+      // quiet count starts in the third held cycle.
+      hold_age <= link_hold ? {hold_age[0], 1'b1} : 2'b00;
+      if (!(link_hold && hold_age[1] && fence_quiet)) begin
+        fence_quiet_cycles <= '0;
+      end else if (!fence_quiet_cycles[3]) begin
+        fence_quiet_cycles <= fence_quiet_cycles + 1'b1;
+      end
+      if (link_hold && fence_quiet_cycles[3] && fence_quiet) begin
+        fence_open <= 1'b1;
+      end
+    end
+  end
+
   // Record access
+  // The core takes an access as soon as it is out of reset, with the index and record of the VACC_CTRL
+  // write, and sends it to its tile once the record fence is open. A ctrl reset in between leaves it to
+  // complete, as at any other time.
   logic [2:0] vacc_tile;
   logic       vacc_accept;
+  logic       vacc_sent;
+  logic       vacc_send;
   logic       vacc_finish;
 
   assign vacc_accept = vacc_request && !vacc_active && !vacc_acknowledge && core_ready;
-  assign vacc_finish = vacc_active && vacc_done[vacc_tile];
+  assign vacc_send = vacc_active && !vacc_sent && fence_open;
+  assign vacc_finish = vacc_active && vacc_sent && vacc_done[vacc_tile];
 
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       vacc_valid <= '0;
       vacc_active <= 1'b0;
+      vacc_sent <= 1'b0;
       vacc_acknowledge <= 1'b0;
     end else begin
-      vacc_valid <= vacc_accept ? TILES'(1) << vacc_target[13:11] : '0;
+      vacc_valid <= vacc_send ? TILES'(1) << vacc_tile : '0;
       if (vacc_accept) begin
         vacc_active <= 1'b1;
       end else if (vacc_finish) begin
         vacc_active <= 1'b0;
+      end
+      if (vacc_accept) begin
+        vacc_sent <= 1'b0;
+      end else if (vacc_send) begin
+        vacc_sent <= 1'b1;
       end
       if (vacc_finish) begin
         vacc_acknowledge <= 1'b1;

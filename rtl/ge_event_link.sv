@@ -1,6 +1,7 @@
 // Event link: link words in and out of the cluster, filtered and stamped with the slice.
 // Both directions hold two words so that the pin-side ready and valid come from flops and
-// still allow a word every cycle. Nothing moves at the pins before the tiles leave reset.
+// still allow a word every cycle. Nothing moves at the pins before the tiles leave reset,
+// and the input takes no word from the cycle after in_hold is raised until it falls.
 module ge_event_link
   import ge_pkg::*;
 (
@@ -9,6 +10,7 @@ module ge_event_link
 
   input  logic [7:0]         cfg_slice,
   input  logic               ports_released,
+  input  logic               in_hold,
 
   input  logic               link_in_valid,
   output logic               link_in_ready,
@@ -67,7 +69,7 @@ module ge_event_link
       in_count <= in_count_next;
       in_head <= in_head ^ in_pop;
       in_tail <= in_tail ^ in_push;
-      in_ready_q <= ports_released & (in_count_next < 2'd2);
+      in_ready_q <= ports_released & !in_hold & (in_count_next < 2'd2);
     end
   end
 
@@ -148,5 +150,22 @@ module ge_event_link
   end
 
   assign empty = (in_count == 2'd0) & !out_valid_q & !skid_valid;
+
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  property no_word_while_held;
+    @(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      $past(in_hold) && $past(rst_n) |-> !in_push;
+  endproperty
+  assert property (no_word_while_held);
+`endif
 
 endmodule

@@ -11,6 +11,7 @@ module ge_tile
   input  logic                  cfg_mode,
   input  logic [ADDR_W-1:0]     cfg_edge_base,
   output logic                  stat_idle,
+  output logic                  stat_drained,
   output logic [11:0]           stat_pending,
 
   input  logic                  vacc_valid,
@@ -233,6 +234,7 @@ module ge_tile
   logic                  prop_ready;
   logic [11:0]           pending_count;
   logic                  vertex_update_busy;
+  logic                  updates_queued;
 
   ge_vertex_update u_vertex_update (
     .clk                 (clk_core),
@@ -261,6 +263,7 @@ module ge_tile
     .prop_ready          (prop_ready),
     .pending_count       (pending_count),
     .busy                (vertex_update_busy),
+    .updates_queued      (updates_queued),
     .bist_select         (bist_select),
     .bist_rec_enable     (bist_rec_enable),
     .bist_rec_write      (bist_rec_write),
@@ -352,10 +355,17 @@ module ge_tile
 
   assign idle = queue_empty && !evt_in_valid_q && !coalescer_busy && !coalescer_occupied && !vertex_update_busy && !generator_busy && (pending_count == 12'd0) && !(|lane_out_valid) && !edge_req_valid;
 
+  // No event held in the input port, the input queue, the coalescer, the bins or the update
+  // queues, and the records not being cleared
+  logic drained;
+
+  assign drained = queue_empty && !evt_in_valid_q && !coalescer_busy && !coalescer_occupied && !updates_queued;
+
   // Output port registers
   always_ff @(posedge clk_core) begin
     if (!tile_rst_n) begin
       stat_idle <= 1'b0;
+      stat_drained <= 1'b0;
       stat_pending <= 12'd0;
       vacc_done <= 1'b0;
       evt_in_ready <= 1'b0;
@@ -367,6 +377,7 @@ module ge_tile
       bist_fail_bit <= 7'd0;
     end else begin
       stat_idle <= idle;
+      stat_drained <= drained;
       stat_pending <= pending_count;
       vacc_done <= vu_vacc_done;
       evt_in_ready <= queue_popped;

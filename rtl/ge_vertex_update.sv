@@ -40,6 +40,7 @@ module ge_vertex_update
 
   output logic [11:0]             pending_count,
   output logic                    busy,
+  output logic                    updates_queued,
 
   input  logic                    bist_select,
   input  logic                    bist_rec_enable,
@@ -417,6 +418,8 @@ module ge_vertex_update
     end
   end
 
+  // An eviction or a drained entry waits to issue, or the clear runs
+  assign updates_queued = clearing || evict_head_valid || drain_head_valid;
   assign busy = clearing || evict_head_valid || drain_head_valid || host_waiting || host_in_flight || |bank_busy || sweep_active || prop_valid || set_last != '0 || clear_last != '0;
 
   // record RAMs
