@@ -1137,6 +1137,157 @@ module ge_cluster_tb;
     end
   endtask
 
+  // A core reset in the middle of a MIN run of slice 0, the reset value of
+  // SLICE, so that the link still delivers words of the ended run. Two of them
+  // are taken during the record clear, one early and one near its end, and go
+  // to a record that the host writes at once after the release. They must be
+  // applied to the cleared record, so the written record reads back as
+  // written. A word of the ended run that meets no host write leaves its
+  // record cleared in MIN mode, and in ADD mode, with the ADD run started
+  // during the clear, it is added to the cleared record.
+  localparam int ENDED_TAKE_LIMIT = 250;
+  localparam int ENDED_LATE_CYCLE = 226;
+  localparam int ENDED_WORDS = 3;
+  localparam logic [29:0] ENDED_VALUE = 30'd5;
+  localparam logic [29:0] ENDED_LATE_VALUE = 30'd7;
+  localparam logic [63:0] HOST_RECORD = {30'd1000, 34'd0};
+
+  // link input transfers, seen at the pins
+  logic link_watch = 1'b0;
+  logic [63:0] link_taken_word [$];
+  longint link_taken_cycle [$];
+
+  always @(posedge clk_core) begin
+    if (link_watch && link_in_valid === 1'b1 && link_in_ready === 1'b1) begin
+      link_taken_word.push_back(link_in_data);
+      link_taken_cycle.push_back(cycle);
+    end
+  end
+
+  task automatic check_ended_run_word(input logic add_mode, input int tile, input int other_tile, input int gap);
+    logic [31:0] data;
+    logic [63:0] record;
+    logic [63:0] words [ENDED_WORDS];
+    logic [63:0] other_expected;
+    logic [10:0] index;
+    logic [10:0] other_index;
+    longint release_cycle;
+    longint taken;
+    string mode_name;
+    int waited;
+    mode_name = add_mode ? "ADD" : "MIN";
+
+    // Both records lie in the last word that the clear writes.
+    index = index_of({add_mode, 8'hFF, 2'(tile)});
+    other_index = index_of({add_mode, 8'hFF, 2'(other_tile)});
+    words[0] = {8'd0, 8'd0, 4'(CLUSTER), 3'(tile), index, ENDED_VALUE};
+    words[1] = {8'd0, 8'd0, 4'(CLUSTER), 3'(other_tile), other_index, ENDED_VALUE};
+    words[2] = {8'd0, 8'd0, 4'(CLUSTER), 3'(tile), index, ENDED_LATE_VALUE};
+    other_expected = add_mode ? {ENDED_VALUE, 34'd0} : 64'd0;
+
+    // a MIN run of slice 0
+    start_case("cluster_min", !add_mode);
+    reg_write(REG_SLICE, 32'd0);
+    reg_write(REG_CTRL, 32'h1);
+    for (int i = 0; i < u_case.event_count; i++) begin
+      logic [79:0] entry;
+      entry = u_case.events[i];
+      entry[63:56] = 8'd0;
+      u_link.push(entry);
+    end
+    waited = 0;
+    while (!u_link.empty() && waited < 4000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!u_link.empty()) begin
+      fail($sformatf("%s: link words of the run still waiting at the core reset", mode_name));
+    end
+    repeat (50) @(negedge clk_core);
+    reg_read(REG_STATUS, data);
+    if (data[1:0] !== 2'b10) begin
+      fail($sformatf("%s: STATUS %h before the core reset, the run is not in progress", mode_name, data));
+    end
+    reg_read(REG_COUNTERS + 16'hC, data);
+    if (data === 32'd0 || $isunknown(data)) begin
+      fail($sformatf("%s: no link word of slice 0 kept before the core reset", mode_name));
+    end
+
+    // the reset, then words of the ended run and the host write at once
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    link_taken_word.delete();
+    link_taken_cycle.delete();
+    link_watch = 1'b1;
+    repeat (8) @(negedge clk_core);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    u_link.push({4'd0, 12'(gap), words[0]});
+    u_link.push({16'd0, words[1]});
+    u_link.push({4'd0, 12'(ENDED_LATE_CYCLE - gap), words[2]});
+    reg_write(REG_VACC_INDEX, {18'd0, 3'(tile), index});
+    reg_write(REG_VACC_DATA_LO, HOST_RECORD[31:0]);
+    reg_write(REG_VACC_DATA_HI, HOST_RECORD[63:32]);
+    wait_ports();
+    if (add_mode) begin
+      reg_write(REG_CTRL, 32'h5);
+    end
+    reg_write(REG_VACC_CTRL, 32'h2);
+    reg_read(REG_VACC_CTRL, data);
+    $display("%s: record write issued, BUSY %b at cycle %0d after the core reset", mode_name, data[31],
+             cycle - release_cycle);
+    if (data[31] !== 1'b1 || cycle - release_cycle >= CLEAR_CYCLES) begin
+      fail($sformatf("%s: the record write did not wait in the record clear", mode_name));
+    end
+    vacc_wait();
+    $display("%s: record write done by cycle %0d after the core reset", mode_name, cycle - release_cycle);
+    wait_end(400);
+    link_watch = 1'b0;
+
+    // every word taken inside the clear
+    for (int k = 0; k < ENDED_WORDS; k++) begin
+      taken = -1;
+      foreach (link_taken_word[i]) begin
+        if (link_taken_word[i] === words[k] && link_taken_cycle[i] >= release_cycle && taken < 0) begin
+          taken = link_taken_cycle[i] - release_cycle;
+        end
+      end
+      if (taken < 0 || taken > ENDED_TAKE_LIMIT) begin
+        fail($sformatf("%s: link word %h taken at cycle %0d after the core reset, not within the record clear",
+                       mode_name, words[k], taken));
+      end else begin
+        $display("%s: link word %h taken at cycle %0d after the core reset", mode_name, words[k], taken);
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_COUNTERS + 16'(4 * i), data);
+      if (data !== ((i < 2 || i == 3) ? 32'(ENDED_WORDS) : 32'd0)) begin
+        fail($sformatf("%s: counter %0d reads %0d after %0d link words of slice 0 in the record clear", mode_name, i,
+                       data, ENDED_WORDS));
+      end
+    end
+
+    read_record(tile, index, record);
+    if (record !== HOST_RECORD) begin
+      fail($sformatf("%s: record %0d/%0d written right after a core reset reads value %0d pending %b (%h), written %0d",
+                     mode_name, tile, index, record[63:34], record[33], record, HOST_RECORD[63:34]));
+    end else begin
+      $display("%s: record %0d/%0d reads value %0d as written", mode_name, tile, index, record[63:34]);
+    end
+    read_record(other_tile, other_index, record);
+    if (record !== other_expected) begin
+      fail($sformatf("%s: record %0d/%0d reads %h after a word of the ended run, expected value %0d", mode_name,
+                     other_tile, other_index, record, other_expected[63:34]));
+    end
+  endtask
+
+  // The first MIN word comes in the first cycle with link_in_ready high, the
+  // first ADD word after START and the record write.
+  task automatic test_reset_link_clear();
+    check_ended_run_word(1'b0, 3, 5, 0);
+    check_ended_run_word(1'b1, 6, 0, 100);
+  endtask
+
   // R7: ctrl reset in mid-run leaves the run intact, and an outstanding record
   // read completes with its response dropped. The reset is asserted at every
   // core cycle from the acceptance of the VACC_CTRL write until well after the
@@ -1431,6 +1582,7 @@ module ge_cluster_tb;
       "link": test_link();
       "min": test_min();
       "reset_core": test_reset_core();
+      "reset_link_clear": test_reset_link_clear();
       "reset_ctrl": test_reset_ctrl();
       "reset_all": test_reset_all();
       "tap": test_tap();
