@@ -1,7 +1,8 @@
 // Flops of the kit with a named state, so that the scan capture reference can be loaded and read back
 
 // The state is the bit taken from D, and QN is its complement as in the kit's cells. A clock edge through an
-// unknown leaves the state alone only where D already equals it, as the kit's tables do.
+// unknown leaves the state alone only where D already equals it, and so does a change of D while the clock is
+// unknown, as the kit's tables do.
 `define reference_dff(NAME) \
 module NAME (QN, D, CLK); \
   output QN; \
@@ -16,6 +17,11 @@ module NAME (QN, D, CLK); \
       state <= 1'bx; \
     end \
     last_clock = CLK; \
+  end \
+  always @(D) begin \
+    if (CLK !== 1'b0 && CLK !== 1'b1 && D !== state) begin \
+      state <= 1'bx; \
+    end \
   end \
 endmodule
 
