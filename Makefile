@@ -129,7 +129,8 @@ include sim/netlist.mk
 # testbench
 # Each run takes one line of the design's plusargs and must end in BENCH PASS, built and judged as in the sign-off bench
 # check, where the simulator's own closing lines (starting with "- ") are passed over. The file lists tb/NAME_tb.f hold the RTL, the SRAM
-# models and the bench.
+# models and the bench. The tile's list also binds tb/ge_tile_port_checks.sv into every tile, which the sign-off's bench
+# leaves out, because the sign-off refuses a bench that reaches inside the design.
 bench_runs = python3 tests/design_info.py designs/$(1).json plusargs
 bench_period = $$(python3 tests/design_info.py designs/$(1).json period)
 bench_verdict = grep -v '^- ' $(1) | tail -1 | grep -q '^BENCH PASS' && ! grep -q 'BENCH FAIL' $(1)

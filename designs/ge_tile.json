@@ -41,7 +41,6 @@
       "tb/ge_tb_edge_store.sv",
       "tb/ge_tb_edge_responder.sv",
       "tb/ge_tb_tile_crossbar.sv",
-      "tb/ge_tile_port_checks.sv",
       "tb/ge_tile_tb.sv"
     ],
     "inc": [],

@@ -416,4 +416,22 @@ module ge_tile
 
   assign scan_out = 4'd0;
 
+`ifndef SYNTHESIS
+  // The checks start at the first clock edge in reset, because until then the registers hold their power-up values.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (tile_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // A tile that holds nothing holds no event either.
+  property idle_is_drained;
+    @(posedge clk_core) disable iff (tile_rst_n !== 1'b1 || !reset_seen)
+      idle |-> drained;
+  endproperty
+  assert property (idle_is_drained);
+`endif
+
 endmodule
