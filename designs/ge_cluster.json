@@ -97,6 +97,7 @@
       "+test=min",
       "+test=reset_core",
       "+test=reset_link_clear",
+      "+test=reset_ctrl_fence",
       "+test=reset_ctrl",
       "+test=reset_all",
       "+test=tap",

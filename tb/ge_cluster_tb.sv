@@ -1365,6 +1365,69 @@ module ge_cluster_tb;
     check_records();
   endtask
 
+  // A record write issued right after a core reset waits for the record fence.
+  // A ctrl reset while it waits must leave it to complete in the core, with
+  // BUSY held until then, so the record reads back as written.
+  localparam int FENCE_CLOSE_CYCLES = 288;
+  localparam int FENCE_TILE = 2;
+  localparam int FENCE_INDEX = 40;
+  localparam logic [63:0] FENCE_RECORD = 64'h0000_1000_0000_0000;
+
+  task automatic test_reset_ctrl_fence();
+    logic [31:0] data;
+    logic [63:0] record;
+    longint release_cycle;
+    longint ctrl_release_cycle;
+    longint done_cycle;
+    reset_all(0);
+    wait_ports();
+
+    // core reset alone, then the write at once
+    @(negedge clk_core);
+    core_rst_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    core_rst_n = 1'b1;
+    release_cycle = cycle;
+    reg_write(REG_VACC_INDEX, {18'd0, 3'(FENCE_TILE), 11'(FENCE_INDEX)});
+    reg_write(REG_VACC_DATA_LO, FENCE_RECORD[31:0]);
+    reg_write(REG_VACC_DATA_HI, FENCE_RECORD[63:32]);
+    wait_ports();
+    reg_write(REG_VACC_CTRL, 32'h2);
+    reg_read(REG_VACC_CTRL, data);
+    if (data[31] !== 1'b1) begin
+      fail("the record write written right after the core reset did not wait for the fence");
+    end
+
+    // ctrl reset while the write waits
+    repeat (20) @(negedge clk_core);
+    ctrl_rst_n = 1'b0;
+    repeat (8) @(negedge clk_core);
+    ctrl_rst_n = 1'b1;
+    ctrl_release_cycle = cycle - release_cycle;
+    reg_read(REG_VACC_CTRL, data);
+    $display("ctrl reset released at cycle %0d after the core reset, BUSY %b", ctrl_release_cycle, data[31]);
+    if (ctrl_release_cycle >= CLEAR_CYCLES) begin
+      fail("the ctrl reset came after the record clear, so the write was not waiting for the fence");
+    end
+    if (data[31] !== 1'b1) begin
+      fail("VACC_CTRL.BUSY reads 0 after a ctrl reset while a record write waits for the fence");
+    end
+
+    vacc_wait();
+    done_cycle = cycle - release_cycle;
+    $display("BUSY seen low at cycle %0d after the core reset", done_cycle);
+    if (done_cycle < FENCE_CLOSE_CYCLES) begin
+      fail($sformatf("BUSY fell by cycle %0d after the core reset, before the record fence could open", done_cycle));
+    end
+    read_record(FENCE_TILE, FENCE_INDEX, record);
+    if (record !== FENCE_RECORD) begin
+      fail($sformatf("record %0d/%0d written before a ctrl reset reads %h, written %h", FENCE_TILE, FENCE_INDEX,
+                     record, FENCE_RECORD));
+    end else begin
+      $display("record %0d/%0d reads %h as written", FENCE_TILE, FENCE_INDEX, record);
+    end
+  endtask
+
   // all resets together at their minimum length, in both clk_ctrl phases,
   // with an access on every port in the first cycle after release
   task automatic test_reset_all();
@@ -1584,6 +1647,7 @@ module ge_cluster_tb;
       "reset_core": test_reset_core();
       "reset_link_clear": test_reset_link_clear();
       "reset_ctrl": test_reset_ctrl();
+      "reset_ctrl_fence": test_reset_ctrl_fence();
       "reset_all": test_reset_all();
       "tap": test_tap();
       "bist_fail": test_bist_fail();
