@@ -164,12 +164,12 @@ the cluster workload's.
    * - C6
      - The link input reopens four cycles after the core reset, 253 cycles before the record clear ends, so words of the ended run are accepted.
      - high
-     - Stated. Updates wait for the clear, and the words are applied to cleared records in MIN mode, where a value can never fall below zero, so they have no effect.
-     - ge_cluster_tb ``+test=reset_core``
+     - Stated, and later fixed by the record fence (rows R20 to R25). Updates wait for the clear and are applied to the cleared records, and record accesses wait until every event taken before the clear ended has been applied.
+     - ge_cluster_tb ``+test=reset_core`` and ``+test=reset_link_clear``
    * - C7
      - A core reset while BIST_CTRL.RUN is still set runs the record clear while the SRAMs are on their BIST paths, and loses the fail log.
      - medium
-     - Stated. The MBIST sequence is to read BIST_STATUS, clear RUN, wait for BUSY to fall and only then reset the core. The clear restarts once the BIST select falls.
+     - Stated. The MBIST sequence is to read BIST_STATUS, clear RUN, read BIST_STATUS until DONE is 0 and only then reset the core. The clear restarts once the BIST select falls.
      - ge_cluster_tb ``+test=bist_fail``
    * - C8
      - After STOP with records still pending, IDLE never sets.
@@ -242,3 +242,53 @@ attempt (rows R15 to R19). That attempt was taken out too
      - low
      - The layout's constraints left ``test_mode`` free, and the bypass paths showed from placement on (``core_rst_n`` to ``link_out_valid`` -11.1 ps). Taken out with the queues, since release 1.2's layout is kept.
      - placement and clock tree timing of trials 1 to 5, runs/column_queues_placed.rst
+
+Record fence
+------------
+
+A host write made at once after a core reset could be overwritten by a word
+of the ended run that the link had taken during the record clear, because
+the vertex update unit served the waiting access before the waiting events.
+The record fence in the register block (*Creedite-GE interface*, "Resets")
+was reviewed from the requirements, the plan, the interface specification
+and its RTL before layout. The first row is the fault that it fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or status
+     - test or run
+   * - R20
+     - A MIN run of slice 0 is reset in mid-run, the link takes a word of slice 0 with value 5 during the clear, and the host writes value 1000 to the same vertex at once after the release. The record reads 5, and 1012 in ADD mode with START written during the clear.
+     - high
+     - Fixed. The link input closes 288 cycles after the release, the tiles see RUNNING low, and record accesses go to the tiles only once the link, the crossbar and every tile (``stat_drained``) have held no event for eight cycles.
+     - ge_cluster_tb ``+test=reset_link_clear``
+   * - R21
+     - A ctrl reset while an access waits for the fence clears the request, so BUSY falls at once and the write is lost, against the rule that an outstanding access completes in the core.
+     - medium
+     - Fixed. The core takes the access at once, with the index and data of the ``VACC_CTRL`` write, and sends it to its tile when the fence opens.
+     - ge_cluster_tb ``+test=reset_ctrl_fence``
+   * - R22
+     - No bench run failed with the fence removed, because no run wrote a record during the clear that a word of the ended run also reached.
+     - medium
+     - Fixed by the two runs named in R20 and R21.
+     - both fail on the RTL without the fix
+   * - R23
+     - A word of the ended run offered from about 290 cycles after the release is held by the closed link and taken after the fence opens, after the host's write, so it is applied to the written record.
+     - low
+     - Stated. Only words taken before the link closes go ahead of record accesses, and the host drains the network or starts the next run with a new ``SLICE``.
+     - none (by reasoning and a scratch simulation)
+   * - R24
+     - The tile bench and the tile's four-state reset bench, which are fixed by the specification, do not connect ``stat_drained``.
+     - low
+     - A checker bound into the tile holds ``stat_drained`` to the interface in ``make bench-tile``. The sign-off refuses a bench that reaches inside the design, so in its runs the tile's assertion that an idle tile is drained stands in. The four-state reset check of the tile netlist still does not see the new output.
+     - ``make bench-tile`` with ``tb/ge_tile_port_checks.sv``, and the assertion ``idle_is_drained`` in the sign-off's tile bench and mutants
+   * - R25
+     - BIST that starts after the clear has ended but before the fence opens restarts the 288-cycle count and reopens the link, and the tiles do not clear again.
+     - low
+     - Stated. The clear starts over only when BIST starts during it, and the documented sequence resets the core after BIST.
+     - none

@@ -78,7 +78,10 @@ After ``core_rst_n`` rises, the port readies and valids of the AXI4 read
 port and the event link stay low for four ``clk_core`` cycles, until the last
 reset stage in the tiles has released. The first transfer can be made in the
 first cycle after a ready rises. Each tile then clears its vertex records for
-257 cycles, during which record accesses wait. The AXI4-Lite readies are low
+257 cycles. Record accesses wait until the clear has ended and every event
+taken during it has been applied, and for that the link input closes for a
+few tens of cycles from 288 cycles after the release (*Creedite-GE
+interface*, "Resets"). The AXI4-Lite readies are low
 while ``ctrl_rst_n`` is held. While the core is in reset, and for one cycle
 after the tiles release, core registers answer SLVERR.
 
@@ -259,7 +262,8 @@ under exactly this rule, with no other allowance.
 
 Full scan has 36 chains. Chains 0 to 31 are the four chains of each tile
 (tile *t* has chains 4t to 4t+3) and chains 32 to 35 are the top's. Shift runs
-at 100 MHz on both core clocks, and the longest chain has 2,391 cells. Scan
+at 100 MHz on both core clocks, and the longest chain (chain 35) has 2,461
+cells. Scan
 flops have only an inverted output, so the polarity alternates along a
 chain. A chain that passes from the ``clk_core`` tree to the ``clk_ctrl`` tree
 does so through a lockup latch.
@@ -267,10 +271,10 @@ does so through a lockup latch.
 MBIST runs from the TAP. Write BIST_CTRL with RUN set to start the March C-
 test of all 96 SRAMs, read BIST_STATUS until DONE, then write SEL to read each
 failing macro's first failing address and bit. An MBIST run leaves test
-patterns in the SRAMs, so after reading the results clear RUN, wait for BUSY
-to fall and reset the core before functional use. The IDCODE is 0x0C1E0001
-with a manufacturer field of zero, which chip integration replaces with the
-assigned code.
+patterns in the SRAMs, so after reading the results clear RUN, read
+BIST_STATUS until DONE is 0, and reset the core before functional use. The
+IDCODE is 0x0C1E0001 with a manufacturer field of zero, which chip
+integration replaces with the assigned code.
 
 The chain order and the BIST macro map that production test needs are
 described in *Test hand-off views*.

@@ -32,7 +32,7 @@ Data formats
      - edge *k* of the beat in bits [32k+31:32k], *k* = 0 to 7
    * - vertex record
      - 64
-     - value [63:34], pending [33], reserved [32], edge list beat [31:10], degree [9:0]
+     - value [63:34], pending [33], reserved [32] (kept as written), edge list beat [31:10], degree [9:0]
    * - bin entry
      - 64
      - reserved [63:41] (zero), value [40:11], vertex index [10:0]
@@ -152,6 +152,10 @@ driven by a register. ``LANES`` is 2.
      - out
      - 12
      - number of records with the pending bit set
+   * - ``stat_drained``
+     - out
+     - 1
+     - no event in the input port, input queue, coalescer, bins or update queues, and no record clear running
    * - ``vacc_valid``
      - in
      - 1
@@ -341,15 +345,16 @@ Vertex update and sweep
 Evictions and drained entries update records as in Merge modes. When
 ``cfg_run`` is high and the generator can take a vertex, the sweep reads
 records in index order, sends each pending one to the generator and clears its
-pending bit. It issues only in record bank cycles that host accesses,
-evictions and drained entries leave free, but it does not wait for the drain
-to run dry, which under steady traffic would starve the generator. A sweep
+pending bit. START resumes the sweep at the index where it stopped. The sweep
+issues only in record bank cycles that host accesses, evictions and drained
+entries leave free, but it does not wait for the drain to run dry, which under
+steady traffic would starve the generator. A sweep
 read holds one of its bank's two write-buffer entries for about four cycles,
 so an update that arrives behind it in that bank can wait. While every bank
 is saturated by updates the sweep makes no progress. A record that receives an update while it is pending stays pending, with
 the updated value. The generator requests each propagating vertex's edge list
-in bursts of at most four beats that never cross a 4 KB boundary, and sends
-one event a cycle on each lane.
+in bursts of at most four beats, in list order, that never cross a 4 KB
+boundary, and sends one event a cycle on each lane.
 
 Cluster ports
 -------------
@@ -436,8 +441,9 @@ Cluster ports
      -
      - clocks and resets
 
-The AXI4 and link ports follow the usual valid/ready rule: a transfer happens
-in a cycle where both are high. Every valid and ready that the cluster drives
+The AXI4 and link ports follow the usual valid/ready rule. A transfer happens
+in a cycle where both are high, and a valid, once raised, stays high with its
+data unchanged until the transfer. Every valid and ready that the cluster drives
 comes from a register.
 
 Event link
@@ -448,7 +454,9 @@ A received word whose slice differs from ``SLICE`` is dropped and counted in
 field, whatever its cluster field. An event from a generator lane whose
 cluster field differs from ``CLUSTER`` leaves on ``link_out`` with the slice
 field set to ``SLICE`` and is counted in ``LINK_SENT``. Received words that
-are kept are counted in ``LINK_RECEIVED``.
+are kept are counted in ``LINK_RECEIVED``. ``LINK_RECEIVED`` and
+``LINK_DROPPED`` count a word when it leaves the link's input buffer, which
+can be later than its transfer at the pins.
 
 Event crossbar
 ~~~~~~~~~~~~~~
@@ -492,6 +500,10 @@ Writes take effect only where all four strobes are set, otherwise the write is
 ignored with an OKAY response. An address that is not in the table answers
 DECERR. A core register (marked core) answers SLVERR while the core is in
 reset, and reads then return zero.
+
+Every RW field resets to zero. Bits outside the listed fields read as zero
+and are ignored on write. An address whose bits [1:0] are not zero answers
+DECERR.
 
 .. list-table::
    :header-rows: 1
@@ -560,7 +572,7 @@ reset, and reads then return zero.
      - LINK_SENT
      - RO
      - core
-     - link words sent
+     - link words taken at the pins
    * - 0x04C
      - LINK_RECEIVED
      - RO
@@ -604,7 +616,8 @@ START or STOP written while the core is in reset is ignored. With READ and
 WRITE of ``VACC_CTRL`` set together the access is a write. ``STATUS.AXI_ERROR``
 and ``IRQ_STATUS.AXI_ERROR`` are one bit, and an error beat in the cycle of a
 clear leaves it set. A write response can wait about two ``clk_ctrl`` cycles
-while a START, STOP or clear is being passed to the core.
+while a START, STOP or clear is being passed to the core. A read issued after
+the write response of START, STOP or an ``IRQ_STATUS`` clear sees its effect.
 
 Counters are 32 bits, count on ``clk_core``, wrap, and are cleared by the core
 reset. ``START`` copies ``MODE``, ``CLUSTER``, ``SLICE`` and the edge base into
@@ -612,8 +625,11 @@ the engine, clears ``STOP`` and sets ``RUNNING``. ``STOP`` clears
 ``RUNNING``, which stops the sweep, while events already in the cluster are
 still processed. A record access is started by writing ``VACC_CTRL``. A read
 returns the record into ``VACC_DATA_LO`` and ``VACC_DATA_HI`` when ``BUSY``
-falls. A write of ``VACC_CTRL`` while ``BUSY`` is set is ignored. ``irq`` is
-high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
+falls. An access uses ``VACC_INDEX`` and the data registers as they are when
+``VACC_CTRL`` is written. A write of ``VACC_CTRL`` while ``BUSY`` is set is
+ignored. ``irq`` is
+high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. It is
+registered, and follows them at the next ``clk_ctrl`` edge.
 
 Idle and termination
 --------------------
@@ -639,7 +655,7 @@ Resets
      - leaves
      - minimum length
    * - ``core_rst_n``
-     - tiles (occupancy, queues, records, pending counts, BIST results), crossbar, AXI master, link, counters, engine configuration, ``RUNNING``
+     - tiles (occupancy, queues, records, pending counts, BIST results), crossbar, AXI master, link, counters, engine configuration (MIN, cluster 0, slice 0, edge base 0 until the next START), ``RUNNING``
      - ctrl registers, TAP, pass-through
      - 8 cycles of ``clk_core``
    * - ``ctrl_rst_n``
@@ -652,7 +668,8 @@ Resets
      - 40 ns
 
 Resets are asserted asynchronously and released through a synchronizer in
-their domain. The core reset reaches the tiles through one more register per
+their domain. ``irq`` falls at the first ``clk_ctrl`` edge after ``ctrl_rst_n``
+is asserted. The core reset reaches the tiles through one more register per
 tile column, and the tile registers it once more. ``core_rst_n`` also clears
 the column registers directly, so the tile's own reset register is low from
 the first clock edge after the pin falls, and the tile's registers are reset
@@ -676,23 +693,42 @@ assertions are checked only from the first clock edge at which their
 module's reset is low, so that this cycle does not trip them.
 
 A core reset alone ends the run. After its release each tile writes zero to
-every record, which takes 257 cycles. During that time ``stat_idle`` is low
-and record accesses wait, so the host can start writing records at once and
-its accesses complete after the clear. Pending counts restart at zero, in
-step with the cleared records. Events that arrive during the clear wait
-for it, and are then applied in MIN mode to cleared records, whose value of
-zero no event can lower, so words of an ended run have no effect. An MBIST
-run leaves the SRAMs with test patterns, so a core reset must follow it
-before functional use, after RUN has been cleared and BUSY has fallen.
+every record, which takes 257 cycles, and its pending count restarts at zero
+in step. During that time ``stat_idle`` is low. Events that arrive during the
+clear wait for it and are then applied to the cleared records. In MIN mode,
+which the reset selects, no event can lower a record of zero, so words of an
+ended run that the link takes during the clear have no effect unless a START
+selects ADD mode first.
+
+Record accesses wait for a record fence, so the host can start writing
+records at once. 288 cycles after the release, when every tile has ended its
+clear, the link input closes (``link_in_ready`` low). The fence opens once the
+link, the crossbar and every tile (``stat_drained``) have held no event for
+eight cycles, and then the link input opens again. Until then the tiles see
+``cfg_run`` low, so a START written during the clear sets the engine's
+configuration at once, but its sweep begins only when the fence opens. Every
+event that the link took before it closed is thus applied before any record
+access, in either mode. An access written at once after the release
+completes about 320 cycles after it, and a few tens of cycles later while
+link words keep arriving. Words taken after the fence opens are ordinary
+events, so the host must either let the network drain the ended run's words
+before the core reset is released or give the next run a new ``SLICE``, which
+drops them. If BIST takes the SRAMs during the clear, the clear starts over
+once it ends, and the 288 cycles count from the end of BIST in any case.
+
+An MBIST run leaves the SRAMs with test patterns, so before functional use
+clear RUN, read BIST_STATUS until DONE is 0, and reset the core.
 
 After STOP, records that are still pending keep ``IDLE`` low, because they
-are work left in the tiles. START runs the sweep again. A record access that is outstanding
+are work left in the tiles. A record access that is outstanding
 when ``ctrl_rst_n`` is asserted completes in the core and its response is
 discarded, with ``BUSY`` reading 1 until then. A record access outstanding at
 a core reset is abandoned, ``BUSY`` falls and the data registers keep their
 value. The core counts as in reset for the register block until one cycle
 after the last tile reset stage has released. During that time core
-registers answer SLVERR and ``VACC_CTRL`` writes are not started. A ``trst_n`` pulse ends a BIST run:
+registers answer SLVERR and ``VACC_CTRL`` writes are not started. An access is
+judged by the core's state at the ``clk_ctrl`` edge that raises its ``BVALID``
+or ``RVALID``. A ``trst_n`` pulse ends a BIST run:
 ``bist_run`` falls and the SRAMs return to the functional paths.
 
 TAP and BIST
@@ -715,17 +751,20 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
      - 8 bits: [0] RUN, [7:1] SEL (macro number 0 to 95)
    * - BIST_STATUS
      - 1001
-     - 32 bits: [0] BUSY, [1] DONE, [2] FAIL (any macro), [9:3] failing macros, [10] SEL failed, [18:11] SEL first failing address, [25:19] SEL first failing bit, [31:26] zero
+     - 32 bits: [0] BUSY (the March test is running), [1] DONE (it has finished), [2] FAIL (any macro), [9:3] failing macros, [10] SEL failed, [18:11] SEL first failing address, [25:19] SEL first failing bit, [31:26] zero. BUSY and DONE both read 0 once a cleared RUN has reached the core.
    * - BYPASS
      - 1111 and every other code
      - 1 bit
 
-BIST_CTRL is updated on Update-DR. Setting RUN starts the March C- test of
-all 96 SRAMs, which select their BIST paths until RUN is cleared. SEL chooses
-the macro whose first failing address and bit BIST_STATUS reports. BIST_STATUS
-is captured on Capture-DR. A change of RUN or SEL reaches the core through a
-request and acknowledge handshake, so BIST_STATUS reflects it after at most
-eight ``tck`` cycles.
+BIST_CTRL is updated on Update-DR, and Capture-DR loads its current value.
+Setting RUN starts the March C- test of all 96 SRAMs, which select their BIST
+paths until RUN is cleared. SEL chooses the macro whose first failing address
+and bit BIST_STATUS reports. SEL 96 to 127 select no macro, and bits [25:10]
+then read zero. BIST_STATUS is captured on Capture-DR. A change of RUN or SEL
+reaches the core through a request and acknowledge handshake, so BIST_STATUS
+reflects it after at most eight ``tck`` cycles. The SRAMs return to the
+functional paths only then, so ``tck`` must run until BIST_STATUS reads DONE 0.
+A core reset while RUN is set starts the March test again.
 
 Macro *m* is in tile *m* / 12 at position *m* mod 12. Positions 0 to 7 are
 the bin ways (bank *b*, way *w* at 4b+w), 8 to 11 the record banks 0 to 3.
