@@ -170,6 +170,8 @@ bench-%-verilator:
 	done; \
 	exit $$failed
 
+# The four-state simulator carries on after a failed RTL assertion, and only its exit status tells, so a run must also
+# end with status 0.
 bench-%-four-state:
 	rm -rf $(BUILD_DIR)/$*/bench/four-state
 	mkdir -p $(BUILD_DIR)/$*/bench/four-state
@@ -177,8 +179,8 @@ bench-%-four-state:
 	while read -r plusargs; do \
 	  run=$$((run + 1)); \
 	  log=$(BUILD_DIR)/$*/bench/four-state/run$$run.log; \
-	  $(call four_state_run,$(call design_info,$*,bench-top),tb/$*_tb.f,$$plusargs +period_ns=$(call bench_period,$*),$$log) || true; \
-	  if $(call bench_verdict,$$log); then echo "pass  $$plusargs"; else echo "FAIL  $$plusargs ($$log)"; failed=1; fi; \
+	  status=0; $(call four_state_run,$(call design_info,$*,bench-top),tb/$*_tb.f,$$plusargs +period_ns=$(call bench_period,$*),$$log) || status=$$?; \
+	  if [ $$status -eq 0 ] && $(call bench_verdict,$$log); then echo "pass  $$plusargs"; else echo "FAIL  $$plusargs, status $$status ($$log)"; failed=1; fi; \
 	done < <($(call bench_runs,$*)); \
 	exit $$failed
 
