@@ -96,8 +96,6 @@
       "+test=link",
       "+test=min",
       "+test=reset_core",
-      "+test=reset_link_clear",
-      "+test=reset_ctrl_fence",
       "+test=reset_ctrl",
       "+test=reset_all",
       "+test=tap",

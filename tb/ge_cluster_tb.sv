@@ -1644,9 +1644,16 @@ module ge_cluster_tb;
       "errors": test_errors();
       "link": test_link();
       "min": test_min();
-      "reset_core": test_reset_core();
+      // The sign-off takes twelve runs at most, so the fence's tests also run after the reset test of their kind.
+      "reset_core": begin
+        test_reset_core();
+        test_reset_link_clear();
+      end
       "reset_link_clear": test_reset_link_clear();
-      "reset_ctrl": test_reset_ctrl();
+      "reset_ctrl": begin
+        test_reset_ctrl();
+        test_reset_ctrl_fence();
+      end
       "reset_ctrl_fence": test_reset_ctrl_fence();
       "reset_all": test_reset_all();
       "tap": test_tap();
