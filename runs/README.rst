@@ -539,6 +539,28 @@ hold repair. Each run's record is the file named in the first column.
      - not run
      - 43,077
      - 709.8 x 332.6 die
+   * - `record_fence.rst`_ record fence and stat_drained, both levels laid out again, make signoff
+     - e82ec62
+     - tile
+     - sign-off, PASS
+     - +92.4
+     - 0
+     - +4.2 (FF, shift)
+     - 1,788 (global route)
+     - 0
+     - 35,192
+     - 21,262 die
+   * - `record_fence.rst`_ same run, cluster
+     - e82ec62
+     - top
+     - sign-off, OPEN on goals only
+     - +39.6
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 34,479
+     - 709.8 x 332.6 die
 
 .. _trial_synthesis.rst: trial_synthesis.rst
 .. _trial_placement.rst: trial_placement.rst
@@ -559,3 +581,4 @@ hold repair. Each run's record is the file named in the first column.
 .. _crossbar_queues.rst: crossbar_queues.rst
 .. _scan_enable_timing.rst: scan_enable_timing.rst
 .. _column_queues_placed.rst: column_queues_placed.rst
+.. _record_fence.rst: record_fence.rst
