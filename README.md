@@ -23,63 +23,61 @@ congestion of a global route of the cluster after its clock tree
 (`doc/images/cluster_congestion.png`). What the chip needs from the cluster,
 and the hand-off views, are described in *Integration notes*.
 
-The design is **not signed off**. Release 1.2 ([release notes](doc/release_1.2.rst))
+The design is **not signed off**. Release 1.3 ([release notes](doc/release_1.3.rst))
 is the latest hand-off. The tile gives SIGNOFF PASS in every mode at both
 corners. The cluster passes every other sign-off check in every mode and
 corner, static IR, DRC, LVS, port buffers, gate-level simulation, planted
-faults and mutants included, and stays open only on its throughput goals
-(7.969 events and 7.992 edges a cycle against 8.0), so `signoff run --release`
-passes on the tile and fails on the cluster on those two rows alone. Every
-project's own check passes.
+faults and mutants included, and stays open only on three throughput goals:
+7.965 events a cycle with even destinations, and 7.015 events and 7.032
+edges with uniform destinations, against 8.0 (the edges reach 8.000 with
+even destinations). Every project's own check passes. `signoff run
+--release` was not run. At a release only a design's own bench counts for
+mutants, and the tile's, which the specification fixes, catches 25 of 30
+because it cannot see the tile's new output ``stat_drained``, so the tile
+would miss that bar by one.
 
-Since release 1.1, ``scan_en`` is timed in the shift mode at both levels, at
-the shift period with the tester's 4 ns strobe, and the layout's constraints
-of the cluster time it over one shift period instead of one core period. The
-tile's layout is that of the release, and its timing views gain the hold arc
-of ``scan_en``. A fourth throughput attempt, a seven-entry queue for each
-crossbar destination, reached the port rate in simulation but did not route
-in the spine, and was taken out again (`runs/crossbar_queues.rst`). A fifth
-attempt kept each queue as a module in a box of its own beside the crossbar's
-centre and continued the tile chains through top segments. The queues stayed
-compact and the chains balanced, but global routing overflowed after the
-repair on the global routes in all five placements, so the queues were taken
-out once more and release 1.2's layout is still the released one
-(`runs/column_queues_placed.rst`). A unit testbench of the crossbar
-(`make bench-crossbar`) runs in CI. What is open
-stands in `signoff/pending` with its figure and cause. The RTL is frozen (see
-below).
+After a core reset, record accesses now wait for a record fence until every
+event that the link took during the record clear has been applied, and each
+tile reports the condition on ``stat_drained``, so both levels were laid out
+again (`runs/record_fence.rst`). Five attempts at the throughput goals are
+recorded (`runs/throughput_attempts.rst`, `runs/crossbar_queues.rst`,
+`runs/column_queues_placed.rst`). The column queues of the last two reached
+the port rate in simulation with even destinations, but the cluster did not
+route with them in the spine, so they were taken out. A unit testbench of
+the crossbar (`make bench-crossbar`) runs in CI. What is open stands in
+`signoff/pending` with its figure and cause. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures are from `make signoff` on a clean clone of commit 940e54d
-(`runs/static_ir_mesh.rst`), unless the row names another record in `runs/`.
-The clock, skew, flat timing and hold buffer rows are from `make signoff`
-and `make own-checks` of commit 7013345 on a clean clone (release 1.2,
-`doc/release_1.2.rst`, `runs/scan_enable_timing.rst`).
+Figures are from `make signoff-tile` and `make signoff-cluster` with
+`THREADS=14 SIGNOFF_ARGS=--record` of commit e82ec62 on this machine, and from
+`make handoff` and `make own-checks` on the same layouts (release 1.3,
+`doc/release_1.3.rst`, `runs/record_fence.rst`), unless the row names
+another run.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock, tile | 800 MHz at SS, hold at FF | setup +87.2 ps at SS, hold +8.0 ps at FF, in all four modes, shift with scan_en timed (sign-off, 7013345) | met |
-| clock, cluster | 800 MHz at SS, hold at FF | setup +48.6 ps at SS (func, capture and mbist), hold +11.0 ps at FF, in every mode, shift with scan_en timed (sign-off, 7013345) | met |
+| clock, tile | 800 MHz at SS, hold at FF | setup +92.4 ps at SS, hold +4.2 ps at FF (shift; +6.1 ps in the other modes), in all four modes (sign-off, e82ec62) | met |
+| clock, cluster | 800 MHz at SS, hold at FF | setup +39.6 ps at SS (capture; +55.1 ps in func and mbist), hold +11.2 ps at FF, in every mode (sign-off, e82ec62) | met |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
-| cluster throughput | 8 events and 8 edges a cycle | even destinations: 7.969 events and 7.992 edges a cycle (sign-off's bench run of the workload); uniform destinations: 7.062 events and 7.074 edges a cycle (its random_dest run). Attempts at 8.0: three in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`, a fifth in `runs/column_queues_placed.rst` | open |
-| tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,161 after synthesis | met |
-| top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 33,868 after synthesis | met |
-| partition utilization | 53% | 51.9% of the routed tile's core less its macros | met |
+| cluster throughput | 8 events and 8 edges a cycle | even destinations: 7.965 events and 8.000 edges a cycle (sign-off's bench run of the workload); uniform destinations: 7.015 events and 7.032 edges a cycle (its random_dest run), sign-off of e82ec62. Attempts at 8.0: three in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`, a fifth in `runs/column_queues_placed.rst` | open, but for the edges with even destinations |
+| tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,192 after synthesis | met |
+| top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 34,479 after synthesis | met |
+| partition utilization | 53% | 51.6% of the routed tile's core less its macros | met |
 | channels | plain channels at most 12 um | 4.32 um in the tile, 10.8 um between tiles; record channels 16.2 and 21.6 um and bin channels 13.5 um carry their RAMs' pins | met for plain channels |
 | outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
-| SLVT share | at most 35% of cells | tile 0.17%, top 0.02%, cluster 0.14% | met |
-| scan chains | longest at most 5% above the mean | 2,456 against a mean of 2,367.3 (3.75%) | met |
-| skew | 100 ps across the hierarchy | clk_core 69.7 ps at SS and 42.4 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`, 7013345) | met |
-| flat timing | every mode at both corners | setup +11.8 ps at SS, hold +8.2 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`, 7013345) | met |
-| hold buffers | under 10% of cell area in every mode | tile 2.75%, top 6.00%, cluster 3.28% of cell area (7013345) | met |
-| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the bump points: tile 0.33%, cluster 1.19% on VDD and 1.24% on VSS; own check: tile 0.29%, top 1.50% against its 2.25% share, together 1.79% on VDD and 1.65% on VSS | met |
+| SLVT share | at most 35% of cells | tile 0.20%, top 0.12%, cluster 0.18% | met |
+| scan chains | longest at most 5% above the mean | 2,461 (chain 35) against a mean of 2,368.0 (3.93%) | met |
+| skew | 100 ps across the hierarchy | clk_core 62.4 ps at SS and 45.8 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`) | met |
+| flat timing | every mode at both corners | setup +38.5 ps at SS (capture), hold +6.5 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`) | met |
+| hold buffers | under 10% of cell area in every mode | tile 2.41%, top 4.69%, cluster 2.79% of cell area | met |
+| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the bump points: tile 0.33%, cluster 1.19% on VDD and 1.23% on VSS; own check: tile 0.36%, top 1.50% against its 2.25% share, together 1.86% on VDD and 1.63% on VSS | met |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
-| scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,391 cells (`make scan-shift-sim`) | met |
-| scan capture on the final netlist | load, one capture, unload | all 84,681 comparable scan flops match the synthesized netlist loaded with the same state; 543 fed from unknown SRAM read data are not comparable (`make scan-capture-sim`) | met where compared |
+| scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,461 cells (`make scan-shift-sim`) | met |
+| scan capture on the final netlist | load, one capture, unload | all 84,377 comparable scan flops match the synthesized netlist loaded with the same state; 872 fed from unknown SRAM read data, some through a clock gate whose enable they set, are not comparable (`make scan-capture-sim`) | met where compared |
 | control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | met |
-| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20; cluster 28 of 30 and 19 of 20 (sign-off) | met |
+| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20 with its second bench (25 of 30 by the main bench alone, which binds at a release); cluster 28 of 30 and 19 of 20 (sign-off, e82ec62) | met |
 
 ## RTL freeze
 
@@ -95,9 +93,13 @@ credit returns with the grant (setup misses on the issue path); the column
 resets are cleared by the pin and the synchronizer's test-mode bypass is
 written as one gate (gate-level simulation and crossings); every assertion
 holds only once its module has seen a reset, in code that synthesis leaves
-out (gate-level simulation from random starts); and the BIST sequencer
+out (gate-level simulation from random starts); the BIST sequencer
 registers the tile fail flags before counting them (flat timing in the mbist
-mode). The tile's netlist did not change.
+mode); and after a core reset a record fence in the register block holds
+record accesses until every event that the link took during the record
+clear has been applied, for which each tile reports ``stat_drained`` (a host
+write overwritten by a word of the ended run, `runs/record_fence.rst`). The
+tile's netlist changed only with the record fence.
 
 ## Using the repository
 
@@ -125,7 +127,10 @@ minutes at low priority beside the project's own checks and a sign-off run,
 and on commit 09729ed in 94.2 minutes at low priority beside a sign-off run
 at 14 threads. On commit 7d57701, after the fifth throughput attempt was
 taken out, it passed all 13 steps in 28.3 minutes, with one layout run at low priority
-beside it for its first ten minutes.
+beside it for its first ten minutes. With the record fence it passed all 13
+steps on commit 07a2dc3 in 44.5 minutes at low priority beside two sign-off
+runs, and on commit b423a7e in 17.0 minutes at low priority, beside the end
+of the own checks for its first seven minutes.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
 `signoff run` on the tile and then on the cluster (both after the cluster's
