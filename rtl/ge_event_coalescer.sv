@@ -89,6 +89,7 @@ module ge_event_coalescer
   logic [INDEX_W-1:0]  merge_index;
   logic [VALUE_W-1:0]  merge_value;
   logic [VALUE_W-1:0]  merge_operand;
+  logic                merge_mode;
   logic                merge_from_loop;
   logic                merge_evict;
   logic [INDEX_W-1:0]  merge_evict_index;
@@ -258,7 +259,10 @@ module ge_event_coalescer
       merge_evict <= ~hit & full;
       merge_evict_index <= way_index[victim_way];
       merge_evict_value <= way_value[victim_way];
-      // A miss merges with the mode's identity, all ones for MIN and zero for ADD.
+      // A miss merges with the mode's identity, all ones for MIN and zero for ADD. The mode is
+      // taken in the same cycle as the identity and kept for the merge, so that a START that
+      // changes it between the two can't merge one mode's identity by the other's rule.
+      merge_mode <= cfg_mode;
       if (hit) begin
         merge_operand <= way_value[hit_way];
       end else begin
@@ -271,7 +275,7 @@ module ge_event_coalescer
   assign operand = merge_from_loop ? result_value : merge_operand;
 
   always_comb begin
-    if (cfg_mode == MODE_ADD) begin
+    if (merge_mode == MODE_ADD) begin
       merged = saturating_add(merge_value, operand);
     end else if (operand < merge_value) begin
       merged = operand;
