@@ -106,6 +106,13 @@ a sweep could send a value to which part of the step has already been added,
 and the result would depend on memory latency. The reference model rejects an
 ADD-mode case that breaks this rule.
 
+The mode can change at a START while events are still in the cluster. Each
+merge of two events takes the mode of the cycle in which the event enters the
+coalescer's merge stage, and each record update the mode of the cycle in
+which the record is modified. So a value merged before a START that changes
+the mode and applied after it is merged by the old rule and applied by the
+new one.
+
 Events for one vertex may merge in any order. In both modes the final record
 does not depend on that order, because min and saturated add are associative
 and commutative (saturated add is, for unsigned values that only grow).
