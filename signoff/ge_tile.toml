@@ -33,12 +33,6 @@ output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 8.0
 
-# The main bench never looks at stat_drained, so a second bench checks it against events, record writes and the clear.
-[[extra_bench]]
-top = "ge_tile_drained_tb"
-files = ["tb/ge_tile_drained_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-
 # SRAMs, with the project's models since the kit's two-port model has other ports and both OR a write into the old word
 [[macro]]
 name = "fakeregfile_128x64"

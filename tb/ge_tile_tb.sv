@@ -7,6 +7,9 @@ module ge_tile_tb;
   localparam int CLUSTER = 3;
   localparam int EDGE_LATENCY = 40;
   localparam int WATCHDOG_CYCLES = 400000;
+  localparam int CLEAR_CYCLES = 257;
+  // Full bins hold 1,024 entries, which drain one a cycle.
+  localparam int DRAIN_CYCLES = 1500;
 
   // clock and reset
   real period_ns;
@@ -20,6 +23,7 @@ module ge_tile_tb;
   logic         cfg_mode;
   logic [39:0]  cfg_edge_base;
   logic         stat_idle;
+  logic         stat_drained;
   logic [11:0]  stat_pending;
   logic         vacc_valid;
   logic         vacc_write;
@@ -70,6 +74,7 @@ module ge_tile_tb;
     .cfg_mode       (cfg_mode),
     .cfg_edge_base  (cfg_edge_base),
     .stat_idle      (stat_idle),
+    .stat_drained   (stat_drained),
     .stat_pending   (stat_pending),
     .vacc_valid     (vacc_valid),
     .vacc_write     (vacc_write),
@@ -190,6 +195,103 @@ module ge_tile_tb;
     if (watch_quiet && (lane_out_valid !== 2'b00 || edge_req_valid !== 1'b0)) begin
       fail($sformatf("tile sends after reset with nothing to do (lane_out_valid %b edge_req_valid %b)", lane_out_valid,
                      edge_req_valid));
+    end
+  end
+
+  // stat_drained
+
+  // An event counts as taken only when rst_n was also high at the edge
+  // before, because the tile registers rst_n once more and drops an event
+  // that meets its own reset. A credit comes back when the event moves on
+  // into the coalescer, where it is still held, so the held count is judged
+  // one cycle late.
+  logic rst_n_last;
+  logic event_taken;
+  logic [1:0] event_history;
+  int events_held;
+  logic events_were_held;
+  int reset_edges = 0;
+  logic reset_applied = 1'b0;
+  int clear_left;
+  int quiet_cycles;
+  logic bist_run_last;
+  longint bist_end_cycle;
+  int drained_errors = 0;
+
+  assign event_taken = rst_n && rst_n_last && evt_in_valid === 1'b1;
+
+  always @(posedge clk_core) begin
+    rst_n_last <= rst_n;
+    bist_run_last <= bist_run;
+    if (bist_run_last && !bist_run) begin
+      bist_end_cycle <= cycle;
+    end
+    if (!rst_n) begin
+      reset_edges <= (reset_edges < 8) ? reset_edges + 1 : reset_edges;
+      event_history <= '0;
+      events_held <= 0;
+      events_were_held <= 1'b0;
+      clear_left <= CLEAR_CYCLES;
+      quiet_cycles <= 0;
+    end else begin
+      reset_edges <= 0;
+      event_history <= {event_history[0], event_taken};
+      events_held <= events_held + int'(event_taken) - int'(evt_in_ready === 1'b1 && events_held != 0);
+      events_were_held <= events_held != 0;
+
+      // BIST that takes the RAMs during the clear starts it over once bist_run
+      // falls. A BIST start in the clear's last few cycles may come too late,
+      // so it is not taken as a restart.
+      if (bist_run && clear_left > 8) begin
+        clear_left <= CLEAR_CYCLES;
+      end else if (clear_left > 0) begin
+        clear_left <= clear_left - 1;
+      end
+
+      if (event_taken || bist_run) begin
+        quiet_cycles <= 0;
+      end else if (quiet_cycles < DRAIN_CYCLES) begin
+        quiet_cycles <= quiet_cycles + 1;
+      end
+    end
+    if (reset_edges >= 2) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  task automatic drained_fail(input string message);
+    drained_errors++;
+    if (drained_errors <= 10) begin
+      fail($sformatf("cycle %0d: %s", cycle, message));
+    end else begin
+      failures++;
+    end
+  endtask
+
+  // The tile's reset reaches its output registers at the second edge.
+  always @(posedge clk_core) begin
+    if (reset_edges >= 2 && stat_drained !== 1'b0) begin
+      drained_fail($sformatf("stat_drained %b in reset", stat_drained));
+    end
+    if (rst_n && reset_applied) begin
+      if ($isunknown(stat_drained)) begin
+        drained_fail("stat_drained unknown after reset");
+      end
+      if (clear_left > 0 && stat_drained !== 1'b0) begin
+        drained_fail($sformatf("stat_drained high with the record clear %0d cycles from its end", clear_left));
+      end
+      if (event_history[1] && stat_drained !== 1'b0) begin
+        drained_fail("stat_drained high two cycles after an event was taken");
+      end
+      if (events_were_held && stat_drained !== 1'b0) begin
+        drained_fail($sformatf("stat_drained high with %0d events not yet credited", events_held));
+      end
+      if (stat_idle === 1'b1 && stat_drained !== 1'b1) begin
+        drained_fail("stat_idle high with stat_drained low");
+      end
+      if (clear_left == 0 && quiet_cycles >= DRAIN_CYCLES && stat_drained !== 1'b1) begin
+        drained_fail($sformatf("stat_drained still low %0d cycles after the last event", DRAIN_CYCLES));
+      end
     end
   end
 
@@ -577,6 +679,9 @@ module ge_tile_tb;
     if (stat_idle === 1'b1) begin
       fail("tile idle while its lanes are held with work left");
     end
+    if (stat_drained !== 1'b1) begin
+      fail("stat_drained low with every event applied and the lanes held");
+    end
     hold_lanes <= 1'b0;
     wait_quiet(100000);
     check_records();
@@ -628,6 +733,7 @@ module ge_tile_tb;
       end
     end
     check_saturation();
+    check_sweep_beside_updates();
   endtask
 
   // A pending record swept in MIN mode sends sat(r + w) on each edge. Its edge
@@ -676,6 +782,71 @@ module ge_tile_tb;
              expected[1][29:0]);
   endtask
 
+  // A sweep read that clears a pending bit leaves its buffer entry dirty, and
+  // an update of the bank's other entry that reaches the modify stage in the
+  // next cycle changes it while the first one goes back to the RAM. To line
+  // these up we keep pending records of degree 0 in the low words of record
+  // bank 0, and send ADD events with random gaps to both records of a few of
+  // its high words, in several rounds.
+  localparam int SWEEP_WORDS = 120;
+  localparam int HOT_WORDS = 4;
+  localparam int HOT_EVENTS = 400;
+  localparam int GAP_MAX = 10;
+  localparam int SWEEP_ROUNDS = 8;
+
+  task automatic check_sweep_beside_updates();
+    logic [10:0] index;
+    logic [29:0] value;
+    logic [63:0] record;
+    logic [29:0] expected [int];
+    int wrong;
+    cfg_run <= 1'b0;
+    cfg_mode <= 1'b1;
+    wrong = 0;
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      for (int i = 0; i < 2 * SWEEP_WORDS; i++) begin
+        write_record(index_of({1'(i % 2), 8'(i / 2), 2'd0}), {30'(i + 1), 1'b1, 1'b0, 22'd0, 10'd0});
+      end
+      for (int i = 0; i < 2 * HOT_WORDS; i++) begin
+        index = index_of({1'(i % 2), 8'(SWEEP_WORDS + i / 2), 2'd0});
+        expected[int'(index)] = 30'($urandom_range(1000));
+        write_record(index, {expected[int'(index)], 34'd0});
+      end
+
+      cfg_run <= 1'b1;
+      for (int i = 0; i < HOT_EVENTS; i++) begin
+        index = index_of({1'($urandom_range(1)), 8'(SWEEP_WORDS + $urandom_range(HOT_WORDS - 1)), 2'd0});
+        value = 30'($urandom_range(1, 4095));
+        expected[int'(index)] += value;
+        u_crossbar.push({4'd0, 12'($urandom_range(GAP_MAX)), 16'd0, 4'(CLUSTER), 3'(TILE), index, value});
+      end
+      wait_quiet(20000);
+      cfg_run <= 1'b0;
+
+      for (int i = 0; i < 2 * SWEEP_WORDS; i++) begin
+        index = index_of({1'(i % 2), 8'(i / 2), 2'd0});
+        read_record(index, record);
+        if (record !== {30'(i + 1), 34'd0}) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("sweep beside updates: swept record %0d reads %h", index, record));
+          end
+        end
+      end
+      foreach (expected[position]) begin
+        read_record(11'(position), record);
+        if (record !== {expected[position], 34'd0}) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("sweep beside updates: record %0d reads value %0d pending %b, expected value %0d", position,
+                           record[63:34], record[33], expected[position]));
+          end
+        end
+      end
+    end
+    $display("sweep beside updates: %0d rounds, %0d records wrong", SWEEP_ROUNDS, wrong);
+  endtask
+
   // vertex index placed at hash position H, from the specification's hash
   function automatic logic [10:0] index_of(input logic [10:0] position);
     logic [10:0] hash;
@@ -697,8 +868,9 @@ module ge_tile_tb;
   // must send nothing, keep stat_idle low while it clears its records, and
   // answer an access made in the first cycle with the cleared record. Events
   // sent during the clear wait for it and are then added to the cleared
-  // records in ADD mode. They go to the eight vertices of one bin, so that the
-  // evictions back up and the input queue fills. Then a whole run.
+  // records in ADD mode, which are read back as soon as stat_drained rises.
+  // They go to the eight vertices of one bin, so that the evictions back up
+  // and the input queue fills. Then a whole run.
   localparam logic [7:0] CLEAR_BIN = 8'h5A;
   localparam int CLEAR_EVENTS = 32;
 
@@ -745,6 +917,32 @@ module ge_tile_tb;
       fail($sformatf("record %0d read %h right after reset, expected the cleared record", u_case.records[0][74:64],
                      record));
     end
+    waited = 0;
+    while (u_crossbar.sent != sent_before + CLEAR_EVENTS && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (u_crossbar.sent != sent_before + CLEAR_EVENTS) begin
+      fail($sformatf("only %0d of %0d events sent during the clear were taken", u_crossbar.sent - sent_before, CLEAR_EVENTS));
+    end
+    $display("%0d events sent during the clear, the last taken at cycle %0d", CLEAR_EVENTS, u_crossbar.last_send_cycle);
+
+    // The bin's records are read as soon as stat_drained rises, and must show every event.
+    repeat (4) @(negedge clk_core);
+    waited = 4;
+    while (stat_drained !== 1'b1 && waited < DRAIN_CYCLES) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    $display("stat_drained rose %0d cycles after the last event was sent", cycle - u_crossbar.last_send_cycle);
+    // vertex k gets the events k, k + 8, k + 16 and k + 24, each of value 1000 + i
+    for (int vertex = 0; vertex < 8; vertex++) begin
+      read_record(index_of({3'(vertex), CLEAR_BIN}), record);
+      if (record !== {30'(4048 + 4 * vertex), 34'd0}) begin
+        fail($sformatf("record %0d reads %h once drained after events sent during the clear, expected value %0d",
+                       index_of({3'(vertex), CLEAR_BIN}), record, 4048 + 4 * vertex));
+      end
+    end
     wrong = 0;
     for (int i = 1; i < u_case.record_count; i++) begin
       read_record(u_case.records[i][74:64], record);
@@ -755,24 +953,7 @@ module ge_tile_tb;
     if (wrong > 0) begin
       fail($sformatf("%0d records not cleared by the reset", wrong));
     end
-    waited = 0;
-    while (u_crossbar.sent != sent_before + CLEAR_EVENTS && waited < 2000) begin
-      @(negedge clk_core);
-      waited++;
-    end
-    if (u_crossbar.sent != sent_before + CLEAR_EVENTS) begin
-      fail($sformatf("only %0d of %0d events sent during the clear were taken", u_crossbar.sent - sent_before, CLEAR_EVENTS));
-    end
-    $display("%0d events sent during the clear, the last taken at cycle %0d", CLEAR_EVENTS, u_crossbar.last_send_cycle);
     wait_quiet(2000);
-    // vertex k gets the events k, k + 8, k + 16 and k + 24, each of value 1000 + i
-    for (int vertex = 0; vertex < 8; vertex++) begin
-      read_record(index_of({3'(vertex), CLEAR_BIN}), record);
-      if (record !== {30'(4048 + 4 * vertex), 34'd0}) begin
-        fail($sformatf("record %0d reads %h after events sent during the clear, expected value %0d",
-                       index_of({3'(vertex), CLEAR_BIN}), record, 4048 + 4 * vertex));
-      end
-    end
     write_record(11'd3, 64'h0000_0004_0000_0000);
     read_record(11'd3, record);
     if (record !== 64'h0000_0004_0000_0000) begin
@@ -801,6 +982,7 @@ module ge_tile_tb;
     string instance_text;
     int address;
     int bit_number;
+    int waited;
     logic [11:0] macros;
     if (!$value$plusargs("sram_fault=%s", instance_text)
         || !$value$plusargs("sram_fault_addr=%d", address)
@@ -835,6 +1017,19 @@ module ge_tile_tb;
       end
     end
     run_bist(macros, address, bit_number);
+
+    // The last BIST run began during the reset's record clear, which starts
+    // over once bist_run falls.
+    waited = 0;
+    while (stat_drained !== 1'b1 && waited < 2 * CLEAR_CYCLES) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    $display("stat_drained rose %0d cycles after bist_run fell", cycle - bist_end_cycle);
+    if (stat_drained !== 1'b1 || cycle - bist_end_cycle > CLEAR_CYCLES + 16) begin
+      fail($sformatf("stat_drained %b %0d cycles after bist_run fell, the record clear takes %0d", stat_drained,
+                     cycle - bist_end_cycle, CLEAR_CYCLES));
+    end
   endtask
 
   initial begin

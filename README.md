@@ -32,9 +32,8 @@ faults and mutants included, and stays open only on three throughput goals:
 edges with uniform destinations, against 8.0 (the edges reach 8.000 with
 even destinations). Every project's own check passes. `signoff run
 --release` was not run. At a release only a design's own bench counts for
-mutants, and the tile's, which the specification fixes, catches 25 of 30
-because it cannot see the tile's new output ``stat_drained``, so the tile
-would miss that bar by one.
+mutants. The tile's main bench now checks ``stat_drained`` as well and
+catches 28 of 30 and 18 of 20 on its own.
 
 After a core reset, record accesses now wait for a record fence until every
 event that the link took during the record clear has been applied, and each
@@ -77,7 +76,7 @@ another run.
 | scan capture on the final netlist | load, one capture, unload | all 84,377 comparable scan flops match the synthesized netlist loaded with the same state; 872 fed from unknown SRAM read data, some through a clock gate whose enable they set, are not comparable (`make scan-capture-sim`) | met where compared |
 | control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | met |
-| mutants | 26 of 30 and 14 of 20 | tile 26 of 30 and 18 of 20 with its second bench (25 of 30 by the main bench alone, which binds at a release); cluster 28 of 30 and 19 of 20 (sign-off, e82ec62) | met |
+| mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20 by its main bench alone, which binds at a release; cluster 28 of 30 and 19 of 20 (sign-off, e82ec62) | met |
 
 ## RTL freeze
 
