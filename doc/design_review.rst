@@ -285,8 +285,8 @@ and its RTL before layout. The first row is the fault that it fixes.
    * - R24
      - The tile bench and the tile's four-state reset bench, which are fixed by the specification, do not connect ``stat_drained``.
      - low
-     - The tile's main bench now connects ``stat_drained`` and holds it to the interface at every edge, so its checks count at a release. A checker bound into the tile does the same in ``make bench-tile``. The four-state reset check of the tile netlist still does not see the new output.
-     - ``ge_tile_tb``, ``tb/ge_tile_port_checks.sv``
+     - The tile's main bench now connects ``stat_drained`` and holds it to the interface at every edge, so its checks count at a release. A checker bound into the tile does the same in ``make bench-tile``. The four-state reset check of the tile netlist finds it known after the reset, low through the record clear and high once the clear has ended.
+     - ``ge_tile_tb``, ``tb/ge_tile_port_checks.sv``, ``make four-state-sim``
    * - R25
      - BIST that starts after the clear has ended but before the fence opens restarts the 288-cycle count and reopens the link, and the tiles do not clear again.
      - low

@@ -6,6 +6,7 @@ module ge_netlist_tb_tile_reset;
   localparam int HALF_PERIOD_PS = 625;
   localparam int RESET_CYCLES = 8;
   localparam int WATCH_CYCLES = 600;
+  localparam int CLEAR_CYCLES = 257;
   localparam int BIST_CYCLES = 20000;
   localparam int LANES = 2;
 
@@ -17,6 +18,7 @@ module ge_netlist_tb_tile_reset;
   logic                 cfg_mode;
   logic [39:0]          cfg_edge_base;
   logic                 stat_idle;
+  logic                 stat_drained;
   logic [11:0]          stat_pending;
   logic                 vacc_valid;
   logic                 vacc_write;
@@ -53,6 +55,7 @@ module ge_netlist_tb_tile_reset;
     .cfg_mode       (cfg_mode),
     .cfg_edge_base  (cfg_edge_base),
     .stat_idle      (stat_idle),
+    .stat_drained   (stat_drained),
     .stat_pending   (stat_pending),
     .vacc_valid     (vacc_valid),
     .vacc_write     (vacc_write),
@@ -128,6 +131,7 @@ module ge_netlist_tb_tile_reset;
   always @(negedge clk_core) begin
     if (watch) begin
       judge("stat_idle", $isunknown(stat_idle));
+      judge("stat_drained", $isunknown(stat_drained));
       judge("stat_pending", $isunknown(stat_pending));
       judge("vacc_done", $isunknown(vacc_done));
       judge("evt_in_ready", $isunknown(evt_in_ready));
@@ -154,6 +158,15 @@ module ge_netlist_tb_tile_reset;
     end
   end
 
+  // first rise of stat_drained after the release
+  longint drained_cycle;
+
+  always @(negedge clk_core) begin
+    if (watch && stat_drained === 1'b1 && drained_cycle < 0) begin
+      drained_cycle = cycle;
+    end
+  end
+
   initial begin
     longint released_cycle;
     int waited;
@@ -162,6 +175,7 @@ module ge_netlist_tb_tile_reset;
     failures = 0;
     cycle = 0;
     watch = 1'b0;
+    drained_cycle = -1;
     rst_n = 1'bx;
     {cfg_run, cfg_mode, vacc_valid, evt_in_valid, lane_out_ready, edge_req_ready, edge_rsp_valid, bist_run} = 'x;
     bist_sel = 'x;
@@ -191,6 +205,19 @@ module ge_netlist_tb_tile_reset;
     while (cycle < released_cycle + WATCH_CYCLES) begin
       @(negedge clk_core);
     end
+
+    // No event has been sent, so stat_drained rises once the record clear ends.
+    if (drained_cycle < 0 || stat_drained !== 1'b1) begin
+      $display("ERROR: stat_drained %b %0d cycles after the reset", stat_drained, cycle - released_cycle);
+      failures++;
+    end else if (drained_cycle - released_cycle < CLEAR_CYCLES) begin
+      $display("ERROR: stat_drained rose %0d cycles after the reset, during the record clear",
+               drained_cycle - released_cycle);
+      failures++;
+    end else begin
+      $display("stat_drained rose %0d cycles after the reset", drained_cycle - released_cycle);
+    end
+
     vacc_valid = 1'b1;
     vacc_write = 1'b0;
     vacc_index = 11'd5;
