@@ -1288,6 +1288,103 @@ module ge_cluster_tb;
     check_ended_run_word(1'b1, 6, 0, 100);
   endtask
 
+  // A core reset in a MIN run of slice 0, then a START in ADD mode while the
+  // link takes a word of slice 0 in every cycle. Each word goes to a vertex
+  // and bin of its own, so it misses in the coalescer, and is added to its
+  // cleared record.
+  localparam int MODE_WORDS = 40;
+  localparam int MODE_WORD_GAP = 40;
+  localparam int MODE_START_CYCLE = 58;
+
+  // The new mode reaches the coalescers while words taken about ten cycles
+  // before the START's write response are in them. The burst must cover that
+  // time with some margin, or the test no longer meets the mode change.
+  localparam int MODE_COVER_BEFORE = 20;
+  localparam int MODE_COVER_AFTER = 2;
+
+  function automatic logic [63:0] mode_word(input int i);
+    return {8'd0, 8'd0, 4'(CLUSTER), 3'(i % 8), index_of({3'd0, 8'(i)}), 30'(1 + 23 * i)};
+  endfunction
+
+  task automatic test_reset_mode_change();
+    logic [31:0] data;
+    logic [63:0] record;
+    logic [63:0] word;
+    longint release_cycle;
+    longint answer;
+    longint first;
+    longint last;
+    int wrong;
+    reset_all(0);
+    wait_ports();
+    for (int phase = 0; phase < 2; phase++) begin
+      // a MIN run of slice 0
+      reg_write(REG_SLICE, 32'd0);
+      reg_write(REG_CTRL, 32'h1);
+      reg_read(REG_STATUS, data);
+      if (data[1] !== 1'b1) begin
+        fail($sformatf("mode change: STATUS %h, the MIN run is not in progress", data));
+      end
+
+      // core reset in the given clk_ctrl phase
+      @(negedge clk_core);
+      while (clk_ctrl !== phase[0]) begin
+        @(negedge clk_core);
+      end
+      core_rst_n = 1'b0;
+      link_taken_word.delete();
+      link_taken_cycle.delete();
+      link_watch = 1'b1;
+      repeat (8) @(negedge clk_core);
+      core_rst_n = 1'b1;
+      release_cycle = cycle;
+
+      // the burst, and the START in ADD mode in its middle
+      u_link.push({4'd0, 12'(MODE_WORD_GAP), mode_word(0)});
+      for (int i = 1; i < MODE_WORDS; i++) begin
+        u_link.push({16'd0, mode_word(i)});
+      end
+      reg_write(REG_CTRL, 32'h4);
+      wait_ports();
+      while (cycle - release_cycle < MODE_START_CYCLE) begin
+        @(negedge clk_core);
+      end
+      reg_write(REG_CTRL, 32'h5);
+      answer = cycle - release_cycle;
+      wait_end(400);
+      link_watch = 1'b0;
+
+      first = link_taken_cycle.size() > 0 ? link_taken_cycle[0] - release_cycle : -1;
+      last = link_taken_cycle.size() > 0 ? link_taken_cycle[$] - release_cycle : -1;
+      $display("mode change: START answered at cycle %0d, words taken from cycle %0d to %0d", answer, first, last);
+      if (link_taken_cycle.size() != MODE_WORDS || last - first != MODE_WORDS - 1
+          || first > answer - MODE_COVER_BEFORE || last < answer + MODE_COVER_AFTER) begin
+        fail($sformatf("mode change: %0d words not taken one a cycle from cycle %0d to %0d", link_taken_cycle.size(),
+                       answer - MODE_COVER_BEFORE, answer + MODE_COVER_AFTER));
+      end
+      for (int i = 0; i < 6; i++) begin
+        reg_read(REG_COUNTERS + 16'(4 * i), data);
+        if (data !== ((i < 2 || i == 3) ? 32'(MODE_WORDS) : 32'd0)) begin
+          fail($sformatf("mode change: counter %0d reads %0d after %0d link words", i, data, MODE_WORDS));
+        end
+      end
+
+      wrong = 0;
+      for (int i = 0; i < MODE_WORDS; i++) begin
+        word = mode_word(i);
+        read_record(i % 8, int'(word[40:30]), record);
+        if (record !== {word[29:0], 34'd0}) begin
+          wrong++;
+          fail($sformatf("mode change: record %0d/%0d reads value %0d pending %b (%h), expected value %0d",
+                         i % 8, word[40:30], record[63:34], record[33], record, word[29:0]));
+        end
+      end
+      if (wrong == 0) begin
+        $display("mode change: %0d records read back as added", MODE_WORDS);
+      end
+    end
+  endtask
+
   // R7: ctrl reset in mid-run leaves the run intact, and an outstanding record
   // read completes with its response dropped. The reset is asserted at every
   // core cycle from the acceptance of the VACC_CTRL write until well after the
@@ -1644,7 +1741,7 @@ module ge_cluster_tb;
       "errors": test_errors();
       "link": test_link();
       "min": test_min();
-      // The sign-off takes twelve runs at most, so the fence's tests also run after the reset test of their kind.
+      // The sign-off takes twelve runs at most, so some reset tests also run after another of their kind.
       "reset_core": begin
         test_reset_core();
         test_reset_link_clear();
@@ -1655,7 +1752,11 @@ module ge_cluster_tb;
         test_reset_ctrl_fence();
       end
       "reset_ctrl_fence": test_reset_ctrl_fence();
-      "reset_all": test_reset_all();
+      "reset_all": begin
+        test_reset_all();
+        test_reset_mode_change();
+      end
+      "reset_mode_change": test_reset_mode_change();
       "tap": test_tap();
       "bist_fail": test_bist_fail();
       default: fail($sformatf("unknown test %s", test));
