@@ -739,8 +739,210 @@ module ge_cluster_tb;
              last_cycle - first_cycle, u_memory.beat_cycle[high] - u_memory.beat_cycle[low]);
     $display("FIGURE %sevents_per_cycle %0.3f", prefix, events_rate);
     $display("FIGURE %sedges_per_cycle %0.3f", prefix, edges_rate);
-    if (prefix == "" && (events_rate < 7.9 || edges_rate < 7.9)) begin
-      fail($sformatf("cluster throughput %0.3f events and %0.3f edges a cycle, target 8", events_rate, edges_rate));
+  endtask
+
+  // Sustained workload in ADD mode. Every tile holds SUSTAINED_SOURCES pending
+  // sources of degree 1016, and edge k of source s in tile t goes to tile
+  // (k + s + t) mod 8, to one of the first 64 vertices. Sources with the same
+  // rotation (s + t) mod 8 share one list, because the edge store holds only
+  // 4,096 beats.
+  localparam int SUSTAINED_SOURCES = 40;
+  localparam int SUSTAINED_DEGREE = 1016;
+  localparam int SUSTAINED_LIST_BEATS = SUSTAINED_DEGREE / 8;
+  localparam int SUSTAINED_OUTPUTS = 64;
+  localparam int SUSTAINED_FIRST_SOURCE = 1024;
+  localparam int SUSTAINED_EDGES = 8 * SUSTAINED_SOURCES * SUSTAINED_DEGREE;
+  localparam logic [39:0] SUSTAINED_EDGE_BASE = 40'h12_3456_7A40;
+  localparam longint VALUE_MAX = 64'h3FFF_FFFF;
+
+  // Rates are printed for every RATE_WINDOW cycles after START. The edges
+  // held in the cluster stop growing about 3,000 cycles after START, and the
+  // last sources drain from about cycle 38,000, so the figures come from a
+  // window well inside that span.
+  localparam longint RATE_WINDOW = 2000;
+  localparam longint SUSTAINED_FROM = 16000;
+  localparam longint SUSTAINED_TO = 36000;
+
+  logic [29:0] sustained_value [8][SUSTAINED_SOURCES];
+  longint sustained_sum [8][SUSTAINED_OUTPUTS];
+  longint sustained_start;
+  int sustained_beat_base;
+  longint poll_cycle [$];
+  int poll_count [$];
+
+  function automatic logic [31:0] sustained_edge(input int rotation, input int k);
+    return u_memory.u_store.memory[SUSTAINED_LIST_BEATS * rotation + k / 8][32 * (k % 8) +: 32];
+  endfunction
+
+  // edge lists in the bench's own store, then the expected output values
+  task automatic sustained_fill();
+    logic [31:0] edge_word;
+    for (int beat = 0; beat < 4096; beat++) begin
+      u_memory.u_store.memory[beat] = '0;
+    end
+    u_memory.u_store.base = SUSTAINED_EDGE_BASE;
+    u_memory.u_store.error_beat_count = 0;
+    for (int rotation = 0; rotation < 8; rotation++) begin
+      for (int k = 0; k < SUSTAINED_DEGREE; k++) begin
+        u_memory.u_store.memory[SUSTAINED_LIST_BEATS * rotation + k / 8][32 * (k % 8) +: 32] =
+          {14'($urandom_range(16383)), 4'(CLUSTER), 3'((k + rotation) % 8), 11'($urandom_range(SUSTAINED_OUTPUTS - 1))};
+      end
+    end
+
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int index = 0; index < SUSTAINED_OUTPUTS; index++) begin
+        sustained_sum[tile][index] = 0;
+      end
+    end
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int s = 0; s < SUSTAINED_SOURCES; s++) begin
+        sustained_value[tile][s] = 30'($urandom_range((1 << 20) - 1, 1));
+        for (int k = 0; k < SUSTAINED_DEGREE; k++) begin
+          edge_word = sustained_edge((s + tile) % 8, k);
+          sustained_sum[edge_word[13:11]][edge_word[5:0]] +=
+            (longint'(sustained_value[tile][s]) * longint'(edge_word[31:18])) >> 14;
+        end
+      end
+    end
+  endtask
+
+  // beats accepted at the R pins from cycle `from` after START up to `to`
+  function automatic int sustained_beats(input longint from, input longint to);
+    int count;
+    count = 0;
+    for (int i = sustained_beat_base; i < u_memory.beats; i++) begin
+      count += int'(u_memory.beat_cycle[i] - sustained_start >= from && u_memory.beat_cycle[i] - sustained_start < to);
+    end
+    return count;
+  endfunction
+
+  // first and last EVT_ACCEPTED polls that return inside a window
+  function automatic void polls_inside(input longint from, input longint to, output int first, output int last);
+    first = -1;
+    last = -1;
+    foreach (poll_cycle[i]) begin
+      if (poll_cycle[i] >= from && poll_cycle[i] <= to) begin
+        first = first < 0 ? i : first;
+        last = i;
+      end
+    end
+  endfunction
+
+  function automatic real polled_rate(input int first, input int last);
+    if (first < 0 || last <= first) begin
+      return 0.0;
+    end
+    return real'(poll_count[last] - poll_count[first]) / real'(poll_cycle[last] - poll_cycle[first]);
+  endfunction
+
+  // The events figure comes from EVT_ACCEPTED, polled back to back by the
+  // host, and the edges figure from the beats accepted at the R pins. Edges
+  // held in the cluster are those read up to a window's last poll less the
+  // events accepted by then.
+  task automatic test_sustained();
+    logic [31:0] value;
+    logic [31:0] counters [6];
+    logic [63:0] record;
+    logic [63:0] expected;
+    logic [1:0] response;
+    int first;
+    int last;
+    int wrong;
+    real events_figure;
+    real edges_figure;
+
+    reset_all(0);
+    wait_ports();
+    sustained_fill();
+    reg_write(REG_CLUSTER, 32'(CLUSTER));
+    reg_write(REG_SLICE, 32'(SLICE));
+    reg_write(REG_EDGE_BASE_LO, SUSTAINED_EDGE_BASE[31:0]);
+    reg_write(REG_EDGE_BASE_HI, 32'(SUSTAINED_EDGE_BASE[39:32]));
+    reg_write(REG_CTRL, 32'h4);
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int s = 0; s < SUSTAINED_SOURCES; s++) begin
+        write_record(tile, SUSTAINED_FIRST_SOURCE + s, {sustained_value[tile][s], 2'b10,
+                                                        22'(SUSTAINED_LIST_BEATS * ((s + tile) % 8)),
+                                                        10'(SUSTAINED_DEGREE)});
+      end
+    end
+
+    // run, polling the event count
+    sustained_beat_base = u_memory.beats;
+    reg_write(REG_CTRL, 32'h5);
+    sustained_start = cycle;
+    do begin
+      u_host.read(REG_COUNTERS, value, response);
+      poll_cycle.push_back(u_host.return_cycle - sustained_start);
+      poll_count.push_back(int'(value));
+    end while (int'(value) < SUSTAINED_EDGES && poll_cycle[$] < longint'(SUSTAINED_EDGES) / 2);
+    wait_end(2000);
+
+    // counters
+    for (int i = 0; i < 6; i++) begin
+      reg_read(REG_COUNTERS + 16'(4 * i), counters[i]);
+    end
+    if (counters[0] !== 32'(SUSTAINED_EDGES) || counters[1] !== 32'(SUSTAINED_EDGES)) begin
+      fail($sformatf("sustained: %0d events accepted and %0d delivered for %0d edges", counters[0], counters[1],
+                     SUSTAINED_EDGES));
+    end
+    if (counters[2] !== 32'd0 || counters[3] !== 32'd0 || counters[4] !== 32'd0 || counters[5] !== 32'd0) begin
+      fail($sformatf("sustained: LINK_SENT %0d LINK_RECEIVED %0d LINK_DROPPED %0d AXI_ERRORS %0d", counters[2],
+                     counters[3], counters[4], counters[5]));
+    end
+    if (u_memory.beats - sustained_beat_base != 8 * SUSTAINED_SOURCES * SUSTAINED_LIST_BEATS) begin
+      fail($sformatf("sustained: %0d edge beats read, %0d in the lists", u_memory.beats - sustained_beat_base,
+                     8 * SUSTAINED_SOURCES * SUSTAINED_LIST_BEATS));
+    end
+
+    // every output record
+    wrong = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      for (int index = 0; index < SUSTAINED_OUTPUTS; index++) begin
+        expected = {30'(sustained_sum[tile][index] > VALUE_MAX ? VALUE_MAX : sustained_sum[tile][index]), 34'd0};
+        read_record(tile, index, record);
+        if (record !== expected) begin
+          wrong++;
+          if (wrong <= 8) begin
+            fail($sformatf("sustained: record %0d/%0d reads %h, expected value %0d", tile, index, record,
+                           expected[63:34]));
+          end
+        end
+      end
+    end
+    if (wrong > 0) begin
+      fail($sformatf("sustained: %0d of %0d output records wrong", wrong, 8 * SUSTAINED_OUTPUTS));
+    end else begin
+      $display("sustained: %0d edges, %0d output records match", SUSTAINED_EDGES, 8 * SUSTAINED_OUTPUTS);
+    end
+
+    // rate of every window
+    for (longint from = 0; from + RATE_WINDOW <= poll_cycle[$]; from += RATE_WINDOW) begin
+      polls_inside(from, from + RATE_WINDOW, first, last);
+      $display("sustained: cycles %5d to %5d, %0.3f edges and %0.3f events a cycle, %0d edges held", from,
+               from + RATE_WINDOW, 8.0 * real'(sustained_beats(from, from + RATE_WINDOW)) / real'(RATE_WINDOW),
+               polled_rate(first, last), 8 * sustained_beats(0, poll_cycle[last] + 1) - poll_count[last]);
+    end
+
+    // the figures
+    edges_figure = 8.0 * real'(sustained_beats(SUSTAINED_FROM, SUSTAINED_TO)) / real'(SUSTAINED_TO - SUSTAINED_FROM);
+    polls_inside(SUSTAINED_FROM, SUSTAINED_TO, first, last);
+    events_figure = polled_rate(first, last);
+    $display("sustained: figures from cycles %0d to %0d after START, round trip %0d cycles", SUSTAINED_FROM,
+             SUSTAINED_TO, round_trip);
+    $display("FIGURE events_per_cycle %0.3f", events_figure);
+    $display("FIGURE edges_per_cycle %0.3f", edges_figure);
+    if (u_memory.beat_cycle[u_memory.beats - 1] - sustained_start < SUSTAINED_TO) begin
+      fail("sustained: the last edges came inside the figures' window, so it holds the drain");
+    end
+    // The two rates part only while buffers fill or drain.
+    if (edges_figure - events_figure > 0.01 || events_figure - edges_figure > 0.01) begin
+      fail($sformatf("sustained: %0.3f edges against %0.3f events a cycle, so buffers fill or drain in the window",
+                     edges_figure, events_figure));
+    end
+    if (events_figure < 7.9 || edges_figure < 7.9) begin
+      fail($sformatf("cluster throughput %0.3f events and %0.3f edges a cycle, target 8", events_figure,
+                     edges_figure));
     end
   endtask
 
@@ -1638,7 +1840,7 @@ module ge_cluster_tb;
     end
 
     case (test)
-      "workload": test_throughput("cluster_even", "");
+      "workload": test_sustained();
       "random_dest": test_throughput("cluster_random", "random_");
       "long_trip": test_throughput("cluster_even", "long_trip_");
       "errors": test_errors();
