@@ -107,9 +107,9 @@ every held beat before that reset is released. Otherwise beats of reads
 issued before the reset would be taken as answers to new reads. ``RREADY`` is
 high whenever the core is out of reset. Read IDs are the tile numbers 0 to 7,
 and beats of one ID must return in order. The cluster's edge rate holds for a
-read round trip of at most 48 cycles at the cluster's pins. It is 7.992 edges
-a cycle when the edges' destinations are even over the tiles and 7.074 when
-they are drawn uniformly, against the target of 8.
+read round trip of at most 48 cycles at the cluster's pins. The measured
+rates, with even and with uniform destinations, are in the cluster throughput
+row of the README's table of requirements.
 
 Pass-through
 ~~~~~~~~~~~~
