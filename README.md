@@ -23,60 +23,64 @@ congestion of a global route of the cluster after its clock tree
 (`doc/images/cluster_congestion.png`). What the chip needs from the cluster,
 and the hand-off views, are described in *Integration notes*.
 
-The design is **not signed off**. Release 1.3 ([release notes](doc/release_1.3.rst))
+The design is **not signed off**. Release 1.4 ([release notes](doc/release_1.4.rst))
 is the latest hand-off. The tile gives SIGNOFF PASS in every mode at both
-corners. The cluster passes every other sign-off check in every mode and
-corner, static IR, DRC, LVS, port buffers, gate-level simulation, planted
-faults and mutants included, and stays open only on three throughput goals:
-7.965 events a cycle with even destinations, and 7.015 events and 7.032
-edges with uniform destinations, against 8.0 (the edges reach 8.000 with
-even destinations). Every project's own check passes. `signoff run
---release` was not run. At a release only a design's own bench counts for
-mutants. The tile's main bench now checks ``stat_drained`` as well and
-catches 28 of 30 and 18 of 20 on its own.
+corners, also with `signoff run --release`, which counts only its main bench
+for mutants (28 of 30 and 18 of 20). The cluster passes every other sign-off
+check in every mode and corner, static IR, DRC, LVS, port buffers,
+gate-level simulation, planted faults and mutants included, and stays open
+only on its four throughput goals. The rate with even destinations is taken
+over a sustained window, after the edge buffers have filled, and the rates
+with uniform destinations from the random_dest run. The figures are in the
+throughput row below. Every project's own check passes.
 
-After a core reset, record accesses now wait for a record fence until every
-event that the link took during the record clear has been applied, and each
-tile reports the condition on ``stat_drained``, so both levels were laid out
-again (`runs/record_fence.rst`). Five attempts at the throughput goals are
-recorded (`runs/throughput_attempts.rst`, `runs/crossbar_queues.rst`,
-`runs/column_queues_placed.rst`). The column queues of the last two reached
-the port rate in simulation with even destinations, but the cluster did not
-route with them in the spine, so they were taken out. A unit testbench of
-the crossbar (`make bench-crossbar`) runs in CI. What is open stands in
-`signoff/pending` with its figure and cause. The RTL is frozen (see below).
+The event coalescer merges each event by the mode that it takes with the
+merge's identity, which a START that changes MODE cannot split
+(`runs/mode_change.rst`), and both levels are laid out from that RTL with
+the flow's settings of release 1.3. After a core reset, record accesses wait
+for a record fence until every event that the link took during the record
+clear has been applied (`runs/record_fence.rst`). Five attempts at the throughput
+goals are recorded (`runs/throughput_attempts.rst`, `runs/crossbar_queues.rst`,
+`runs/column_queues_placed.rst`), and the sustained measurement in
+`runs/sustained_throughput.rst`. The column queues of the last two attempts
+reached the port rate in simulation with even destinations, but the cluster
+did not route with them in the spine, so they were taken out. A unit
+testbench of the crossbar (`make bench-crossbar`) runs in CI. What is open
+stands in `signoff/pending` with its figure and cause. The RTL is frozen
+(see below).
 
 ## Targets and results
 
-Figures are from `make signoff-tile` and `make signoff-cluster` with
-`THREADS=14 SIGNOFF_ARGS=--record` of commit e82ec62 on this machine, and from
-`make handoff` and `make own-checks` on the same layouts (release 1.3,
-`doc/release_1.3.rst`, `runs/record_fence.rst`), unless the row names
-another run.
+Figures are from `make signoff-tile` with `THREADS=8 SIGNOFF_ARGS=--record`
+of commit 3c29d0d and `make signoff-cluster` with `THREADS=14
+SIGNOFF_ARGS=--record` of commit d2e86ef on this machine, and from `make
+handoff`, `make own-checks` and `make layout-checks` on the same layouts
+(release 1.4, `doc/release_1.4.rst`, `runs/mode_change.rst`), unless the row
+names another run.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| clock, tile | 800 MHz at SS, hold at FF | setup +92.4 ps at SS, hold +4.2 ps at FF (shift; +6.1 ps in the other modes), in all four modes (sign-off, e82ec62) | met |
-| clock, cluster | 800 MHz at SS, hold at FF | setup +39.6 ps at SS (capture; +55.1 ps in func and mbist), hold +11.2 ps at FF, in every mode (sign-off, e82ec62) | met |
+| clock, tile | 800 MHz at SS, hold at FF | setup +62.4 ps at SS, hold +4.1 ps at FF (+5.7 ps in mbist), in all four modes (sign-off, 3c29d0d) | met |
+| clock, cluster | 800 MHz at SS, hold at FF | setup +42.3 ps at SS (capture; +49.6 ps in func and mbist), hold +10.0 ps at FF, in every mode (sign-off, d2e86ef) | met |
 | tile throughput | 1 event and 1 drained vertex a cycle | 1.000 and 1.000 (tile bench workload) | met in RTL simulation |
-| cluster throughput | 8 events and 8 edges a cycle | even destinations: 7.965 events and 8.000 edges a cycle (sign-off's bench run of the workload); uniform destinations: 7.015 events and 7.032 edges a cycle (its random_dest run), sign-off of e82ec62. Attempts at 8.0: three in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`, a fifth in `runs/column_queues_placed.rst` | open, but for the edges with even destinations |
-| tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,192 after synthesis | met |
-| top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 34,479 after synthesis | met |
-| partition utilization | 53% | 51.6% of the routed tile's core less its macros | met |
-| channels | plain channels at most 12 um | 4.32 um in the tile, 10.8 um between tiles; record channels 16.2 and 21.6 um and bin channels 13.5 um carry their RAMs' pins | met for plain channels |
+| cluster throughput | 8 events and 8 edges a cycle | even destinations: 7.986 events and 7.986 edges a cycle over cycles 16,000 to 36,000 of the sign-off's workload run, a sustained workload whose edge buffers fill in its first few thousand cycles; uniform destinations: 7.015 events and 7.032 edges a cycle (its random_dest run), sign-off of d2e86ef. Attempts at 8.0: three in `runs/throughput_attempts.rst`, a fourth in `runs/crossbar_queues.rst`, a fifth in `runs/column_queues_placed.rst`; the sustained measurement in `runs/sustained_throughput.rst` | open |
+| tile cells | planned 35,000 (first estimate 22,000), size check at 1.5 times 44,000 | 35,419 after synthesis | met |
+| top cells | planned 32,000 (first estimate 16,000), size check at 1.5 times 32,000 | 34,169 after synthesis | met |
+| partition utilization | 53% | 51.8% of the routed tile's core less its macros | met |
+| channels | plain channels at most 12 um | 4.32 um in the tile, 10.8 um between tiles; record channels 16.3 and 21.7 um and bin channels 13.7 um carry their RAMs' pins | met for plain channels |
 | outline | about 2:1 | cluster 709.8 x 332.6 um (2.13:1), tile 168.3 x 126.4 um | met |
-| SLVT share | at most 35% of cells | tile 0.20%, top 0.12%, cluster 0.18% | met |
-| scan chains | longest at most 5% above the mean | 2,461 (chain 35) against a mean of 2,368.0 (3.93%) | met |
-| skew | 100 ps across the hierarchy | clk_core 62.4 ps at SS and 45.8 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`) | met |
-| flat timing | every mode at both corners | setup +38.5 ps at SS (capture), hold +6.5 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`) | met |
-| hold buffers | under 10% of cell area in every mode | tile 2.41%, top 4.69%, cluster 2.79% of cell area | met |
-| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the bump points: tile 0.33%, cluster 1.19% on VDD and 1.23% on VSS; own check: tile 0.36%, top 1.50% against its 2.25% share, together 1.86% on VDD and 1.63% on VSS | met |
+| SLVT share | at most 35% of cells | tile 0.16%, top 0.04%, cluster 0.14% | met |
+| scan chains | longest at most 5% above the mean | 2,461 (chain 35) against a mean of 2,368.2 (3.92%) | met |
+| skew | 100 ps across the hierarchy | clk_core 48.4 ps at SS and 62.6 ps at FF over both levels' registers and SRAM clock pins, in every mode (`make flat-timing`) | met |
+| flat timing | every mode at both corners | setup +18.3 ps at SS (func, capture and mbist), hold +0.3 ps at FF, worst of all modes, with the tile netlists and SPEF under every instance (`make flat-timing`) | met |
+| hold buffers | under 10% of cell area in every mode | tile 2.92%, top 5.54%, cluster 3.36% of cell area | met |
+| static IR drop | sign-off at most 1.8% at the cluster; own check 3% per rail at 1.25 times full load | sign-off at the bump points: tile 0.33%, cluster 1.19% on VDD and 1.23% on VSS; own check: tile 0.34%, top 1.49% against its 2.25% share, together 1.83% on VDD and 1.64% on VSS | met |
 | MBIST on the final netlist | passes, logs address and bit of a failing model | passes with healthy models; a stuck-at and a coupling fault planted in a bin RAM and a record RAM, in north and south tiles, are each reported at their macro, address and bit and placed by the BIST macro map (`make mbist-sim fail-locations`) | met |
 | scan shift on the final netlist | every chain | all 36 chains shift a pattern out after exactly their length, 2,356 to 2,461 cells (`make scan-shift-sim`) | met |
-| scan capture on the final netlist | load, one capture, unload | all 84,377 comparable scan flops match the synthesized netlist loaded with the same state; 872 fed from unknown SRAM read data, some through a clock gate whose enable they set, are not comparable (`make scan-capture-sim`) | met where compared |
+| scan capture on the final netlist | load, one capture, unload | all 84,167 comparable scan flops match the synthesized netlist loaded with the same state; 1,090 fed from unknown SRAM read data, some through a clock gate whose enable they set, are not comparable (`make scan-capture-sim`) | met where compared |
 | control outputs after reset | no unknown control output, four states | none unknown in the cluster's or the tile's final netlist (`make four-state-sim`) | met |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | met |
-| mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20 by its main bench alone, which binds at a release; cluster 28 of 30 and 19 of 20 (sign-off, e82ec62) | met |
+| mutants | 26 of 30 and 14 of 20 | tile 28 of 30 and 18 of 20 by its main bench alone, which binds at a release (sign-off, 3c29d0d); cluster 28 of 30 and 19 of 20 (sign-off, d2e86ef) | met |
 
 ## RTL freeze
 
@@ -97,8 +101,11 @@ registers the tile fail flags before counting them (flat timing in the mbist
 mode); and after a core reset a record fence in the register block holds
 record accesses until every event that the link took during the record
 clear has been applied, for which each tile reports ``stat_drained`` (a host
-write overwritten by a word of the ended run, `runs/record_fence.rst`). The
-tile's netlist changed only with the record fence.
+write overwritten by a word of the ended run, `runs/record_fence.rst`); and
+the event coalescer keeps the mode that it takes with a merge's identity for
+that merge (a record of the ended run saturated by a START that changed
+MODE, `runs/mode_change.rst`). The tile's netlist changed only with the
+record fence and the coalescer's mode.
 
 ## Using the repository
 
@@ -129,7 +136,9 @@ taken out, it passed all 13 steps in 28.3 minutes, with one layout run at low pr
 beside it for its first ten minutes. With the record fence it passed all 13
 steps on commit 07a2dc3 in 44.5 minutes at low priority beside two sign-off
 runs, and on commit b423a7e in 17.0 minutes at low priority, beside the end
-of the own checks for its first seven minutes.
+of the own checks for its first seven minutes. With the sustained workload
+in the cluster bench it passed all 13 steps on commit d2e86ef in 25.9
+minutes at low priority beside the end of a sign-off run and the own checks.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
 `signoff run` on the tile and then on the cluster (both after the cluster's
