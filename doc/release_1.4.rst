@@ -112,8 +112,8 @@ had ended:
 
 CI (``.ci/run`` on a clean clone with an empty HOME) passed 13 of 13 steps on
 commit d2e86ef in 25.9 minutes at low priority, beside the end of the
-cluster's sign-off and the own checks. Later commits change only documents
-and the record of sign-off figures.
+cluster's sign-off and the own checks, and on commit 7ef1f6c in 15.2
+minutes with the machine to itself. Later commits change only documents.
 
 Open and not run
 ----------------

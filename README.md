@@ -138,7 +138,8 @@ steps on commit 07a2dc3 in 44.5 minutes at low priority beside two sign-off
 runs, and on commit b423a7e in 17.0 minutes at low priority, beside the end
 of the own checks for its first seven minutes. With the sustained workload
 in the cluster bench it passed all 13 steps on commit d2e86ef in 25.9
-minutes at low priority beside the end of a sign-off run and the own checks.
+minutes at low priority beside the end of a sign-off run and the own checks,
+and on commit 7ef1f6c in 15.2 minutes with the machine to itself.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs
 `signoff run` on the tile and then on the cluster (both after the cluster's
